@@ -1,0 +1,475 @@
+.. ==========================================================================
+.. specification.rst: Mahimahi-FKF block specification
+.. ==========================================================================
+
+##############################
+Mahimahi-FKF Specification
+##############################
+
+1 Design
+========
+
+Mahimahi-FKF is a frequency-wavenumber (f-k) velocity filter for one
+32-channel section of a DAS fiber. A block is 32 channels by 64 time samples,
+taken with a periodic Hann window at a hop of 32 samples. The block is
+transformed in time and then across channels, masked to an apparent-velocity
+fan with up to eight power-tracking notches, transformed back, and
+overlap-added with the section's tail from the previous block. A DMA neighbor
+streams the window and the section state (the overlap tail, the eight smoothed
+notch powers and their bin tags) into the block and takes back the finished
+hop and the new state, so the block keeps no state for any section. One
+instance covers about 2,048 channels at 2 kHz.
+
+The block is one flat IHP SG13G2 macro, sign-off level and top module
+``fkf``. It runs its compute logic on ``clk`` at 133 MHz (7.52 ns) and its
+AHB-Lite slave on ``hclk`` at 100 MHz. It contains one radix-2 butterfly lane
+working out of a 64-entry flop register file and eight
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs. The ports, streams and registers are
+specified in the interface document. This document gives the arithmetic, the
+schedule, the units and the physical plan.
+
+2 Data Flow and Schedule
+========================
+
+2.1 Passes
+----------
+
+The window enters on the west edge. The ingress unit applies the Hann window
+and writes it channel-major into one of two window buffers. The lane then
+runs three passes over the block.
+
+1. Forward time pass. For each channel, the 64 windowed samples are loaded
+   from the window buffer, transformed, and the 64 bins are stored to the
+   working memory.
+2. Channel pass. For each of the 64 frequencies, the 32 channels are loaded,
+   transformed across channels, masked and notched, transformed back and
+   stored to the same place.
+3. Inverse time pass. For each channel, the 64 bins are loaded and inverse
+   transformed, and the real parts go to the egress unit, which adds the
+   incoming tail to the first 32 samples and sends the hop and the new tail.
+
+The channel pass measures each notch slot's bin and updates its smoothed
+power from the tail header. The result header carries the updated powers.
+
+2.2 Transform forms
+-------------------
+
+Every transform runs in place in the register file, one butterfly a cycle.
+Decimation in time (DIT) takes its input in bit-reversed positions and leaves
+natural order. Decimation in frequency (DIF) takes natural positions and
+leaves bit-reversed order. The forms are chosen so that every load and store
+matches the memory words, as the table shows.
+
+================  ======  =====  =================================  ================================
+Transform         Points  Form   Load into entry                    Result in entry
+================  ======  =====  =================================  ================================
+Forward time      64      DIT    sample t at bitrev6(t)             bin f at f
+Forward channel   32      DIF    channel c at base + c              bin k at base + bitrev5(k)
+Inverse channel   32      DIT    (in place after the mask)          channel c at base + c
+Inverse time      64      DIT    bin f at bitrev6(f)                sample n at n
+================  ======  =====  =================================  ================================
+
+A 64-point time transform's first-stage pairs are (t, t+32), which one read
+of both macros of a window buffer delivers, and its last stage writes bins f
+and f+32 into one working-memory word. The load of a time transform therefore
+overlaps its first stage and its store overlaps its last stage. The register
+file's two halves of 32 entries (base 0 and 32) alternate in the channel
+pass, so one frequency is stored and the next loaded while the other half
+computes.
+
+2.3 Cycle budget
+----------------
+
+The budget below is for LANES = 1 with no stream stalls. It is met when the
+sustained-workload run of the testbench prints a figure within it.
+
+===============================  ================================  ========
+Pass                             Cycles per transform              Cycles
+===============================  ================================  ========
+Forward time, 32 transforms      192 butterflies, 25 changes       6,944
+Channel, 64 frequencies          160 butterflies, 32 mask and waits 12,288
+Inverse time, 32 transforms      192 butterflies, 25 changes       6,944
+Pass changes and drain           3 x 50                            150
+Total                                                              26,326
+===============================  ================================  ========
+
+The requirement is 32,768 cycles per block, so the budget keeps 20% in
+reserve. The sizing parameter LANES (1 or 2) replicates the lane and its
+register file. The lanes take alternate transforms of each pass, and the mask
+phases keep ascending frequency order.
+
+3 Units
+=======
+
+The units are listed with their estimated size for LANES = 1. Measured counts
+from synthesis are in section 9.
+
+==================  ==================  ====================================================  =======  ======
+Unit                Module              Function                                              Cells    Flops
+==================  ==================  ====================================================  =======  ======
+Register file       ``fkf_regfile``     64 x (16+16) bits, 4 read and 4 write ports, a clock   7,500    2,048
+                                        gate per entry
+Butterfly lane      ``fkf_lane``        DIT or DIF butterfly, twiddle ROM, block scaling,      4,900    450
+                                        6 cycles from read to write-back
+Sequencer           ``fkf_sequencer``   Pass and stage schedule, addresses, exponent tables,   3,000    400
+                                        load and store paths
+Ingress             ``fkf_ingress``     Window stream, Hann window, corner turn               2,000    250
+Input buffers       ``fkf_input_buffer`` Four SRAM wrappers                                    1,500    500
+Working memory      ``fkf_work_memory`` Four SRAM wrappers and the bank crossbar               2,500    700
+Mask and notch      ``fkf_mask``        Velocity fan, edge gain, eight notch slots             3,500    700
+Egress              ``fkf_egress``      Tail stream and header, overlap-add, result stream     2,700    850
+Control             ``fkf_control``     AHB-Lite slave, commit, configuration and status       3,500    1,100
+                                        crossing
+Wrappers            ``fkf_sram``,       Macro, clock gate, synchronizer and reset cells        300      30
+                    ``fkf_clock_gate``,
+                    ``fkf_sync``,
+                    ``fkf_reset_sync``
+Total                                                                                          31,400   7,028
+==================  ==================  ====================================================  =======  ======
+
+The lane reads two operands, forms the sum and difference (DIF), multiplies
+one operand by the twiddle in two pipeline stages, adds and subtracts (DIT),
+rounds both scaling candidates, and writes both results back, six cycles in
+all. Read ports 0 and 1 and write ports 0 and 1 belong to the lane. Read
+ports 2 and 3 feed the store path and the mask unit, and write ports 2 and 3
+take the load path and the mask unit's results. The sequencer orders
+butterflies so that a stage never reads a result less than six cycles old,
+and waits where it cannot.
+
+4 Arithmetic
+============
+
+4.1 Number formats
+------------------
+
+Samples, register-file entries and twiddles are Q1.15 (signed 16-bit
+integers over 32,768). An entry holds the real part in bits 31:16 and the
+imaginary part in bits 15:0. The reference model defines every step below
+bit-exactly, and the RTL matches it on every output. Round half up means
+adding half an LSB of the result and shifting right arithmetically.
+
+4.2 Window
+----------
+
+The periodic Hann coefficients are unsigned Q1.16 (17 bits):
+
+* ``w[n] = floor(32768 (1 - cos(2 pi n / 64)) + 0.5)`` for n = 0 to 32, so
+  ``w[0] = 0`` and ``w[32] = 65536`` exactly.
+* ``w[n + 32] = 65536 - w[n]`` for n = 1 to 31, so that ``w[n] + w[n + 32]``
+  is exactly 1.
+
+The windowed sample is ``(x * w[t] + 32768) >> 16``.
+
+4.3 Twiddles
+------------
+
+The twiddle ROM holds ``C[m] = min(32767, floor(32768 cos(2 pi m / 64) +
+0.5))`` for m = 0 to 16. ``W64^m`` for m = 0 to 31 has real part ``C[m]``
+(m up to 16) or ``-C[32 - m]``, and its sine is ``C[16 - m]`` (m up to 16) or
+``C[m - 16]``, with 0 for m = 0. The forward twiddle is (cos, -sin) and the
+inverse twiddle (cos, +sin). A 32-point transform uses ``W64^(2j)``.
+
+4.4 Butterflies
+---------------
+
+Stage s of an N-point transform (N = 64 or 32) pairs entries ``base + j`` and
+``base + j + span`` for every group base (a multiple of ``2 span``) and j
+below span. Its twiddle is ``W_N^(j N / (2 span))``. DIT stages have span 1,
+2, 4 and so on; DIF stages have span N/2, N/4 and so on.
+
+A DIT butterfly on top a, bottom b and twiddle w forms the exact product
+``p = b w`` and writes ``(a 2^15 + p)`` and ``(a 2^15 - p)``. A DIF butterfly
+writes ``(a + b) 2^15`` and ``(a - b) w``. Each part of each result is shifted
+right by 15, or by 16 when the stage is halved, with round half up, and
+saturated to 16 bits. A saturation here is counted as a transform saturation
+(``STATUS.XFORM_SAT``). It does not occur for any input that section 4.5
+allows, and the model reports it.
+
+4.5 Block floating point
+------------------------
+
+Each transform has a 4-bit exponent, the number of its stages that were
+halved. The results of stage s+1 are halved when any result of stage s has
+``|re| + |im| >= 16384`` (0.5). The bound keeps every value's modulus below 1,
+so a radix-2 stage with at most one halving cannot overflow. The first stage
+takes its decision from the transform's inputs by the same bound:
+
+* forward time transform: any windowed sample of the channel, recorded by
+  the ingress as it writes the window buffer (0 for a window replaced by
+  zeros);
+* forward channel transform: any aligned point loaded for that frequency;
+* inverse channel transform: any point after the mask;
+* inverse time transform: any point that alignment shifts by 0 or 1, by its
+  aligned value. A point shifted by 2 or more does not count, because its
+  aligned ``|re| + |im|`` stays below 0.5 whenever its own modulus is below 1.
+  This lets the decision be recorded per channel during the channel pass's
+  stores.
+
+The decision is applied at write-back: the lane rounds both candidates and
+the write-back stage selects one. Results reach write-back in issue order, so
+stage s's decision is complete when the first result of stage s+1 arrives,
+and block scaling adds no wait at a stage boundary.
+
+Between passes, values are aligned to the largest exponent of the previous
+pass: a point of a transform with exponent e is shifted right by ``E_max -
+e`` with round half up, on the load path.
+
+4.6 Mask and notches
+--------------------
+
+For bin (f, k), with ``Fa = min(f, 64 - f)`` and ``Ka = min(k, 32 - k)``:
+
+* the bin is inside the fan when ``256 Fa >= VEL_LO Ka`` and, unless
+  ``VEL_HI`` is 0xFFFF, ``256 Fa <= VEL_HI Ka``;
+* an inside bin is a lower edge when ``Fa >= 1`` and ``256 (Fa - 1) < VEL_LO
+  Ka``, and an upper edge when ``VEL_HI`` is not 0xFFFF, ``Fa <= 31`` and
+  ``256 (Fa + 1) > VEL_HI Ka``;
+* the gain is 0 outside, 1/2 on an edge (each part shifted right by 1 with
+  round half up) and 1 elsewhere.
+
+The mask depends only on Fa and Ka, so ``M(f, k) = M(-f, -k)``, row f = 32
+and column k = 16 included, and the output stays real.
+
+A notch slot whose new smoothed power exceeds ``NOTCH_THRESHOLD`` zeroes its
+canonical bin and the mirror bin in that block. The canonical bin has f of at
+most 32, and frequencies are processed in ascending order, so the decision
+is always made before the mirror frequency ``64 - f``. For f = 0 and 32 both
+bins are in one frequency, and the decision is made before either is
+written.
+
+4.7 Notch power
+---------------
+
+The instantaneous power of a slot is measured on the forward channel
+transform's bin before the mask. With mantissas re and im and ``E = E_time +
+e_forward(f)``, the number of halvings so far with alignment included:
+
+* ``q = re^2 + im^2``;
+* ``p = q << (2E - 19)`` when 2E is at least 19, else ``p = (q + 2^(18 - 2E))
+  >> (19 - 2E)``;
+* p is limited to ``2^32 - 1``.
+
+The power LSB is therefore 2^19 input LSB squared, the same for the header,
+``NOTCH_THRESHOLD`` and ``NOTCH_POWERn``. A slot's old power is the tail
+header's power when the header's tag equals the slot's tag, and 0 otherwise,
+so a reprogrammed slot starts afresh in every section. With S =
+``SMOOTH_SHIFT``, the new power is p when S is 0, and ``old + ((p - old +
+2^(S-1)) >> S)`` otherwise.
+
+4.8 Output
+----------
+
+Sample n of the inverse time transform of channel c has the real mantissa r.
+With ``sh = E_time + E_channel + e_inverse(c) - 11`` (the 11 accounts for
+the 1/32 and 1/64 of the two inverse transforms), the sample is ``r << sh``
+when sh is at least 0, and ``(r + 2^(-sh-1)) >> -sh`` otherwise. The hop
+sample n is this value plus tail sample n, and the new tail sample n is the
+value for sample n + 32. Each is saturated to 16 bits once, and a
+saturation is counted in ``STATUS.OUTPUT_SAT``.
+
+4.9 Accuracy
+------------
+
+With the pass-through configuration (``VEL_LO`` = 0, ``VEL_HI`` = 0xFFFF, no
+notches), the hop equals the input samples within 24 LSB, with an RMS error
+below 4 LSB, for signals of up to -8 dBFS (model check ``passthrough``).
+
+5 Memories
+==========
+
+5.1 Window buffers
+------------------
+
+Each input window holds 2,048 real 16-bit samples in two macros. Window
+buffer A is ``u_ib_a0`` (time 0 to 31) and ``u_ib_a1`` (time 32 to 63), and
+window buffer B is ``u_ib_b0`` and ``u_ib_b1``. Sample t of channel c is at
+address ``8c + (t mod 32) / 4`` in lane ``t mod 4``. The ingress writes one
+16-bit lane a cycle with the bit mask, so a beat takes four cycles and a
+window 2,048 cycles. The forward time pass reads both macros of a buffer at
+one address, which gives four first-stage pairs (t, t+32).
+
+5.2 Working memory
+------------------
+
+The working memory holds 2,048 complex points of 32 bits in four banks,
+``u_wm0`` to ``u_wm3``. Point (c, f), with ``f' = f mod 32``, is stored in
+bank ``(c + f') mod 4`` at address ``8c + floor(f' / 4)``, in the low half
+for f below 32 and in the high half otherwise. A row access (fixed c) reads
+or writes one word, bins f' and f'+32, with both halves useful. A column
+access (fixed f) reaches channels c and c+1 in two different banks in one
+cycle, and column stores use half-word writes. A load and a store in the same
+cycle use disjoint banks. The sequencer enforces this, and an assertion in
+the bank crossbar fails on any conflict.
+
+5.3 SRAM wrapper
+----------------
+
+Every macro sits in ``fkf_sram``. The wrapper registers every input, ties
+``A_DLY`` to 1 as the macro's datasheet recommends and the BIST inputs to 0,
+and captures ``A_DOUT`` in a register with no logic in between. ``A_MEN``
+passes one gate after its register, which holds it low while ``test_mode`` is
+1, so shifted data never reaches the arrays. The bit mask is driven in
+groups, two per working bank and four per window macro, to save channel
+tracks. Read data is available two cycles after the request.
+
+6 Interfaces
+============
+
+The ports, streams, registers, resets and crossing are specified in the
+interface document. Each stream is registered at the boundary with a
+two-entry skid buffer (``u_win_port``, ``u_tail_port``, ``u_res_port``),
+so no port reaches another port or a deep cone. Each stream's budget applies
+to all of its ports in both directions, so ``win_ready`` has a 3.0 ns output
+delay and ``res_ready`` a 3.8 ns input delay.
+
+7 Clocks, Resets and Modes
+==========================
+
+The two clocks, ``clk`` (7.52 ns) and ``hclk`` (10.0 ns), are asynchronous.
+The only data that cross are the held configuration set, the take flag and
+the status report, each held stable while the other domain captures it with
+an enable from a two-stage synchronizer. The request, acknowledge and
+``COMPUTE_RESET`` indication cross through ``fkf_sync``. The held copies have
+no reset, so a reset in one domain cannot change data that the other domain
+is capturing.
+
+``rst_n`` is asserted asynchronously and released through ``fkf_reset_sync``.
+``hresetn`` is released in step with ``hclk`` by the system, so the fabric
+domain uses it directly and its release is timed as an input (recovery and
+removal) against ``hclk``. This lets the slave take an address phase in the
+first cycle after reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``clk`` and ``hclk`` both
+run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, the reset
+synchronizer is bypassed so that the compute reset comes from its port, and
+SRAM enables are held off. There are eight chains. Seven hold the ``clk``
+registers and one holds the ``hclk`` registers, so no chain crosses a clock
+domain and no lockup latch is needed. No chain ends on a synchronizer's first
+stage. In ``func``, ``scan_en`` and ``test_mode`` are 0 by case analysis.
+
+Clock gating uses ``fkf_clock_gate`` around sg13g2_slgcp_1, with its test
+enable driven by ``scan_en``. Each register-file entry has its own gate, and
+each unit has a gate for its idle state.
+
+8 Physical Plan
+===============
+
+8.1 Outline
+-----------
+
+The die is 1.6:1 with the short edges west and east, and the core is inset
+20 um on every side. Starting utilization is the standard-cell area of the
+scan netlist entering placement plus the macro area, over the core area, and
+it is 53%. The floorplan script computes the die from the measured cell area,
+and every position below from the core edges. The outline is fixed at RTL
+freeze.
+
+8.2 Macros
+----------
+
+The macros are 784.48 um wide and 118.78 um high, with every signal pin on
+Metal2 along the bottom edge. They are placed as one row along the north edge
+and one column along the east edge, each facing its pins to the logic or to a
+channel that opens west. The table gives each macro's lower-left corner, with
+W and H the core's width and height, a 4 um clearance to the core edge,
+10 um between back-to-back macros and 100 um channels.
+
+===========  ===================  ===========  ===========================  =========================
+Instance     Role                 Orientation  Lower-left (um)              Pins face
+===========  ===================  ===========  ===========================  =========================
+``u_wm0``    Working bank 0       R0           (W - 1,582.96, H - 122.78)   South, into the core
+``u_wm1``    Working bank 1       R0           (W - 788.48, H - 122.78)     South, into channel C0
+``u_wm2``    Working bank 2       MX           (W - 788.48, H - 341.56)     North, into channel C0
+``u_wm3``    Working bank 3       R0           (W - 788.48, H - 470.34)     South, into channel C1
+``u_ib_b0``  Window B, time 0-31  MX           (W - 788.48, H - 689.12)     North, into channel C1
+``u_ib_b1``  Window B, time 32-63 R0           (W - 788.48, H - 817.90)     South, into channel C2
+``u_ib_a0``  Window A, time 0-31  MX           (W - 788.48, H - 1,036.68)   North, into channel C2
+``u_ib_a1``  Window A, time 32-63 R0           (W - 788.48, H - 1,165.46)   South, into the south band
+===========  ===================  ===========  ===========================  =========================
+
+Channels C0 to C2 carry the signals of the two macros that face them. At
+about 144 signals a macro, 288 signals need about 87 um of Metal3 and Metal5
+tracks at 70% use, so 100 um leaves room for the wrapper registers.
+
+8.3 Regions and pins
+--------------------
+
+The register file and lane sit in one region at the center north, beside the
+mouths of C0 and C1, with the sequencer next to them. The mask unit sits
+between the lane and the working memory. The ingress sits at the lower west
+beside the ``win_*`` pins and writes the window buffers through the south
+band and C2. The egress sits at the upper west beside the ``tail_*`` and
+``res_*`` pins. Control sits at the south edge west of center, beside the AHB
+pins. Buses that cross the die are registered at both ends.
+
+On the west edge, from north to south, are ``res_*``, ``tail_*``, ``clk`` and
+``rst_n``, then ``win_*``. On the south edge, from west to east, are the
+AHB-Lite ports with ``hclk`` and ``hresetn``, then the test ports. The north
+and east edges have no pins.
+
+8.4 Clock tree
+--------------
+
+``clk`` enters at the middle of the west edge. A trunk of large buffers runs
+east to the center of the logic region and branches by region. IHP's fanout
+limit of 8 applies to the tree, so leaves are clustered by eight. Three
+arrival groups are planned at the slow corner, all within the 2.7 ns cap, as
+the table gives.
+
+========================  ============================  =====================================
+Sinks                     Planned arrival               Reason
+========================  ============================  =====================================
+Core registers            2.2 to 2.5 ns                 Leaves room under the cap
+Stream port registers     2.55 to 2.7 ns                The DMA neighbor balances its port
+                                                        registers to 2.7 ns
+SRAM clock pins           About 1.0 ns ahead of their   SRAM input hold is up to 1.38 ns at
+                          wrapper registers             the slow corner
+========================  ============================  =====================================
+
+Register-to-register hold is fixed in the data paths. ``hclk`` enters on the
+south edge and drives only the control unit.
+
+8.5 Power grid
+--------------
+
+VDD and VSS use Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. The TopMetal1 straps are the block's supply pins, and the chip's
+TopMetal2 grid lands on them. The Metal5 straps also cross the SRAMs' Metal4
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which join VDD and VSS.
+The static drop must stay within 3% on each rail.
+
+8.6 Timing budgets
+------------------
+
+The table gives the paths that set the floorplan and the RTL pipeline at the
+slow corner, with 5% OCV and 225 ps of setup uncertainty.
+
+==============================  =========================================================
+Path                            Budget
+==============================  =========================================================
+SRAM A_DOUT to capture register 5.2 to 5.5 ns clock to output, one buffer, no logic
+Register to SRAM inputs, setup  Register, buffers and channel wire only
+Register to SRAM inputs, hold   Up to 1.38 ns (slow) and 0.64 ns (fast), met by the early
+                                SRAM clock and wrapper delay cells
+Register-file read              Entry flops, 64:1 read multiplexer and operand register
+Lane                            Two cycles for the multiply, one each for the pre-add,
+                                post-add, rounding and write-back
+Register-file write             Result register, 4:1 port select and entry flop
+Stream ports                    3.0 ns (window), 3.4 ns (tail), 3.8 ns (result)
+AHB-Lite ports                  4.0 ns in and 5.0 ns out against ``hclk``
+==============================  =========================================================
+
+9 Size
+======
+
+The first synthesis counts are recorded here with the run that made them.
+
+10 Sign-off Names
+=================
+
+The sign-off level is ``fkf``, configured by the sign-off configuration of
+that name, which includes the specification's locked limits. The modes are
+``func`` and ``shift``, the clocks ``clk`` and ``hclk``, and the resets
+``rst_n`` and ``hresetn``. The testbench's sustained-workload run prints
+``FIGURE cycles_per_block N``, the steady-state count between successive
+blocks, which sign-off records as ``bench_cycles_per_block``.
