@@ -240,8 +240,8 @@ is defined in the specification, section 4.6.
 ``NOTCH_BINn`` holds F in bits 5:0, K in bits 12:8 and ENABLE in bit 31.
 A slot acts on its bin and on the mirror bin ``((64 - F) mod 64, (32 - K) mod
 32)``, which share one smoothed power. The power is measured at the canonical
-member of the pair: (F, K) itself when F is below 32, or F is 0 or 32 and K is
-at most 16, and the mirror otherwise. ``SMOOTH_SHIFT`` sets the smoothing
+member of the pair: (F, K) itself when F is 1 to 31, or when F is 0 or 32
+and K is at most 16, and the mirror otherwise. ``SMOOTH_SHIFT`` sets the smoothing
 factor 2^-SMOOTH_SHIFT. ``NOTCH_THRESHOLD`` is compared with the smoothed power.
 
 3.5 Results in registers
@@ -269,9 +269,13 @@ in reset, ``win_ready`` and ``tail_ready`` are low, ``res_valid`` is low, and
 any block in flight and any partly received window or tail are discarded. The
 fabric registers keep their values, and ``STATUS.COMPUTE_RESET`` reads 1.
 After the release the compute domain runs on the reset values of the
-configuration until it takes a commit. A commit that was pending when
-``rst_n`` was asserted is taken after the release. The DMA neighbor must
-reset its own stream state with ``rst_n``.
+configuration until it takes a commit. A commit that still reads as pending
+when ``rst_n`` is asserted is taken after the release. A commit already taken
+but not yet applied is discarded, and events reported in the last 16 ``hclk``
+cycles before ``rst_n`` can be lost. While the compute domain is in reset,
+``BLOCK_COUNT``, ``NOTCH_POWERn`` and ``NOTCH_ACTIVE`` keep their values, and
+they read the compute domain's reset values within 32 ``hclk`` cycles of the
+release. The DMA neighbor must reset its own stream state with ``rst_n``.
 
 ``hresetn`` resets the fabric domain. It is asserted asynchronously and
 released in step with ``hclk`` by the system, and is used without a

@@ -231,8 +231,9 @@ The mask depends only on Fa and Ka, so ``M(f, k) = M(-f, -k)``, row f = 32
 and column k = 16 included, and the output stays real.
 
 A notch slot whose new smoothed power exceeds ``NOTCH_THRESHOLD`` zeroes its
-canonical bin and the mirror bin in that block. The canonical bin has f of at
-most 32, and frequencies are processed in ascending order, so the decision
+canonical bin and the mirror bin in that block. The canonical bin is (f, k)
+itself when f is 1 to 31, or when f is 0 or 32 and k is at most 16, and the
+mirror otherwise. It has f of at most 32, and frequencies are processed in ascending order, so the decision
 is always made before the mirror frequency ``64 - f``. For f = 0 and 32 both
 bins are in one frequency, and the decision is made before either is
 written.

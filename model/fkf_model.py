@@ -224,7 +224,7 @@ def mirror(f, k):
 
 
 def canonical(f, k):
-    if f < 32 or (f in (0, 32) and k <= 16):
+    if 0 < f < 32 or (f in (0, 32) and k <= 16):
         return f, k
     return mirror(f, k)
 

@@ -1,0 +1,546 @@
+// ============================================================================
+// fkf_control.sv: AHB-Lite registers, commit and status crossing
+// ============================================================================
+
+module fkf_control (
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         hsel,
+  input  logic [11:0]  haddr,
+  input  logic [1:0]   htrans,
+  input  logic         hwrite,
+  input  logic [2:0]   hsize,
+  input  logic [31:0]  hwdata,
+  input  logic         hready,
+  output logic         hreadyout,
+  output logic [31:0]  hrdata,
+  output logic         hresp,
+  input  logic         clk,
+  input  logic         rst_sync_n,
+  input  logic         scan_en,
+  input  logic         cfg_apply,
+  output logic [15:0]  cfg_vel_lo,
+  output logic [15:0]  cfg_vel_hi,
+  output logic [3:0]   cfg_smooth_shift,
+  output logic [31:0]  cfg_threshold,
+  output logic [7:0]   cfg_notch_enable,
+  output logic [47:0]  cfg_notch_f,
+  output logic [39:0]  cfg_notch_k,
+  input  logic         event_win_framing,
+  input  logic         event_tail_framing,
+  input  logic         event_xform_sat,
+  input  logic         event_output_sat,
+  input  logic         block_done,
+  input  logic [255:0] notch_power,
+  input  logic [7:0]   notch_active
+);
+
+  // Register word indices
+  localparam logic [4:0]  INDEX_ID          = 5'd0;
+  localparam logic [4:0]  INDEX_COMMIT      = 5'd1;
+  localparam logic [4:0]  INDEX_STATUS      = 5'd2;
+  localparam logic [4:0]  INDEX_BLOCK_COUNT = 5'd3;
+  localparam logic [4:0]  INDEX_VEL_LO      = 5'd4;
+  localparam logic [4:0]  INDEX_VEL_HI      = 5'd5;
+  localparam logic [4:0]  INDEX_NOTCH_CTRL  = 5'd6;
+  localparam logic [4:0]  INDEX_THRESHOLD   = 5'd7;
+
+  // Groups of eight words
+  localparam logic [1:0]  GROUP_CONTROL     = 2'd0;
+  localparam logic [1:0]  GROUP_BIN         = 2'd1;
+  localparam logic [1:0]  GROUP_POWER       = 2'd2;
+  localparam logic [1:0]  GROUP_ACTIVE      = 2'd3;
+
+  // Constants
+  localparam logic [31:0] ID_VALUE          = 32'h464B_0001;
+  localparam logic [2:0]  SIZE_WORD         = 3'b010;
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+
+  // Fabric side
+  logic         transfer;
+  logic [4:0]   address_index;
+  logic         address_mapped;
+  logic         address_read_only;
+  logic         transfer_error;
+  logic         data_write;
+  logic [4:0]   data_index;
+  logic         write_done;
+  logic         write_commit;
+  logic         write_status;
+  logic         write_vel_lo;
+  logic         write_vel_hi;
+  logic         write_notch_ctrl;
+  logic         write_threshold;
+  logic [7:0]   write_bin;
+  logic         error_first;
+  logic         commit_wait;
+
+  logic [15:0]  fabric_vel_lo;
+  logic [15:0]  fabric_vel_hi;
+  logic [3:0]   fabric_smooth_shift;
+  logic [31:0]  fabric_threshold;
+  logic [7:0]   fabric_notch_enable;
+  logic [47:0]  fabric_notch_f;
+  logic [39:0]  fabric_notch_k;
+  logic [15:0]  vel_lo_next;
+  logic [15:0]  vel_hi_next;
+  logic [3:0]   smooth_shift_next;
+  logic [31:0]  threshold_next;
+  logic [7:0]   notch_enable_next;
+  logic [47:0]  notch_f_next;
+  logic [39:0]  notch_k_next;
+
+  logic         commit_pending;
+  logic         commit_pending_next;
+  logic         commit_waiting;
+  logic         commit_set;
+  logic         request_seen;
+  logic         acknowledge;
+  logic         acknowledge_next;
+  logic         handshake_start;
+  logic         take;
+  logic         compute_alive_seen;
+
+  logic [3:0]   status_sticky;
+  logic [3:0]   status_sticky_next;
+  logic [3:0]   status_clear;
+  logic         report_fresh;
+  logic [3:0]   fabric_events;
+  logic [15:0]  fabric_block_count;
+  logic [255:0] fabric_notch_power;
+  logic [7:0]   fabric_notch_active;
+
+  logic [31:0]  read_control;
+  logic [31:0]  read_bin;
+  logic [31:0]  read_value;
+  logic [2:0]   read_slot;
+
+  logic         hclk_held;
+  logic [15:0]  held_vel_lo;
+  logic [15:0]  held_vel_hi;
+  logic [3:0]   held_smooth_shift;
+  logic [31:0]  held_threshold;
+  logic [7:0]   held_notch_enable;
+  logic [47:0]  held_notch_f;
+  logic [39:0]  held_notch_k;
+
+  // Compute side
+  logic         acknowledge_seen;
+  logic         request;
+  logic         report_load;
+  logic         take_load;
+  logic         take_sampled;
+  logic         take_captured;
+  logic         request_drop;
+  logic         staged_load;
+  logic         staged_valid;
+  logic         working_load;
+  logic         compute_alive;
+
+  logic [3:0]   compute_events;
+  logic [3:0]   event_accum;
+  logic [3:0]   event_gathered;
+  logic [15:0]  block_count;
+  logic [255:0] last_notch_power;
+  logic [7:0]   last_notch_active;
+  logic [3:0]   report_events;
+  logic [15:0]  report_block_count;
+  logic [255:0] report_notch_power;
+  logic [7:0]   report_notch_active;
+
+  logic         clk_report;
+  logic         clk_staged;
+  logic [15:0]  staged_vel_lo;
+  logic [15:0]  staged_vel_hi;
+  logic [3:0]   staged_smooth_shift;
+  logic [31:0]  staged_threshold;
+  logic [7:0]   staged_notch_enable;
+  logic [47:0]  staged_notch_f;
+  logic [39:0]  staged_notch_k;
+  logic [47:0]  canonical_f;
+  logic [39:0]  canonical_k;
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite address phase
+  // --------------------------------------------------------------------------
+
+  assign transfer = hsel & hready & htrans[1];
+  assign address_index = haddr[6:2];
+
+  // Map decode
+  assign address_mapped = (haddr[11:7] == 5'd0) & ((address_index[4:3] != GROUP_ACTIVE) | (address_index[2:0] == 3'd0));
+  assign address_read_only = (address_index == INDEX_ID) | (address_index == INDEX_BLOCK_COUNT) | (address_index[4:3] == GROUP_POWER) | (address_index[4:3] == GROUP_ACTIVE);
+  assign transfer_error = (hsize != SIZE_WORD) | (haddr[1:0] != 2'b00) | ~address_mapped | (hwrite & address_read_only);
+
+  // Response state
+  assign error_first = hresp & ~hreadyout;
+  assign commit_wait = data_write & ~hreadyout;
+
+  // A COMMIT write waits while the handshake holds the held set. The wait
+  // decision uses the next acknowledge value, so hreadyout stays a flop.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hreadyout  <= 1'b1;
+      hresp      <= 1'b0;
+      data_write <= 1'b0;
+      data_index <= INDEX_ID;
+    end else if (error_first) begin
+      hreadyout  <= 1'b1;
+    end else if (commit_wait) begin
+      hreadyout  <= ~acknowledge_next;
+    end else if (transfer && transfer_error) begin
+      hreadyout  <= 1'b0;
+      hresp      <= 1'b1;
+      data_write <= 1'b0;
+    end else if (transfer) begin
+      hreadyout  <= ~(hwrite & (address_index == INDEX_COMMIT) & acknowledge_next);
+      hresp      <= 1'b0;
+      data_write <= hwrite;
+      data_index <= address_index;
+    end else begin
+      hresp      <= 1'b0;
+      data_write <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite data phase writes
+  // --------------------------------------------------------------------------
+
+  assign write_done = data_write & hreadyout;
+  assign write_commit = write_done & (data_index == INDEX_COMMIT);
+  assign write_status = write_done & (data_index == INDEX_STATUS);
+  assign write_vel_lo = write_done & (data_index == INDEX_VEL_LO);
+  assign write_vel_hi = write_done & (data_index == INDEX_VEL_HI);
+  assign write_notch_ctrl = write_done & (data_index == INDEX_NOTCH_CTRL);
+  assign write_threshold = write_done & (data_index == INDEX_THRESHOLD);
+
+  // Next values, also read back in the same cycle
+  assign vel_lo_next = write_vel_lo ? hwdata[15:0] : fabric_vel_lo;
+  assign vel_hi_next = write_vel_hi ? hwdata[15:0] : fabric_vel_hi;
+  assign smooth_shift_next = write_notch_ctrl ? hwdata[3:0] : fabric_smooth_shift;
+  assign threshold_next = write_threshold ? hwdata : fabric_threshold;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_bin
+    assign write_bin[slot] = write_done & (data_index == {GROUP_BIN, 3'(slot)});
+    assign notch_enable_next[slot] = write_bin[slot] ? hwdata[31] : fabric_notch_enable[slot];
+    assign notch_f_next[6*slot +: 6] = write_bin[slot] ? hwdata[5:0] : fabric_notch_f[6*slot +: 6];
+    assign notch_k_next[5*slot +: 5] = write_bin[slot] ? hwdata[12:8] : fabric_notch_k[5*slot +: 5];
+  end
+
+  // Configuration registers
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_vel_lo       <= 16'h0000;
+      fabric_vel_hi       <= 16'hFFFF;
+      fabric_smooth_shift <= 4'd0;
+      fabric_threshold    <= 32'hFFFF_FFFF;
+      fabric_notch_enable <= 8'd0;
+      fabric_notch_f      <= 48'd0;
+      fabric_notch_k      <= 40'd0;
+    end else begin
+      fabric_vel_lo       <= vel_lo_next;
+      fabric_vel_hi       <= vel_hi_next;
+      fabric_smooth_shift <= smooth_shift_next;
+      fabric_threshold    <= threshold_next;
+      fabric_notch_enable <= notch_enable_next;
+      fabric_notch_f      <= notch_f_next;
+      fabric_notch_k      <= notch_k_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Commit and handshake, fabric side
+  // --------------------------------------------------------------------------
+
+  fkf_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign handshake_start = request_seen & ~acknowledge;
+  assign acknowledge_next = handshake_start | (acknowledge & request_seen);
+
+  // A COMMIT write that completes on the edge raising acknowledge is taken by
+  // that handshake. Its held set settles a full clk period before the compute
+  // side samples it, and deferring the handshake instead would let
+  // back-to-back COMMIT writes hold it off.
+  assign commit_set = write_commit & hwdata[0];
+  assign commit_waiting = commit_pending | commit_set;
+  assign commit_pending_next = commit_waiting & ~handshake_start;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      acknowledge    <= 1'b0;
+      commit_pending <= 1'b0;
+    end else begin
+      acknowledge    <= acknowledge_next;
+      commit_pending <= commit_pending_next;
+    end
+  end
+
+  // Take flag crosses as held data, without reset
+  always_ff @(posedge hclk) begin
+    if (handshake_start) begin
+      take <= commit_waiting;
+    end
+  end
+
+  // Held set, without reset
+  fkf_clock_gate u_held_gate (
+    .clk       (hclk),
+    .enable    (commit_set),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_held)
+  );
+
+  always_ff @(posedge hclk_held) begin
+    held_vel_lo       <= fabric_vel_lo;
+    held_vel_hi       <= fabric_vel_hi;
+    held_smooth_shift <= fabric_smooth_shift;
+    held_threshold    <= fabric_threshold;
+    held_notch_enable <= fabric_notch_enable;
+    held_notch_f      <= fabric_notch_f;
+    held_notch_k      <= fabric_notch_k;
+  end
+
+  // --------------------------------------------------------------------------
+  // Status and results, fabric side
+  // --------------------------------------------------------------------------
+
+  fkf_sync #(
+    .WIDTH (1)
+  ) u_alive_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (compute_alive),
+    .q     (compute_alive_seen)
+  );
+
+  // Report capture. Banks with a reset stay on the free-running clock,
+  // because a gated clock would not apply a reset held from power-up in
+  // simulation.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_events       <= 4'd0;
+      fabric_block_count  <= 16'd0;
+      fabric_notch_power  <= 256'd0;
+      fabric_notch_active <= 8'd0;
+    end else if (handshake_start) begin
+      fabric_events       <= report_events;
+      fabric_block_count  <= report_block_count;
+      fabric_notch_power  <= report_notch_power;
+      fabric_notch_active <= report_notch_active;
+    end
+  end
+
+  // Sticky status, set one cycle after capture
+  assign status_clear = {4{write_status}} & hwdata[5:2];
+  assign status_sticky_next = (status_sticky & ~status_clear) | ({4{report_fresh}} & fabric_events);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      report_fresh  <= 1'b0;
+      status_sticky <= 4'd0;
+    end else begin
+      report_fresh  <= handshake_start;
+      status_sticky <= status_sticky_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  assign read_slot = address_index[2:0];
+
+  always_comb begin
+    case (read_slot)
+      3'd0: read_control = ID_VALUE;
+      3'd1: read_control = {31'd0, commit_waiting};
+      3'd2: read_control = {26'd0, status_sticky_next, commit_waiting, ~compute_alive_seen};
+      3'd3: read_control = {16'd0, fabric_block_count};
+      3'd4: read_control = {16'd0, vel_lo_next};
+      3'd5: read_control = {16'd0, vel_hi_next};
+      3'd6: read_control = {28'd0, smooth_shift_next};
+      3'd7: read_control = threshold_next;
+    endcase
+  end
+
+  assign read_bin = {notch_enable_next[read_slot], 18'd0, notch_k_next[5*read_slot +: 5], 2'd0, notch_f_next[6*read_slot +: 6]};
+
+  // Offsets past NOTCH_ACTIVE end in ERROR, so their data is free
+  always_comb begin
+    case (address_index[4:3])
+      GROUP_CONTROL: read_value = read_control;
+      GROUP_BIN:     read_value = read_bin;
+      GROUP_POWER:   read_value = fabric_notch_power[32*read_slot +: 32];
+      GROUP_ACTIVE:  read_value = {24'd0, fabric_notch_active};
+    endcase
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= 32'd0;
+    end else if (transfer && !hwrite) begin
+      hrdata <= read_value;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Handshake, compute side
+  // --------------------------------------------------------------------------
+
+  fkf_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  // Raise, take, stage and drop. The snapshot waits for compute_alive
+  // because request and acknowledge_seen both read 0 in reset, and the
+  // report must not change while the fabric side may still capture it.
+  assign report_load = compute_alive & ~request & ~acknowledge_seen;
+  assign take_load = request & acknowledge_seen & ~take_sampled;
+  assign request_drop = request & acknowledge_seen & take_sampled;
+  assign staged_load = request_drop & take_captured;
+  assign working_load = cfg_apply & staged_valid;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      request       <= 1'b0;
+      take_sampled  <= 1'b0;
+      compute_alive <= 1'b0;
+    end else begin
+      request       <= report_load | (request & ~request_drop);
+      take_sampled  <= take_load;
+      compute_alive <= 1'b1;
+    end
+  end
+
+  // The take flag is sampled one cycle before it is used, so that only a
+  // synchronizer output qualifies each captured crossing signal.
+  always_ff @(posedge clk) begin
+    if (take_load) begin
+      take_captured <= take;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      staged_valid <= 1'b0;
+    end else if (staged_load) begin
+      staged_valid <= 1'b1;
+    end else if (cfg_apply) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  // Staged set, without reset
+  fkf_clock_gate u_staged_gate (
+    .clk       (clk),
+    .enable    (staged_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_staged)
+  );
+
+  always_ff @(posedge clk_staged) begin
+    staged_vel_lo       <= held_vel_lo;
+    staged_vel_hi       <= held_vel_hi;
+    staged_smooth_shift <= held_smooth_shift;
+    staged_threshold    <= held_threshold;
+    staged_notch_enable <= held_notch_enable;
+    staged_notch_f      <= held_notch_f;
+    staged_notch_k      <= held_notch_k;
+  end
+
+  // --------------------------------------------------------------------------
+  // Working set
+  // --------------------------------------------------------------------------
+
+  // Canonical bin of each slot
+  for (genvar slot = 0; slot < 8; slot++) begin : g_canonical
+    logic [5:0] frequency;
+    logic [4:0] wavenumber;
+    logic       direct;
+
+    assign frequency = staged_notch_f[6*slot +: 6];
+    assign wavenumber = staged_notch_k[5*slot +: 5];
+    assign direct = ((frequency[4:0] != 5'd0) & ~frequency[5]) | ((frequency[4:0] == 5'd0) & (wavenumber <= 5'd16));
+    assign canonical_f[6*slot +: 6] = direct ? frequency : 6'd0 - frequency;
+    assign canonical_k[5*slot +: 5] = direct ? wavenumber : 5'd0 - wavenumber;
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      cfg_vel_lo       <= 16'h0000;
+      cfg_vel_hi       <= 16'hFFFF;
+      cfg_smooth_shift <= 4'd0;
+      cfg_threshold    <= 32'hFFFF_FFFF;
+      cfg_notch_enable <= 8'd0;
+      cfg_notch_f      <= 48'd0;
+      cfg_notch_k      <= 40'd0;
+    end else if (working_load) begin
+      cfg_vel_lo       <= staged_vel_lo;
+      cfg_vel_hi       <= staged_vel_hi;
+      cfg_smooth_shift <= staged_smooth_shift;
+      cfg_threshold    <= staged_threshold;
+      cfg_notch_enable <= staged_notch_enable;
+      cfg_notch_f      <= canonical_f;
+      cfg_notch_k      <= canonical_k;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Events and results, compute side
+  // --------------------------------------------------------------------------
+
+  assign compute_events = {event_output_sat, event_xform_sat, event_tail_framing, event_win_framing};
+  assign event_gathered = event_accum | compute_events;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      event_accum <= 4'd0;
+    end else begin
+      event_accum <= {4{~report_load}} & event_gathered;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      block_count       <= 16'd0;
+      last_notch_power  <= 256'd0;
+      last_notch_active <= 8'd0;
+    end else if (block_done) begin
+      block_count       <= block_count + 16'd1;
+      last_notch_power  <= notch_power;
+      last_notch_active <= notch_active;
+    end
+  end
+
+  // Report snapshot, without reset, taken as the request rises
+  fkf_clock_gate u_report_gate (
+    .clk       (clk),
+    .enable    (report_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_report)
+  );
+
+  always_ff @(posedge clk_report) begin
+    report_events       <= event_gathered;
+    report_block_count  <= block_count;
+    report_notch_power  <= last_notch_power;
+    report_notch_active <= last_notch_active;
+  end
+
+endmodule
