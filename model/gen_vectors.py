@@ -165,13 +165,16 @@ def case_extremes(rng):
 
 
 def case_fan(rng):
-    bins = [(9, 3), (0, 5), (32, 16), (50, 27), (3, 0), (0, 16), (20, 10), (32, 4)]
+    bins = [(9, 3), (0, 5), (32, 16), (50, 27), (3, 0), (0, 20), (20, 10), (32, 28)]
     waves = [bin_tone(f, k, 1500, 0.3 * s) for s, (f, k) in enumerate(bins)]
     waves.append((4000, 0.08, 0.01, 0.0))
     signal = plane_waves(model.HOP * 4, waves, 300, rng)
-    config = model.Config(vel_lo=300, vel_hi=2600, smooth_shift=2, threshold=0x60000,
-                          bins=[model.notch_register(f, k) for f, k in bins])
-    return [Block(window_at(signal, b), config, flags=FLAG_COMMIT if b == 0 else 0) for b in range(3)]
+    registers = [model.notch_register(f, k) for f, k in bins]
+    fan = model.Config(vel_lo=300, vel_hi=2600, smooth_shift=2, threshold=0x60000, bins=registers)
+    open_fan = model.Config(smooth_shift=2, threshold=0x60000, bins=registers)
+    return [Block(window_at(signal, 0), fan, flags=FLAG_COMMIT),
+            Block(window_at(signal, 1), open_fan, flags=FLAG_COMMIT),
+            Block(window_at(signal, 2), open_fan)]
 
 
 def case_sections(rng):
@@ -248,7 +251,7 @@ CASES = [
     ("workload", case_workload, "sustained workload with a fan and one notch"),
     ("stalls", case_stalls, "random data for random stalls on every stream"),
     ("extremes", case_extremes, "full-scale tone, square wave, zero block, full scale with a loud tail"),
-    ("fan", case_fan, "fan with edge gain and all eight notch slots"),
+    ("fan", case_fan, "fan with edge gain, then all eight notch slots with the fan open"),
     ("sections", case_sections, "two interleaved sections, one with a tone"),
     ("notchmove", case_notchmove, "notch slot moved to another bin"),
     ("ahb", case_ahb, "register traffic without commit across block starts"),
