@@ -206,9 +206,12 @@ def case_ahb(rng):
 def case_commit(rng):
     signal = plane_waves(model.HOP * 4, [(5000, 0.06, 0.1, 0.0), bin_tone(4, 4, 3000)], 500, rng)
     first = model.Config(vel_lo=100, vel_hi=900, bins=[model.notch_register(4, 4)], threshold=1 << 20)
+    mirrored = [(33, 0), (40, 3), (45, 10), (50, 16), (55, 1), (60, 7), (63, 12), (34, 15)]
     second = model.Config(vel_lo=600, vel_hi=5000, smooth_shift=3, threshold=1 << 18,
-                          bins=[model.notch_register(4, 4), model.notch_register(60, 28)])
-    third = model.Config(vel_lo=0, vel_hi=400)
+                          bins=[model.notch_register(f, k) for f, k in mirrored])
+    rows = [(0, 17), (0, 20), (0, 31), (32, 17), (32, 24), (32, 31), (0, 25), (32, 20)]
+    third = model.Config(vel_lo=0, vel_hi=400, threshold=0,
+                         bins=[model.notch_register(f, k) for f, k in rows])
     return [Block(window_at(signal, 0), first, flags=FLAG_COMMIT),
             Block(window_at(signal, 1), second, flags=FLAG_COMMIT),
             Block(window_at(signal, 2), third, flags=FLAG_COMMIT)]
@@ -217,10 +220,12 @@ def case_commit(rng):
 def case_rstn(rng):
     signal = plane_waves(model.HOP * 4, [(7000, 0.09, 0.05, 0.0)], 600, rng)
     config = fan_config()
+    # After the second reset no commit is made, so the last block runs on
+    # the reset values of the configuration.
     return [Block(window_at(signal, 0), config, flags=FLAG_COMMIT),
             Block(window_at(signal, 1), config, flags=FLAG_DISCARD),
             Block(window_at(signal, 1), config, flags=FLAG_DISCARD | FLAG_COMMIT),
-            Block(window_at(signal, 1), config, flags=FLAG_COMMIT)]
+            Block(window_at(signal, 1), model.Config())]
 
 
 def case_hresetn(rng):
@@ -256,7 +261,7 @@ CASES = [
     ("notchmove", case_notchmove, "notch slot moved to another bin"),
     ("ahb", case_ahb, "register traffic without commit across block starts"),
     ("commit", case_commit, "commits, the second while the first is taken"),
-    ("rstn", case_rstn, "compute reset in mid-window and in mid-block"),
+    ("rstn", case_rstn, "compute reset in mid-window and in mid-block, then reset values"),
     ("hresetn", case_hresetn, "fabric reset in mid-traffic"),
     ("framing", case_framing, "early and late window and tail last"),
     ("taildelay", case_taildelay, "tail held behind the window stream, pass-through"),
