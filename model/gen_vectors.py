@@ -172,9 +172,14 @@ def case_fan(rng):
     registers = [model.notch_register(f, k) for f, k in bins]
     fan = model.Config(vel_lo=300, vel_hi=2600, smooth_shift=2, threshold=0x60000, bins=registers)
     open_fan = model.Config(smooth_shift=2, threshold=0x60000, bins=registers)
+    # The last block moves every slot to a bin whose index bits are the
+    # complement of its first bin, with every notch engaged.
+    moved = [(22, 28), (31, 26), (1, 15), (17, 26), (28, 31), (30, 19), (11, 21), (2, 27)]
+    complement = model.Config(smooth_shift=2, threshold=0,
+                              bins=[model.notch_register(f, k) for f, k in moved])
     return [Block(window_at(signal, 0), fan, flags=FLAG_COMMIT),
             Block(window_at(signal, 1), open_fan, flags=FLAG_COMMIT),
-            Block(window_at(signal, 2), open_fan)]
+            Block(window_at(signal, 2), complement, flags=FLAG_COMMIT)]
 
 
 def case_sections(rng):
