@@ -1,0 +1,69 @@
+# ==========================================================================
+# flow.mk: tool commands for synthesis, layout and equivalence
+# ==========================================================================
+
+THREADS  ?= 8
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+
+VIEWS      := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM       := RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_CELLS := $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM  := $(VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# gatesyn reads the SDC with the sign-off helper it sources, from
+# /opt/signoff. Its log goes beside the netlist.
+define synthesize
+	mkdir -p $(1)
+	$(GATESYN) tools/synth.tcl $(1) $(2) constraints/fkf_func.sdc $(RTL_FILES) \
+	    > $(1)/synth.log 2>&1 || (tail -40 $(1)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(1)/synth.log || true
+endef
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+# The stock flow runs each stage by its do- target, so this Makefile keeps
+# the dependencies and the flow never redoes a stage that is up to date.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(abspath $(FLOW_DIR)) \
+           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# A script on a saved stage, with its log beside the result.
+# $(1) script, $(2) log, then variables for the script.
+define layout_script
+	$(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	    || (tail -40 $(2); exit 1)
+endef
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+# eqcheck refuses links and inputs in its working folder, so it runs in the
+# real build folder with its inputs one folder below. The scan outputs are
+# taken off both sides and scan_en is held at 0.
+EQ_DIR := $(realpath $(BUILD))/eqcheck
+
+define equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top fkf -G LANES=$(LANES) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
+	    -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	    -e '/^module fkf/,/);/s/\bscan_out,\s*//' \
+	    $(1) > $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@LIB_CELLS@|$(SLOW_CELLS)|' -e 's|@LIB_SRAM@|$(SLOW_SRAM)|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -20 eqcheck.log; exit $$status
+endef
