@@ -1,0 +1,157 @@
+# ==========================================================================
+# Makefile: synthesis, layout stages, checks and sign-off of fkf
+# ==========================================================================
+
+LANES ?= 1
+BUILD := build
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+                || cat rtl/files.f)
+
+SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
+NETLIST   := $(SYNTH_DIR)/fkf.v
+FLOW_DIR  := $(BUILD)/flow
+RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/fkf/base
+REPORTS   := $(FLOW_DIR)/reports/ihp-sg13g2/fkf/base
+LOGS      := $(FLOW_DIR)/logs/ihp-sg13g2/fkf/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/flow.mk
+
+export LANES
+
+.PHONY: synth synth-lanes floorplan place ci-flow equivalence early check-floorplan \
+        test-check-floorplan timing clean-flow
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) constraints/fkf_func.sdc tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR),$(LANES))
+
+# Both sizes of the lane count, for the cell count of each.
+synth-lanes:
+	$(MAKE) synth LANES=1
+	$(MAKE) synth LANES=2
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+floorplan: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/floorplan.def
+
+$(RESULTS)/1_synth.odb: $(NETLIST) constraints/fkf_func.sdc flow/config.mk
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/fkf_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl flow/floorplan_final.tcl \
+                              flow/pins.tcl flow/scan_replace.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/floorplan.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+place: $(RESULTS)/3_6_place_repair_timing.odb $(FLOW_DIR)/placed.def
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Setup repair with placement wires, so that the placed timing is read with
+# the clock at its period. The stage's log does not carry the script's exit
+# status, so the result is removed first and must be written again.
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb flow/repair_setup.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_setup.tcl RUN_LOG_NAME_STEM=3_6_place_repair_setup
+	test -f $@
+
+# ==========================================================================
+# DEF and netlists of saved stages
+# ==========================================================================
+
+$(FLOW_DIR)/floorplan.def: $(RESULTS)/2_floorplan.odb
+	$(call layout_script,flow/write_def.tcl,$(LOGS)/write_floorplan_def.log,\
+	    STAGE_ODB=$< STAGE_DEF=$@ STAGE_VERILOG=$(FLOW_DIR)/floorplan.v)
+
+$(FLOW_DIR)/global.def: $(RESULTS)/3_3_place_gp.odb
+	$(call layout_script,flow/write_def.tcl,$(LOGS)/write_global_def.log,\
+	    STAGE_ODB=$< STAGE_DEF=$@ STAGE_VERILOG=$(FLOW_DIR)/global.v)
+
+$(FLOW_DIR)/placed.def: $(RESULTS)/3_6_place_repair_timing.odb
+	$(call layout_script,flow/write_def.tcl,$(LOGS)/write_placed_def.log,\
+	    STAGE_ODB=$< STAGE_DEF=$@ STAGE_VERILOG=$(FLOW_DIR)/placed.v)
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# The flow through global placement, held to its constraints, macros,
+# supplies and floorplan targets. An SDC name that matches nothing is a
+# warning while the SDC is read, so the log is searched for it.
+ci-flow: $(FLOW_DIR)/global.def $(FLOW_DIR)/floorplan.def
+	$(call layout_script,flow/ci_checks.tcl,$(LOGS)/ci_checks.log,\
+	    STAGE_ODB=$(RESULTS)/3_3_place_gp.odb STAGE_SDC=constraints/fkf_func.sdc \
+	    SLOW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)")
+	! grep -E 'not found|does nothing' $(LOGS)/ci_checks.log
+	grep 'CHECKS:' $(LOGS)/ci_checks.log
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/global.def \
+	    --floorplan-def $(FLOW_DIR)/floorplan.def --config flow/config.mk --global-placement
+
+check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def \
+	    --floorplan-def $(FLOW_DIR)/floorplan.def --config flow/config.mk
+
+# The floorplan check must reject a layout with u_wm2 unmirrored, a port on
+# the north edge and a chain that ends on a synchronizer's first stage.
+test-check-floorplan:
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	    --floorplan-def tests/cases/bad_floorplan.def --config flow/config.mk \
+	    > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
+	grep -q 'FAIL: u_wm2 orientation N (expected FS)' $(BUILD)/bad_floorplan.txt
+	grep -q 'FAIL: 1 ports on the north edge' $(BUILD)/bad_floorplan.txt
+	grep -q "FAIL: chain 7 does not end on a synchronizer's first stage" $(BUILD)/bad_floorplan.txt
+	@echo "floorplan check rejects the bad case"
+
+timing: $(RESULTS)/3_6_place_repair_timing.odb
+	$(call layout_script,flow/report_timing.tcl,$(REPORTS)/placed_timing.txt,\
+	    STAGE_ODB=$< STAGE_SDC=constraints/fkf_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)")
+	grep -E '^(tns|wns|worst slack)' $(REPORTS)/placed_timing.txt
+
+equivalence: $(FLOW_DIR)/global.def
+	$(call equivalence,$(FLOW_DIR)/global.v)
+
+early: $(FLOW_DIR)/placed.def
+	signoff run signoff/fkf.toml --early $(FLOW_DIR)/placed.def
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
