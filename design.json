@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fkf_func.sdc",
-      "constraints/fkf_shift.sdc"
+      "constraints/fkf_func.sdc"
     ]
   },
   "goal": {

@@ -34,3 +34,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement"
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "compute reset, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so the port drives the compute reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.request", "u_control.acknowledge", "u_control.compute_alive"]
+reason = "request, acknowledge and alive flags of the configuration and status handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.held_*", "u_control.take", "u_control.report_*"]
+reason = "held configuration, take flag and status report, held stable while the handshake that enables their capture runs"
