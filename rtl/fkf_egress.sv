@@ -364,7 +364,15 @@ module fkf_egress (
 
   always_ff @(posedge output_clk) begin
     res_data <= header_sending ? result_word : {sum_sample[1], sum_sample[0], half_beat};
-    res_last <= ~header_sending & scaled_final;
+  end
+
+  // The last flag is reset and clocked ungated, so it is known from reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else if (output_load) begin
+      res_last <= ~header_sending & scaled_final;
+    end
   end
 
   assign block_done = res_valid & res_ready & res_last;

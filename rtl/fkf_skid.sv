@@ -47,12 +47,19 @@ module fkf_skid #(
   // Entries
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (output_open) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (in_ready) begin
-      spare_data <= in_data;
+  // Entries are reset too, so that the port's data and last are known from
+  // reset on and never read as unknown while valid is low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data   <= '0;
+      spare_data <= '0;
+    end else begin
+      if (output_open) begin
+        out_data <= spare_valid ? spare_data : in_data;
+      end
+      if (in_ready) begin
+        spare_data <= in_data;
+      end
     end
   end
 
