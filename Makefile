@@ -20,7 +20,7 @@ include tools/flow.mk
 
 export LANES
 
-.PHONY: synth synth-lanes floorplan place ci-flow equivalence early check-floorplan \
+.PHONY: synth synth-lanes floorplan place cts ci-flow equivalence early check-floorplan \
         test-check-floorplan timing clean-flow
 
 # ==========================================================================
@@ -95,6 +95,21 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb flow/repair_setup
 	test -f $@
 
 # ==========================================================================
+# Clock tree
+# ==========================================================================
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl flow/post_cts.tcl \
+                        constraints/fkf_func.sdc
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -f $@
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
+	$(ORFS) do-4_cts
+
+# ==========================================================================
 # DEF and netlists of saved stages
 # ==========================================================================
 
@@ -155,3 +170,5 @@ early: $(FLOW_DIR)/placed.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+include scripts/checks.mk

@@ -1,0 +1,183 @@
+# ==========================================================================
+# clock_report.tcl: clock arrival at every sink, slow corner
+# ==========================================================================
+
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(STAGE_ODB)
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set limit    $::env(CLOCK_LIMIT_NS)
+set failures 0
+
+proc fail {text} {
+    upvar #0 failures failures
+    puts "CLOCK FAIL: $text"
+    incr failures
+}
+
+# ==========================================================================
+# Tree
+# ==========================================================================
+
+# Before the tree is built the clk port drives its sinks through bare nets,
+# and the arrivals below are only the estimate of those nets.
+set root_loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_ports clk]] \
+                    -filter "direction == input"]]
+puts "clk port drives $root_loads pins"
+if {$root_loads > 8} {
+    fail "no clock tree on clk in $::env(STAGE_ODB)"
+}
+
+# ==========================================================================
+# Sinks
+# ==========================================================================
+
+# Arrivals are the late rising ones, with the SDC's derates.
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        fail "no arrival at [get_full_name $pin]"
+        return 0.0
+    }
+    return $value
+}
+
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist" *]
+set sram_pins {}
+foreach sram $srams {
+    lappend sram_pins [get_pins -of_objects $sram -filter "name == A_CLK"]
+}
+
+set groups [dict create port {} core {} sram {} hclk {}]
+set wrappers [dict create]
+set sinks [open $::env(CLOCK_SINKS) w]
+puts $sinks "pin\tclock\tgroup\tarrival_ns"
+
+proc record {pin clock group value} {
+    upvar #0 sinks sinks groups groups
+    puts $sinks [format "%s\t%s\t%s\t%.4f" [get_full_name $pin] $clock $group $value]
+    dict lappend groups $group $value
+}
+
+foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[regexp {/A_CLK$} $name]} {
+        continue
+    }
+    set value [arrival $pin]
+    if {[regexp {^u_(win|tail|res)_port\.} $name]} {
+        record $pin clk port $value
+    } else {
+        record $pin clk core $value
+    }
+    if {[regexp {^(u_\w+\.u_(ib|wm)\w+)\.} $name -> wrapper]} {
+        dict lappend wrappers $wrapper $value
+    }
+}
+
+foreach pin $sram_pins {
+    record $pin clk sram [arrival $pin]
+}
+
+foreach pin [all_registers -clock hclk -clock_pins] {
+    record $pin hclk hclk [arrival $pin]
+}
+close $sinks
+
+# ==========================================================================
+# Groups
+# ==========================================================================
+
+proc statistics {values} {
+    set count [llength $values]
+    set low   [tcl::mathfunc::min {*}$values]
+    set high  [tcl::mathfunc::max {*}$values]
+    set mean  [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+    list $count $low $high $mean [expr {$high - $low}]
+}
+
+set titles [dict create \
+    port "Stream port registers" \
+    core "Core registers" \
+    sram "SRAM clock pins" \
+    hclk "hclk registers"]
+set plans [dict create port {2.55 2.70} core {2.20 2.50} sram {} hclk {}]
+
+puts ""
+puts [format "%-24s %6s %7s %7s %7s %7s  %s" Group Sinks Min Max Mean Skew Plan]
+dict for {group title} $titles {
+    set values [dict get $groups $group]
+    if {[llength $values] == 0} {
+        fail "no sinks in group '$title'"
+        continue
+    }
+    lassign [statistics $values] count low high mean skew
+    set plan [dict get $plans $group]
+    set note ""
+    if {[llength $plan] == 2} {
+        lassign $plan from to
+        set inside [expr {$low >= $from && $high <= $to ? "inside" : "outside"}]
+        set note [format "%.2f to %.2f ns, %s" $from $to $inside]
+    }
+    puts [format "%-24s %6d %7.3f %7.3f %7.3f %7.3f  %s" $title $count $low $high $mean $skew $note]
+}
+
+if {[llength [dict get $groups port]] > 0} {
+    lassign [statistics [dict get $groups port]] count low high mean
+    puts ""
+    puts [format "Mean arrival at the stream port registers: %.3f ns" $mean]
+}
+
+# ==========================================================================
+# SRAM offsets
+# ==========================================================================
+
+# Each SRAM clock is planned about 1.0 ns ahead of its wrapper registers.
+puts ""
+puts [format "%-34s %8s %9s %8s" SRAM "A_CLK" Registers Offset]
+if {[llength $srams] != 8} {
+    fail "[llength $srams] SRAMs found, not 8"
+}
+foreach sram $srams pin $sram_pins {
+    set name [get_full_name $sram]
+    set wrapper [regsub {\.u_macro$} $name ""]
+    if {![dict exists $wrappers $wrapper]} {
+        fail "no registers of $wrapper"
+        continue
+    }
+    set clock [arrival $pin]
+    lassign [statistics [dict get $wrappers $wrapper]] count low high mean
+    puts [format "%-34s %8.3f %9.3f %8.3f" $name $clock $mean [expr {$mean - $clock}]]
+}
+
+# ==========================================================================
+# Limit
+# ==========================================================================
+
+set over 0
+foreach group {port core sram} {
+    foreach value [dict get $groups $group] {
+        if {$value > $limit} {
+            incr over
+        }
+    }
+}
+set highest [tcl::mathfunc::max 0.0 {*}[dict get $groups port] {*}[dict get $groups core] \
+                 {*}[dict get $groups sram]]
+puts ""
+puts [format "Highest clk arrival %.3f ns, limit %.3f ns" $highest $limit]
+if {$over > 0} {
+    fail [format "%d clk sinks above the %.3f ns limit" $over $limit]
+}
+
+if {$failures == 0} {
+    puts "CLOCK REPORT PASS"
+} else {
+    puts "CLOCK REPORT FAIL: $failures failures"
+    exit 1
+}
