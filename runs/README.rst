@@ -1,0 +1,24 @@
+.. ==========================================================================
+.. README.rst: table of runs and their records
+.. ==========================================================================
+
+####
+Runs
+####
+
+``runs.csv`` holds one line for every run that reached a stage worth
+keeping: the stage, setup WNS and TNS at the slow corner, the worst hold
+slack, global-routing overflow, router DRC count and the design area (cells
+and macros). An empty field was not measured at that stage. Each run that
+decided something has a record below.
+
+==============================  ============================================
+Record                          Subject
+==============================  ============================================
+``first_synthesis.rst``         Cell counts with one and two lanes, choice
+                                of LANES = 1
+``placement.rst``               First placement at 7.52 ns
+``function.rst``                Testbench, coverage and mutant runs
+==============================  ============================================
+
+``signoff.csv`` holds the figures that sign-off recorded with ``--record``.
