@@ -180,25 +180,25 @@ The register map is given below. Access RW registers are configuration
 registers: they read back what was written, and the compute domain uses them
 only after a commit (section 5).
 
-========  ==================  ======  ==============  ============================
-Offset    Name                Access  Reset           Fields
-========  ==================  ======  ==============  ============================
-0x000     ``ID``              RO      0x464B_0001     Design and version
-0x004     ``COMMIT``          RW      0               Bit 0, see section 3.3
-0x008     ``STATUS``          RO/W1C  see 3.3         Bits 5:0, see section 3.3
-0x00C     ``BLOCK_COUNT``     RO      0               Bits 15:0, blocks completed
-0x010     ``VEL_LO``          RW      0x0000          Bits 15:0, lower fan bound
-0x014     ``VEL_HI``          RW      0xFFFF          Bits 15:0, upper fan bound
-0x018     ``NOTCH_CTRL``      RW      0               Bits 3:0, ``SMOOTH_SHIFT``
-0x01C     ``NOTCH_THRESHOLD`` RW      0xFFFF_FFFF     Bits 31:0, notch threshold
-0x020     ``NOTCH_BIN0``      RW      0               See section 3.4
+========  ======================  ======  ==============  ============================
+Offset    Name                    Access  Reset           Fields
+========  ======================  ======  ==============  ============================
+0x000     ``ID``                  RO      0x464B_0001     Design and version
+0x004     ``COMMIT``              RW      0               Bit 0, see section 3.3
+0x008     ``STATUS``              RO/W1C  see 3.3         Bits 5:0, see section 3.3
+0x00C     ``BLOCK_COUNT``         RO      0               Bits 15:0, blocks completed
+0x010     ``VEL_LO``              RW      0x0000          Bits 15:0, lower fan bound
+0x014     ``VEL_HI``              RW      0xFFFF          Bits 15:0, upper fan bound
+0x018     ``NOTCH_CTRL``          RW      0               Bits 3:0, ``SMOOTH_SHIFT``
+0x01C     ``NOTCH_THRESHOLD``     RW      0xFFFF_FFFF     Bits 31:0, notch threshold
+0x020     ``NOTCH_BIN0``          RW      0               See section 3.4
 ...       ...
-0x03C     ``NOTCH_BIN7``      RW      0
-0x040     ``NOTCH_POWER0``    RO      0               Bits 31:0, see section 3.5
+0x03C     ``NOTCH_BIN7``          RW      0
+0x040     ``NOTCH_POWER0``        RO      0               Bits 31:0, see section 3.5
 ...       ...
-0x05C     ``NOTCH_POWER7``    RO      0
-0x060     ``NOTCH_ACTIVE``    RO      0               Bits 7:0, see section 3.5
-========  ==================  ======  ==============  ============================
+0x05C     ``NOTCH_POWER7``        RO      0
+0x060     ``NOTCH_ACTIVE``        RO      0               Bits 7:0, see section 3.5
+========  ======================  ======  ==============  ============================
 
 Unused bits read as 0 and are ignored on write.
 

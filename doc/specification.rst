@@ -83,15 +83,15 @@ computes.
 The budget below is for LANES = 1 with no stream stalls. It is met when the
 sustained-workload run of the testbench prints a figure within it.
 
-===============================  ================================  ========
-Pass                             Cycles per transform              Cycles
-===============================  ================================  ========
-Forward time, 32 transforms      192 butterflies, 25 changes       6,944
-Channel, 64 frequencies          160 butterflies, 32 mask and waits 12,288
-Inverse time, 32 transforms      192 butterflies, 25 changes       6,944
-Pass changes and drain           3 x 50                            150
-Total                                                              26,326
-===============================  ================================  ========
+===============================  ===================================  ========
+Pass                             Cycles per transform                 Cycles
+===============================  ===================================  ========
+Forward time, 32 transforms      192 butterflies, 25 changes          6,944
+Channel, 64 frequencies          160 butterflies, 32 mask and waits   12,288
+Inverse time, 32 transforms      192 butterflies, 25 changes          6,944
+Pass changes and drain           3 x 50                               150
+Total                                                                 26,326
+===============================  ===================================  ========
 
 The requirement is 32,768 cycles per block, so the budget keeps 20% in
 reserve. The sizing parameter LANES (1 or 2) replicates the lane and its
@@ -101,31 +101,39 @@ phases keep ascending frequency order.
 3 Units
 =======
 
-The units are listed with their estimated size for LANES = 1. Measured counts
-from synthesis are in section 9.
+The units are listed with their size for LANES = 1. The estimates were made
+before the RTL; the measured counts come from the first synthesis (run
+``synth-lanes1`` in the run records), with registers kept.
 
-==================  ==================  ====================================================  =======  ======
-Unit                Module              Function                                              Cells    Flops
-==================  ==================  ====================================================  =======  ======
-Register file       ``fkf_regfile``     64 x (16+16) bits, 4 read and 4 write ports, a clock   7,500    2,048
-                                        gate per entry
-Butterfly lane      ``fkf_lane``        DIT or DIF butterfly, twiddle ROM, block scaling,      4,900    450
-                                        6 cycles from read to write-back
-Sequencer           ``fkf_sequencer``   Pass and stage schedule, addresses, exponent tables,   3,000    400
-                                        load and store paths
-Ingress             ``fkf_ingress``     Window stream, Hann window, corner turn               2,000    250
-Input buffers       ``fkf_input_buffer`` Four SRAM wrappers                                    1,500    500
-Working memory      ``fkf_work_memory`` Four SRAM wrappers and the bank crossbar               2,500    700
-Mask and notch      ``fkf_mask``        Velocity fan, edge gain, eight notch slots             3,500    700
-Egress              ``fkf_egress``      Tail stream and header, overlap-add, result stream     2,700    850
-Control             ``fkf_control``     AHB-Lite slave, commit, configuration and status       3,500    1,100
-                                        crossing
-Wrappers            ``fkf_sram``,       Macro, clock gate, synchronizer and reset cells        300      30
-                    ``fkf_clock_gate``,
-                    ``fkf_sync``,
-                    ``fkf_reset_sync``
-Total                                                                                          31,400   7,028
-==================  ==================  ====================================================  =======  ======
+==================  ====================  =================================================  =========  ========  =========  ========
+Unit                Module                Function                                           Est.       Est.      Measured   Measured
+                                                                                             cells      flops     cells      flops
+==================  ====================  =================================================  =========  ========  =========  ========
+Register file       ``fkf_regfile``       64 x (16+16) bits, 4 read and 4 write ports, a     7,500      2,048     18,987     2,048
+                                          clock gate per entry
+Butterfly lane      ``fkf_lane``          DIT or DIF butterfly, twiddle ROM, block           4,900      450       7,741      727
+                                          scaling, 6 cycles from read to write-back
+Sequencer           ``fkf_sequencer``     Pass and stage schedule, addresses, exponent       3,000      400       5,382      1,009
+                                          tables, load and store paths
+Ingress             ``fkf_ingress``       Window stream, Hann window, corner turn            2,000      250       2,005      228
+Input buffers       ``fkf_input_buffer``  Four SRAM wrappers                                 1,500      500       787        568
+Working memory      ``fkf_work_memory``   Four SRAM wrappers and the bank crossbar           2,500      700       1,437      560
+Mask and notch      ``fkf_mask``          Velocity fan, edge gain, eight notch slots         3,500      700       3,763      751
+Egress              ``fkf_egress``        Tail header, overlap-add, result stream            2,700      850       1,716      541
+Stream ports        ``fkf_skid``          Three two-entry skid buffers                       (egress)   (egress)  1,566      399
+Control             ``fkf_control``       AHB-Lite slave, commit, configuration and          3,500      1,100     4,473      1,567
+                                          status crossing
+Top and wrappers    ``fkf`` and others    Clock gates, synchronizers, reset cells            300        30        356        0
+Total                                                                                        31,400     7,028     48,538     8,485
+==================  ====================  =================================================  =========  ========  =========  ========
+
+The register file is the difference. Its four 64:1 read selects of 32 bits
+map to AND-OR cells with about 3,800 buffers, where the estimate counted
+2,688 mux4 cells, so its cell count is 2.5 times the estimate while its area
+(268,978 um2) is close to the estimate's. The lane carries addresses and
+flags through its five pipeline stages and splits each multiply over two
+cycles, which adds about 280 flops. The control unit holds four copies of
+the configuration (fabric, held, staged and working) and two of the report.
 
 The lane reads two operands, forms the sum and difference (DIF), multiplies
 one operand by the twiddle in two pipeline stages, adds and subtracts (DIT),
@@ -375,18 +383,18 @@ channel that opens west. The table gives each macro's lower-left corner, with
 W and H the core's width and height, a 4 um clearance to the core edge,
 10 um between back-to-back macros and 100 um channels.
 
-===========  ===================  ===========  ===========================  =========================
-Instance     Role                 Orientation  Lower-left (um)              Pins face
-===========  ===================  ===========  ===========================  =========================
-``u_wm0``    Working bank 0       R0           (W - 1,582.96, H - 122.78)   South, into the core
-``u_wm1``    Working bank 1       R0           (W - 788.48, H - 122.78)     South, into channel C0
-``u_wm2``    Working bank 2       MX           (W - 788.48, H - 341.56)     North, into channel C0
-``u_wm3``    Working bank 3       R0           (W - 788.48, H - 470.34)     South, into channel C1
-``u_ib_b0``  Window B, time 0-31  MX           (W - 788.48, H - 689.12)     North, into channel C1
-``u_ib_b1``  Window B, time 32-63 R0           (W - 788.48, H - 817.90)     South, into channel C2
-``u_ib_a0``  Window A, time 0-31  MX           (W - 788.48, H - 1,036.68)   North, into channel C2
-``u_ib_a1``  Window A, time 32-63 R0           (W - 788.48, H - 1,165.46)   South, into the south band
-===========  ===================  ===========  ===========================  =========================
+===========  =======================  ===========  ===========================  =========================
+Instance     Role                     Orientation  Lower-left (um)              Pins face
+===========  =======================  ===========  ===========================  =========================
+``u_wm0``    Working bank 0           R0           (W - 1,582.96, H - 122.78)   South, into the core
+``u_wm1``    Working bank 1           R0           (W - 788.48, H - 122.78)     South, into channel C0
+``u_wm2``    Working bank 2           MX           (W - 788.48, H - 341.56)     North, into channel C0
+``u_wm3``    Working bank 3           R0           (W - 788.48, H - 470.34)     South, into channel C1
+``u_ib_b0``  Window B, time 0-31      MX           (W - 788.48, H - 689.12)     North, into channel C1
+``u_ib_b1``  Window B, time 32-63     R0           (W - 788.48, H - 817.90)     South, into channel C2
+``u_ib_a0``  Window A, time 0-31      MX           (W - 788.48, H - 1,036.68)   North, into channel C2
+``u_ib_a1``  Window A, time 32-63     R0           (W - 788.48, H - 1,165.46)   South, into the south band
+===========  =======================  ===========  ===========================  =========================
 
 Channels C0 to C2 carry the signals of the two macros that face them. At
 about 144 signals a macro, 288 signals need about 87 um of Metal3 and Metal5
@@ -445,25 +453,37 @@ The static drop must stay within 3% on each rail.
 The table gives the paths that set the floorplan and the RTL pipeline at the
 slow corner, with 5% OCV and 225 ps of setup uncertainty.
 
-==============================  =========================================================
-Path                            Budget
-==============================  =========================================================
-SRAM A_DOUT to capture register 5.2 to 5.5 ns clock to output, one buffer, no logic
-Register to SRAM inputs, setup  Register, buffers and channel wire only
-Register to SRAM inputs, hold   Up to 1.38 ns (slow) and 0.64 ns (fast), met by the early
-                                SRAM clock and wrapper delay cells
-Register-file read              Entry flops, 64:1 read multiplexer and operand register
-Lane                            Two cycles for the multiply, one each for the pre-add,
-                                post-add, rounding and write-back
-Register-file write             Result register, 4:1 port select and entry flop
-Stream ports                    3.0 ns (window), 3.4 ns (tail), 3.8 ns (result)
-AHB-Lite ports                  4.0 ns in and 5.0 ns out against ``hclk``
-==============================  =========================================================
+=================================  =========================================================
+Path                               Budget
+=================================  =========================================================
+SRAM A_DOUT to capture register    5.2 to 5.5 ns clock to output, one buffer, no logic
+Register to SRAM inputs, setup     Register, buffers and channel wire only
+Register to SRAM inputs, hold      Up to 1.38 ns (slow) and 0.64 ns (fast), met by the early
+                                   SRAM clock and wrapper delay cells
+Register-file read                 Entry flops, 64:1 read multiplexer and operand register
+Lane                               Two cycles for the multiply, one each for the pre-add,
+                                   post-add, rounding and write-back
+Register-file write                Result register, 4:1 port select and entry flop
+Stream ports                       3.0 ns (window), 3.4 ns (tail), 3.8 ns (result)
+AHB-Lite ports                     4.0 ns in and 5.0 ns out against ``hclk``
+=================================  =========================================================
 
 9 Size
 ======
 
-The first synthesis counts are recorded here with the run that made them.
+The first synthesis of the full RTL gave the counts below (run records,
+``synth-lanes1`` and ``synth-lanes2``).
+
+========  =======  =========  =================  ================================
+LANES     Cells    Registers  Cell area (um2)    Note
+========  =======  =========  =================  ================================
+1         48,683   8,483      796,477            Kept, nearest 32,000 cells
+2         76,774   11,348     1,181,597          Over the 64,000-cell ceiling
+========  =======  =========  =================  ================================
+
+LANES = 1 is kept. Its cell area is within 2% of the plan's estimate of
+809,000 um2, so the outline of section 8.1 follows from the measured area
+without change to the plan.
 
 10 Sign-off Names
 =================
