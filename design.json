@@ -12,6 +12,7 @@
     "rtl/fkf_egress.sv",
     "rtl/fkf_twiddle_rom.sv",
     "rtl/fkf_regfile.sv",
+    "rtl/fkf_regfile_port.sv",
     "rtl/fkf_lane.sv",
     "rtl/fkf_mask.sv",
     "rtl/fkf_load_path.sv",

@@ -140,7 +140,11 @@ one operand by the twiddle in two pipeline stages, adds and subtracts (DIT),
 rounds both scaling candidates, and writes both results back, six cycles in
 all. Read ports 0 and 1 and write ports 0 and 1 belong to the lane. Read
 ports 2 and 3 feed the store path and the mask unit, and write ports 2 and 3
-take the load path and the mask unit's results. The sequencer orders
+take the load path and the mask unit's results. The read address and the
+write enables, addresses and data of ports 2 and 3 are registered at the
+register file (``fkf_regfile_port``). A unit requests a read one cycle
+before it takes the data, and a write through these ports lands one cycle
+after its request. The sequencer orders
 butterflies so that a stage never reads a result less than six cycles old,
 and waits where it cannot.
 
@@ -460,7 +464,8 @@ SRAM A_DOUT to capture register    5.2 to 5.5 ns clock to output, one buffer, no
 Register to SRAM inputs, setup     Register, buffers and channel wire only
 Register to SRAM inputs, hold      Up to 1.38 ns (slow) and 0.64 ns (fast), met by the early
                                    SRAM clock and wrapper delay cells
-Register-file read                 Entry flops, 64:1 read multiplexer and operand register
+Register-file read                 Address register at the file, 64:1 read multiplexer and
+                                   operand register
 Lane                               Two cycles for the multiply, one each for the pre-add,
                                    post-add, rounding and write-back
 Register-file write                Result register, 4:1 port select and entry flop

@@ -145,12 +145,17 @@ module fkf #(
   logic [12*LANES-1:0]  lane_write_addr;
   logic [64*LANES-1:0]  lane_write_data;
 
-  // Register-file ports 2 and 3 of each lane
+  // Register-file ports 2 and 3 of each lane, requests and registers
+  logic [LANES-1:0]     port_read_request;
   logic [12*LANES-1:0]  port_read_addr;
   logic [64*LANES-1:0]  port_read_data;
   logic [2*LANES-1:0]   port_write_enable;
   logic [12*LANES-1:0]  port_write_addr;
   logic [64*LANES-1:0]  port_write_data;
+  logic [12*LANES-1:0]  file_read_addr;
+  logic [2*LANES-1:0]   file_write_enable;
+  logic [12*LANES-1:0]  file_write_addr;
+  logic [64*LANES-1:0]  file_write_data;
 
   // Mask
   logic         mask_block_start;
@@ -158,6 +163,7 @@ module fkf #(
   logic [5:0]   mask_frequency;
   logic [3:0]   mask_bin_exponent;
   logic [5:0]   mask_base;
+  logic         mask_read_request;
   logic [11:0]  mask_read_addr;
   logic [63:0]  mask_read_data;
   logic [1:0]   mask_write_enable;
@@ -382,11 +388,13 @@ module fkf #(
     .mask_base             (mask_base),
     .mask_done             (mask_done),
     .mask_first_halve      (mask_first_halve),
+    .mask_read_request     (mask_read_request),
     .mask_read_addr        (mask_read_addr),
     .mask_read_data        (mask_read_data),
     .mask_write_enable     (mask_write_enable),
     .mask_write_addr       (mask_write_addr),
     .mask_write_data       (mask_write_data),
+    .port_read_request     (port_read_request),
     .port_read_addr        (port_read_addr),
     .port_read_data        (port_read_data),
     .port_write_enable     (port_write_enable),
@@ -411,14 +419,29 @@ module fkf #(
   // Lane, register file and mask
   // --------------------------------------------------------------------------
 
+  fkf_regfile_port u_regfile_port (
+    .clk                (clk),
+    .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
+    .read_request       (port_read_request[0]),
+    .read_request_addr  (port_read_addr[11:0]),
+    .read_addr          (file_read_addr[11:0]),
+    .write_request      (port_write_enable[1:0]),
+    .write_request_addr (port_write_addr[11:0]),
+    .write_request_data (port_write_data[63:0]),
+    .write_enable       (file_write_enable[1:0]),
+    .write_addr         (file_write_addr[11:0]),
+    .write_data         (file_write_data[63:0])
+  );
+
   fkf_regfile u_regfile (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_addr    ({port_read_addr[11:0], lane_read_addr[11:0]}),
+    .read_addr    ({file_read_addr[11:0], lane_read_addr[11:0]}),
     .read_data    ({port_read_data[63:0], lane_read_data[63:0]}),
-    .write_enable ({port_write_enable[1:0], lane_write_enable[1:0]}),
-    .write_addr   ({port_write_addr[11:0], lane_write_addr[11:0]}),
-    .write_data   ({port_write_data[63:0], lane_write_data[63:0]})
+    .write_enable ({file_write_enable[1:0], lane_write_enable[1:0]}),
+    .write_addr   ({file_write_addr[11:0], lane_write_addr[11:0]}),
+    .write_data   ({file_write_data[63:0], lane_write_data[63:0]})
   );
 
   fkf_lane u_lane (
@@ -448,14 +471,29 @@ module fkf #(
 
   // The second lane replicates the first with its own register file
   if (LANES > 1) begin : g_lane_1
+    fkf_regfile_port u_regfile_port_1 (
+      .clk                (clk),
+      .rst_n              (rst_sync_n),
+      .scan_en            (scan_en),
+      .read_request       (port_read_request[1]),
+      .read_request_addr  (port_read_addr[23:12]),
+      .read_addr          (file_read_addr[23:12]),
+      .write_request      (port_write_enable[3:2]),
+      .write_request_addr (port_write_addr[23:12]),
+      .write_request_data (port_write_data[127:64]),
+      .write_enable       (file_write_enable[3:2]),
+      .write_addr         (file_write_addr[23:12]),
+      .write_data         (file_write_data[127:64])
+    );
+
     fkf_regfile u_regfile_1 (
       .clk          (clk),
       .scan_en      (scan_en),
-      .read_addr    ({port_read_addr[23:12], lane_read_addr[23:12]}),
+      .read_addr    ({file_read_addr[23:12], lane_read_addr[23:12]}),
       .read_data    ({port_read_data[127:64], lane_read_data[127:64]}),
-      .write_enable ({port_write_enable[3:2], lane_write_enable[3:2]}),
-      .write_addr   ({port_write_addr[23:12], lane_write_addr[23:12]}),
-      .write_data   ({port_write_data[127:64], lane_write_data[127:64]})
+      .write_enable ({file_write_enable[3:2], lane_write_enable[3:2]}),
+      .write_addr   ({file_write_addr[23:12], lane_write_addr[23:12]}),
+      .write_data   ({file_write_data[127:64], lane_write_data[127:64]})
     );
 
     fkf_lane u_lane_1 (
@@ -508,6 +546,7 @@ module fkf #(
     .notch_k       (cfg_notch_k),
     .header_power  (header_power),
     .header_tag    (header_tag),
+    .read_request  (mask_read_request),
     .read_addr     (mask_read_addr),
     .read_data     (mask_read_data),
     .write_enable  (mask_write_enable),

@@ -49,6 +49,44 @@ module fkf_lane (
     return {1'b0, value[15:0]};
   endfunction
 
+  // Radix-4 Booth digits of a twiddle, each {negative, double, single}.
+  // Digits 0 to 3 weigh the signed low byte and digits 4 to 7 the high byte
+  // plus bit 7, so the two slices still sum to the twiddle.
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [2:0]  group;
+    logic [23:0] digits;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      group           = bits[2*k +: 3];
+      digits[3*k + 2] = group[2];
+      digits[3*k + 1] = (group == 3'b011) || (group == 3'b100);
+      digits[3*k]     = group[1] ^ group[0];
+    end
+    return digits;
+  endfunction
+
+  // A negative row is the complement of its multiple, and the missing ones
+  // enter as one more term
+  function automatic logic [24:0] booth_slice(input logic signed [16:0] value, input logic [11:0] digits);
+    logic signed [18:0] row [4];
+    logic [6:0]         negative;
+    for (int k = 0; k < 4; k++) begin
+      if (digits[3*k + 1]) begin
+        row[k] = 19'(value) <<< 1;
+      end else if (digits[3*k]) begin
+        row[k] = 19'(value);
+      end else begin
+        row[k] = 19'sd0;
+      end
+      if (digits[3*k + 2]) begin
+        row[k] = ~row[k];
+      end
+    end
+    negative = {digits[11], 1'b0, digits[8], 1'b0, digits[5], 1'b0, digits[2]};
+    return 25'(row[0]) + (25'(row[1]) << 2) + (25'(row[2]) << 4) + (25'(row[3]) << 6) + 25'(negative);
+  endfunction
+
   function automatic logic is_large(input logic [31:0] point);
     logic signed [15:0] real_part;
     logic signed [15:0] imag_part;
@@ -139,8 +177,8 @@ module fkf_lane (
   logic signed [16:0] factor_multiplicand_imag;
   logic signed [16:0] factor_addend_real;
   logic signed [16:0] factor_addend_imag;
-  logic signed [15:0] factor_twiddle_real;
-  logic signed [15:0] factor_twiddle_imag;
+  logic [23:0]        factor_digits_real;
+  logic [23:0]        factor_digits_imag;
   logic               factor_dif;
   butterfly_t         factor_tag;
 
@@ -151,7 +189,8 @@ module fkf_lane (
     .gated_clk (factor_clk)
   );
 
-  // DIT multiplies the bottom operand, DIF the difference
+  // DIT multiplies the bottom operand, DIF the difference. The twiddle is
+  // recoded here to shorten the partial products.
   always_ff @(posedge factor_clk) begin
     if (operand_dif) begin
       factor_multiplicand_real <= 17'(top_real) - 17'(bottom_real);
@@ -164,10 +203,10 @@ module fkf_lane (
       factor_addend_real       <= 17'(top_real);
       factor_addend_imag       <= 17'(top_imag);
     end
-    factor_twiddle_real <= twiddle_real;
-    factor_twiddle_imag <= twiddle_imag;
-    factor_dif          <= operand_dif;
-    factor_tag          <= operand_tag;
+    factor_digits_real <= booth_digits(twiddle_real);
+    factor_digits_imag <= booth_digits(twiddle_imag);
+    factor_dif         <= operand_dif;
+    factor_tag         <= operand_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -177,20 +216,20 @@ module fkf_lane (
   // Products are split at bit 8 of the twiddle to fit one cycle each. Index
   // 0 to 3 is real x real, imag x imag, real x imag and imag x real.
   logic signed [16:0] multiplicand [4];
-  logic signed [15:0] factor       [4];
+  logic [23:0]        factor       [4];
 
   assign multiplicand[0] = factor_multiplicand_real;
   assign multiplicand[1] = factor_multiplicand_imag;
   assign multiplicand[2] = factor_multiplicand_real;
   assign multiplicand[3] = factor_multiplicand_imag;
-  assign factor[0]       = factor_twiddle_real;
-  assign factor[1]       = factor_twiddle_imag;
-  assign factor[2]       = factor_twiddle_imag;
-  assign factor[3]       = factor_twiddle_real;
+  assign factor[0]       = factor_digits_real;
+  assign factor[1]       = factor_digits_imag;
+  assign factor[2]       = factor_digits_imag;
+  assign factor[3]       = factor_digits_real;
 
   logic               partial_clk;
   logic signed [24:0] partial_low  [4];
-  logic signed [23:0] partial_high [4];
+  logic signed [24:0] partial_high [4];
   logic signed [16:0] partial_addend_real;
   logic signed [16:0] partial_addend_imag;
   logic               partial_dif;
@@ -205,8 +244,8 @@ module fkf_lane (
 
   always_ff @(posedge partial_clk) begin
     for (int i = 0; i < 4; i++) begin
-      partial_low[i]  <= 25'(multiplicand[i] * $signed({1'b0, factor[i][7:0]}));
-      partial_high[i] <= 24'(multiplicand[i] * $signed(factor[i][15:8]));
+      partial_low[i]  <= booth_slice(multiplicand[i], factor[i][11:0]);
+      partial_high[i] <= booth_slice(multiplicand[i], factor[i][23:12]);
     end
     partial_addend_real <= factor_addend_real;
     partial_addend_imag <= factor_addend_imag;

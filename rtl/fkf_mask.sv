@@ -20,6 +20,7 @@ module fkf_mask (
   input  logic [39:0]  notch_k,
   input  logic [255:0] header_power,
   input  logic [127:0] header_tag,
+  output logic         read_request,
   output logic [11:0]  read_addr,
   input  logic [63:0]  read_data,
   output logic [1:0]   write_enable,
@@ -100,6 +101,7 @@ module fkf_mask (
   typedef enum logic [3:0] {
     ADDRESS,
     LOAD,
+    MAGNITUDE,
     SQUARE_REAL,
     SQUARE_IMAG,
     SCALE,
@@ -122,7 +124,6 @@ module fkf_mask (
   logic        sweep_load;
   logic        measure_last;
   logic [2:0]  next_slot;
-  logic [11:0] read_address;
   logic [7:0]  at_canonical_next;
   logic        accept;
   logic        capture_base;
@@ -162,7 +163,6 @@ module fkf_mask (
       write_valid  <= 1'b0;
       write_last   <= 1'b0;
       done         <= 1'b0;
-      read_address <= '0;
     end else begin
       bin_valid   <= sweep_valid;
       write_valid <= bin_valid;
@@ -180,12 +180,14 @@ module fkf_mask (
         MEASURE: begin
           case (step)
             ADDRESS: begin
-              pending      <= pending & ~(8'd1 << next_slot);
-              power_slot   <= next_slot;
-              read_address <= {6'd0, capture_base, reverse5(canonical_k[next_slot])};
-              step         <= LOAD;
+              pending    <= pending & ~(8'd1 << next_slot);
+              power_slot <= next_slot;
+              step       <= LOAD;
             end
             LOAD: begin
+              step <= MAGNITUDE;
+            end
+            MAGNITUDE: begin
               step <= SQUARE_REAL;
             end
             SQUARE_REAL: begin
@@ -238,19 +240,28 @@ module fkf_mask (
       endcase
 
       if (sweep_load) begin
-        sweep_valid  <= 1'b1;
-        sweep_rank   <= 4'd0;
-        read_address <= {accept ? base[5] : capture_base, 5'b00001, accept ? base[5] : capture_base, 5'b00000};
+        sweep_valid <= 1'b1;
+        sweep_rank  <= 4'd0;
       end else if (sweep_valid) begin
-        sweep_valid  <= sweep_rank != 4'd15;
-        sweep_rank   <= sweep_rank + 4'd1;
-        read_address <= {capture_base, reverse4(sweep_rank + 4'd1), 1'b1,
-                         capture_base, reverse4(sweep_rank + 4'd1), 1'b0};
+        sweep_valid <= sweep_rank != 4'd15;
+        sweep_rank  <= sweep_rank + 4'd1;
       end
     end
   end
 
-  assign read_addr = read_address;
+  // Read requests, registered at the register file: the slot's bin, then
+  // the pairs of the sweep
+  always_comb begin
+    read_request = 1'b1;
+    if (sweep_load) begin
+      read_addr = {accept ? base[5] : capture_base, 5'b00001, accept ? base[5] : capture_base, 5'b00000};
+    end else if (sweep_valid) begin
+      read_addr = {capture_base, reverse4(sweep_rank + 4'd1), 1'b1, capture_base, reverse4(sweep_rank + 4'd1), 1'b0};
+    end else begin
+      read_request = phase == MEASURE && step == ADDRESS;
+      read_addr    = {6'd0, capture_base, reverse5(canonical_k[next_slot])};
+    end
+  end
 
   // ==========================================================================
   // Frequency setup
@@ -315,8 +326,10 @@ module fkf_mask (
     .gated_clk (measure_clk)
   );
 
-  assign real_magnitude     = read_data[31] ? 16'd0 - read_data[31:16] : read_data[31:16];
-  assign bin_imag_magnitude = read_data[15] ? 16'd0 - read_data[15:0] : read_data[15:0];
+  // The bin is captured as read and its magnitudes are taken a step later,
+  // so the register-file read ends at a register
+  assign real_magnitude     = multiplier[15] ? 16'd0 - multiplier : multiplier;
+  assign bin_imag_magnitude = imag_magnitude[15] ? 16'd0 - imag_magnitude : imag_magnitude;
 
   // Power is the square shifted right by 19 - 2E with round half up, or
   // shifted left and saturated when E is 10 or more. The square is at most
@@ -351,6 +364,10 @@ module fkf_mask (
   always_ff @(posedge measure_clk) begin
     case (step)
       LOAD: begin
+        multiplier     <= read_data[31:16];
+        imag_magnitude <= read_data[15:0];
+      end
+      MAGNITUDE: begin
         accumulator    <= '0;
         operand        <= 33'(real_magnitude);
         multiplier     <= real_magnitude;

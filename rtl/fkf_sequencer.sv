@@ -54,13 +54,15 @@ module fkf_sequencer #(
   output logic [5:0]            mask_base,
   input  logic                  mask_done,
   input  logic                  mask_first_halve,
+  input  logic                  mask_read_request,
   input  logic [11:0]           mask_read_addr,
   output logic [63:0]           mask_read_data,
   input  logic [1:0]            mask_write_enable,
   input  logic [11:0]           mask_write_addr,
   input  logic [63:0]           mask_write_data,
 
-  // Register-file ports 2 and 3 of each lane
+  // Register-file ports 2 and 3 of each lane, registered at the file
+  output logic [LANES-1:0]      port_read_request,
   output logic [12*LANES-1:0]   port_read_addr,
   input  logic [64*LANES-1:0]   port_read_data,
   output logic [2*LANES-1:0]    port_write_enable,
@@ -105,8 +107,8 @@ module fkf_sequencer #(
 
   // The next time-pass load into a register file may start once the store
   // has read this many words of its previous transform. Load pair p lands
-  // p + 7 cycles after the start and replaces entries that the store reads
-  // as word p + 19 at the latest, which leaves four cycles of margin.
+  // p + 8 cycles after the start and replaces entries that the store reads
+  // as word p + 19 at the latest, which leaves five cycles of margin.
   localparam logic [5:0] TIME_LOAD_LEAD = 6'd16;
 
   // Last-stage write-backs follow 160 others in a 64-point transform
@@ -132,6 +134,7 @@ module fkf_sequencer #(
   logic [6:0]  store_counter;
   logic [6:0]  mask_counter;
   logic        mask_running;
+  logic        mask_running_next;
   logic        load_pending;
   logic        partner_ready;
   logic        load_lane;
@@ -172,6 +175,7 @@ module fkf_sequencer #(
   // Store path
   logic        store_busy;
   logic [5:0]  store_read_count;
+  logic        store_read_request;
   logic [11:0] store_read_addr;
   logic [63:0] store_read_data;
 
@@ -405,7 +409,6 @@ module fkf_sequencer #(
       scan_counter  <= 6'd0;
       store_counter <= 7'd0;
       mask_counter  <= 7'd0;
-      mask_running  <= 1'b0;
       load_pending  <= 1'b0;
       load_lane     <= 1'b0;
       load_job_scan <= 1'b0;
@@ -444,15 +447,22 @@ module fkf_sequencer #(
         load_pending <= 1'b0;
       end
 
-      // A mask never starts in the cycle in which the previous one is done
-      if (mask_go) begin
-        mask_running <= 1'b1;
-      end else if (mask_done) begin
-        mask_running <= 1'b0;
-      end
       if (mask_done) begin
         mask_counter <= mask_counter + 7'd1;
       end
+    end
+  end
+
+  // A mask never starts in the cycle in which the previous one is done. The
+  // counters are cleared only while no mask runs, so the mask's lane holds
+  // whenever it runs in the next cycle.
+  assign mask_running_next = mask_go || (mask_running && !mask_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_running <= 1'b0;
+    end else begin
+      mask_running <= mask_running_next;
     end
   end
 
@@ -523,6 +533,7 @@ module fkf_sequencer #(
     .allowed          (store_allowed),
     .busy             (store_busy),
     .read_count       (store_read_count),
+    .read_request     (store_read_request),
     .read_addr        (store_read_addr),
     .read_data        (store_read_data),
     .wm_write_enable  (wm_write_enable),
@@ -548,18 +559,25 @@ module fkf_sequencer #(
   assign store_read_data = port_read_data[64*slot(store_lane) +: 64];
   assign mask_read_data  = port_read_data[64*mask_lane +: 64];
 
+  // A read request sets the address for the next cycle, so it comes from
+  // the owner of that cycle. Writes land one cycle after their request.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (mask_running && mask_lane == 1'(lane)) begin
-        port_read_addr[12*lane +: 12]   = mask_read_addr;
-        port_write_enable[2*lane +: 2]  = mask_write_enable;
-        port_write_addr[12*lane +: 12]  = mask_write_addr;
-        port_write_data[64*lane +: 64]  = mask_write_data;
+      if (mask_running_next && mask_lane == 1'(lane)) begin
+        port_read_request[lane]       = mask_read_request;
+        port_read_addr[12*lane +: 12] = mask_read_addr;
       end else begin
-        port_read_addr[12*lane +: 12]   = store_read_addr;
-        port_write_enable[2*lane +: 2]  = (load_lane == 1'(lane)) ? load_write_enable : 2'b00;
-        port_write_addr[12*lane +: 12]  = load_write_addr;
-        port_write_data[64*lane +: 64]  = load_write_data;
+        port_read_request[lane]       = store_read_request;
+        port_read_addr[12*lane +: 12] = store_read_addr;
+      end
+      if (mask_running && mask_lane == 1'(lane)) begin
+        port_write_enable[2*lane +: 2] = mask_write_enable;
+        port_write_addr[12*lane +: 12] = mask_write_addr;
+        port_write_data[64*lane +: 64] = mask_write_data;
+      end else begin
+        port_write_enable[2*lane +: 2] = (load_lane == 1'(lane)) ? load_write_enable : 2'b00;
+        port_write_addr[12*lane +: 12] = load_write_addr;
+        port_write_data[64*lane +: 64] = load_write_data;
       end
     end
   end

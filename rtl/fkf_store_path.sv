@@ -13,6 +13,7 @@ module fkf_store_path (
   input  logic         allowed,
   output logic         busy,
   output logic [5:0]   read_count,
+  output logic         read_request,
   output logic [11:0]  read_addr,
   input  logic [63:0]  read_data,
   output logic [1:0]   wm_write_enable,
@@ -53,7 +54,6 @@ module fkf_store_path (
   logic [1:0]  address_mode;
   logic        address_half;
   logic [4:0]  address_position;
-  logic [11:0] next_read_addr;
 
   logic        write_valid;
   logic        write_column;
@@ -107,26 +107,19 @@ module fkf_store_path (
   assign bank_odd     = channel_odd[1:0] + job_index[1:0];
   assign bank_row     = job_index[1:0] + position[1:0];
 
-  // The address is registered ahead of its position to keep the
-  // register-file read mux alone in its cycle
+  // The next position is requested a cycle ahead, since the address is
+  // registered at the register file and its word is read in the step after
   assign address_mode     = start ? mode : job_mode;
   assign address_half     = start ? half : job_half;
   assign address_position = start ? 5'd0 : position + 5'd1;
+  assign read_request     = start || step;
 
   always_comb begin
     case (address_mode)
-      MODE_TIME:    next_read_addr = {1'b1, address_position, 1'b0, address_position};
-      MODE_CHANNEL: next_read_addr = {address_half, address_position[3:0], 1'b1, address_half, address_position[3:0], 1'b0};
-      default:      next_read_addr = {address_position, 1'b1, address_position, 1'b0};
+      MODE_TIME:    read_addr = {1'b1, address_position, 1'b0, address_position};
+      MODE_CHANNEL: read_addr = {address_half, address_position[3:0], 1'b1, address_half, address_position[3:0], 1'b0};
+      default:      read_addr = {address_position, 1'b1, address_position, 1'b0};
     endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_addr <= 12'd0;
-    end else if (start || step) begin
-      read_addr <= next_read_addr;
-    end
   end
 
   // --------------------------------------------------------------------------

@@ -32,6 +32,7 @@ module fkf_mask_tb;
   logic [255:0] header_power = '0;
   logic [127:0] header_tag = '0;
 
+  logic         mask_read_request;
   logic [11:0]  mask_read_addr;
   logic [63:0]  mask_read_data;
   logic [1:0]   mask_write_enable;
@@ -52,14 +53,35 @@ module fkf_mask_tb;
 
   logic [127:0] read_data;
 
+  // The mask's ports pass the registers that the top level puts at the file
+  logic [11:0]  file_read_addr;
+  logic [1:0]   file_write_enable;
+  logic [11:0]  file_write_addr;
+  logic [63:0]  file_write_data;
+
+  fkf_regfile_port u_port (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_request       (mask_read_request),
+    .read_request_addr  (mask_read_addr),
+    .read_addr          (file_read_addr),
+    .write_request      (mask_write_enable),
+    .write_request_addr (mask_write_addr),
+    .write_request_data (mask_write_data),
+    .write_enable       (file_write_enable),
+    .write_addr         (file_write_addr),
+    .write_data         (file_write_data)
+  );
+
   fkf_regfile u_regfile (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_addr    ({mask_read_addr, side_read_addr}),
+    .read_addr    ({file_read_addr, side_read_addr}),
     .read_data    (read_data),
-    .write_enable ({mask_write_enable, side_write_enable}),
-    .write_addr   ({mask_write_addr, side_write_addr}),
-    .write_data   ({mask_write_data, side_write_data})
+    .write_enable ({file_write_enable, side_write_enable}),
+    .write_addr   ({file_write_addr, side_write_addr}),
+    .write_data   ({file_write_data, side_write_data})
   );
 
   assign side_read_data = read_data[63:0];
@@ -83,6 +105,7 @@ module fkf_mask_tb;
     .notch_k      (notch_k),
     .header_power (header_power),
     .header_tag   (header_tag),
+    .read_request (mask_read_request),
     .read_addr    (mask_read_addr),
     .read_data    (mask_read_data),
     .write_enable (mask_write_enable),
@@ -109,7 +132,7 @@ module fkf_mask_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      if ($isunknown({mask_read_addr, mask_write_enable, mask_write_addr, mask_write_data, done,
+      if ($isunknown({mask_read_request, mask_read_addr, mask_write_enable, mask_write_addr, mask_write_data, done,
                       first_halve, new_power, new_tag, active})) begin
         $display("BENCH FAIL: unknown mask output in cycle %0d", cycle);
         errors++;
