@@ -20,7 +20,7 @@ include tools/flow.mk
 
 export LANES
 
-.PHONY: synth synth-lanes floorplan place cts ci-flow equivalence early check-floorplan \
+.PHONY: synth synth-lanes floorplan place cts grt route ci-flow equivalence early check-floorplan \
         test-check-floorplan timing clean-flow
 
 # ==========================================================================
@@ -110,6 +110,23 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
 	$(ORFS) do-4_cts
 
 # ==========================================================================
+# Routing
+# ==========================================================================
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/pre_route.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ==========================================================================
 # DEF and netlists of saved stages
 # ==========================================================================
 
@@ -172,3 +189,13 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include scripts/checks.mk
+
+# ==========================================================================
+# Testbench on two lanes
+# ==========================================================================
+
+# Sign-off runs the testbench on the default LANES = 1; this runs the same
+# twelve runs on LANES = 2.
+.PHONY: bench-lanes2
+bench-lanes2:
+	bash scripts/bench_lanes.sh 2 $(BUILD)/bench_lanes2
