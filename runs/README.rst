@@ -19,6 +19,8 @@ Record                          Subject
                                 of LANES = 1
 ``placement.rst``               First placement at 7.52 ns
 ``function.rst``                Testbench, coverage and mutant runs
+``rtl_paths.rst``               Register-file port registers after the
+                                first placement
 ==============================  ============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded with ``--record``.

@@ -35,3 +35,8 @@ Commit       Main      Control logic    Verdict
 Four mutants of the main draw and two of the control draw still survive.
 They are listed in the testbench notes with what a test would need to show
 them.
+
+The same twelve runs pass with LANES = 2 (``make bench-lanes2``, commit
+e02a14d), with ``FIGURE cycles_per_block 13306``. Sign-off's bench check
+runs only the default LANES = 1, because the testbench does not override
+parameters.
