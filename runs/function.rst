@@ -32,9 +32,28 @@ Commit       Main      Control logic    Verdict
 93d0595      26 / 30   passed           pass
 ===========  ========  ===============  ==============
 
-Four mutants of the main draw and two of the control draw still survive.
-They are listed in the testbench notes with what a test would need to show
-them.
+After the register-file port change (commit 47200f5) the draw moved with
+the changed lines, and the run passed with 26 of 30. Two survivors, the
+store path's busy term and a bit of the inverse-time scan counter, shifted
+every block by a fixed number of cycles without changing a result beat. The
+workload run now holds every block period to the schedule's exact figure,
+which catches both (26,142 and 26,190 cycles against 26,174).
+
+===========  ========  ===============  ==============
+Commit       Main      Control logic    Verdict
+===========  ========  ===============  ==============
+47200f5      26 / 30   passed           pass
+(tb change)  27 / 30   18 / 20          pass
+===========  ========  ===============  ==============
+
+Three mutants of the main draw and two of the control draw still survive.
+The testbench notes list each with the reason that no port output can
+change under it: a forward exponent that is loaded again before any use,
+an entry clock inverted on an entry that is never read in its write cycle,
+a take flag that is reloaded before it matters, reads of a full window
+buffer, and a buffer select that is wrong only in passes that do not read
+it. A probe that hashed every output at every clock edge saw no difference
+for any of the five in all twelve runs.
 
 The same twelve runs pass with LANES = 2 (``make bench-lanes2``, commit
 e02a14d), with ``FIGURE cycles_per_block 13306``. Sign-off's bench check

@@ -37,6 +37,13 @@ module fkf_tb;
 
     localparam logic [63:0] Unloaded = 64'hA5C3_0F1E_96B4_7D28;
 
+    // Block period of the workload run with LANES = 1 and LANES = 2. The
+    // schedule does not depend on the clock ratio or the seed, so the run
+    // must show one of these exactly. A schedule change or new workload
+    // vectors must measure them again.
+    localparam int PeriodOneLane  = 26174;
+    localparam int PeriodTwoLanes = 13306;
+
     // ======================================================================
     // Register map
     // ======================================================================
@@ -1382,8 +1389,9 @@ module fkf_tb;
         if (u_window.valid || u_tail.valid) fail("a stream beat is still offered at the end");
 
         if (run_workload) begin
-            int last_block;
-            int previous_block;
+            int     last_block;
+            int     previous_block;
+            longint period;
             last_block     = -1;
             previous_block = -1;
             for (int r = 0; r < records; r++)
@@ -1392,7 +1400,22 @@ module fkf_tb;
                     last_block     = r;
                 end
             if (previous_block < 0) fail("the workload needs at least two blocks");
-            $display("FIGURE cycles_per_block %0d", done_cycle[last_block] - done_cycle[previous_block]);
+            period = done_cycle[last_block] - done_cycle[previous_block];
+            $display("FIGURE cycles_per_block %0d", period);
+
+            // Schedule
+            previous_block = -1;
+            for (int r = 0; r < records; r++) begin
+                if (discards[r]) continue;
+                if (previous_block >= 0 && done_cycle[r] - done_cycle[previous_block] != period)
+                    fail($sformatf("block %0d took %0d cycles after block %0d, block %0d took %0d",
+                                   r, done_cycle[r] - done_cycle[previous_block], previous_block,
+                                   last_block, period));
+                previous_block = r;
+            end
+            if (period != PeriodOneLane && period != PeriodTwoLanes)
+                fail($sformatf("block period %0d cycles, the schedule gives %0d (one lane) or %0d (two lanes)",
+                               period, PeriodOneLane, PeriodTwoLanes));
         end
 
         $display("%s: %0d blocks checked, %0d register transfers, %0d ERROR responses, longest hold %0d cycles",
