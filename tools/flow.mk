@@ -36,6 +36,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            WORK_HOME=$(abspath $(FLOW_DIR)) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds
+# it, which broke the planned arrival groups. flow/cts.tcl adds these.
+export CTS_TREE_ARGS = -max_skew 0.1
+
 # A script on a saved stage, with its log beside the result.
 # $(1) script, $(2) log, then variables for the script.
 define layout_script
