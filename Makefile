@@ -20,7 +20,7 @@ include tools/flow.mk
 
 export LANES
 
-.PHONY: synth synth-lanes floorplan place cts grt route ci-flow equivalence early check-floorplan \
+.PHONY: synth synth-lanes floorplan place cts grt route eco final views ci-flow equivalence early check-floorplan \
         test-check-floorplan timing clean-flow
 
 # ==========================================================================
@@ -117,7 +117,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/pre_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/pre_route.tcl
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
@@ -125,6 +125,53 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ==========================================================================
+# ECO and GDS
+# ==========================================================================
+
+eco: $(RESULTS)/6_1_fill.odb
+
+final: $(RESULTS)/6_final.gds
+
+# The ECO takes the place of the density fill step, which this flow leaves
+# out, so the routed and mended database goes on as 6_1_fill.
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+HANDOFF_DIR := $(BUILD)/views
+VIEW_SDC    := $(HANDOFF_DIR)/fkf_view.sdc
+VIEW_SETUP   = VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF_DIR)
+
+# Each corner's Liberty view is written in a session of its own, from an SDC
+# without the driving cells, which would otherwise count into every arc.
+# The wires are the ECO's last extraction, scaled for each corner.
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^set_driving_cell/d' constraints/fkf_func.sdc > $(VIEW_SDC)
+	$(call layout_script,flow/views.tcl,$(LOGS)/views_slow.log,\
+	    $(VIEW_SETUP) VIEW_CORNER=slow VIEW_LIB=$(HANDOFF_DIR)/fkf_slow.lib \
+	    VIEW_SPEF=$(RESULTS)/6_1_fill.slow.spef VIEW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)")
+	$(call layout_script,flow/views.tcl,$(LOGS)/views_fast.log,\
+	    $(VIEW_SETUP) VIEW_CORNER=fast VIEW_LIB=$(HANDOFF_DIR)/fkf_fast.lib \
+	    VIEW_SPEF=$(RESULTS)/6_1_fill.fast.spef VIEW_LIB_FILES="$(FAST_CELLS) $(FAST_SRAM)")
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/fkf.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/fkf.v
+	cp $(RESULTS)/6_1_fill.slow.spef $(HANDOFF_DIR)/fkf_slow.spef
+	cp $(RESULTS)/6_1_fill.fast.spef $(HANDOFF_DIR)/fkf_fast.spef
+	ls -l $(HANDOFF_DIR)
 
 # ==========================================================================
 # DEF and netlists of saved stages

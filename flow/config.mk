@@ -75,4 +75,25 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export FUNC_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.1
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/pre_route.tcl
+export SETUP_SLACK_MARGIN           = 0.05
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Global route capacity kept back on Metal2, Metal3 and the layers above.
+# At 0.65, 0.50 and 0.15 global routing overflowed by 33,368 tracks; these
+# values left 2,731 in single gcells, which the detailed router cleared.
+export GRT_ADJUST_METAL2 ?= 0.20
+export GRT_ADJUST_METAL3 ?= 0.15
+export GRT_ADJUST_UPPER  ?= 0.05
+
+# Decap cells break the kit's M1.b rule, so fill is plain filler only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
