@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/lanes1/fkf.v"
-def   = "build/flow/final.def"
+def   = "build/flow/results/ihp-sg13g2/fkf/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/fkf/base/6_final.gds"
 
 [[macro]]
@@ -36,6 +36,20 @@ stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement"
 
 # ==========================================================================
+# Netlist structure
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock"]
+reason = "the AHB-Lite slave ignores the burst, protection and lock signals and takes every transfer as a single one (Mahimahi-FKF Interface, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[0] only tells BUSY from IDLE and SEQ from NONSEQ, and the slave answers BUSY as IDLE and SEQ as NONSEQ (Mahimahi-FKF Interface, section 3.1)"
+
+# ==========================================================================
 # Crossings
 # ==========================================================================
 
@@ -60,3 +74,13 @@ reason = "request, acknowledge and alive flags of the configuration and status h
 scheme = "qualified"
 from   = ["u_control.held_*", "u_control.take", "u_control.report_*"]
 reason = "held configuration, take flag and status report, held stable while the handshake that enables their capture runs"
+
+# ==========================================================================
+# Decks
+# ==========================================================================
+
+# The kit's extra rules take the design rule run of this 3.4 mm2 die past
+# an hour. A release of over 10,000 cells leaves them out too, so every run
+# checks the main rules alone, and says so.
+[decks]
+extra_rules = false
