@@ -16,8 +16,15 @@ proc dbu {um} { ord::microns_to_dbu $um }
 # Arrival targets, slow corner
 # ==========================================================================
 
-set core_target   2.33
-set port_target   2.58
+# The targets are arrivals on placement wires. On the first routed layout,
+# at sign-off's slow-corner extraction, the core registers came out 0.18 ns
+# later on average than the tree was built to and up to 0.35 ns later in
+# the register file, where the router detours most (2.70 ns at the worst
+# pin), and the stream port registers 0.04 to 0.05 ns later (2.66 ns mean,
+# 2.71 ns at the worst). The targets leave that growth below the 2.7 ns cap
+# and keep the port mean inside 2.55 to 2.70 ns.
+set core_target   2.20
+set port_target   2.53
 set sram_lead     1.00
 set latency_limit 2.70
 
