@@ -246,3 +246,63 @@ include scripts/checks.mk
 .PHONY: bench-lanes2
 bench-lanes2:
 	bash scripts/bench_lanes.sh 2 $(BUILD)/bench_lanes2
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The whole sign-off of the routed layout: the sign-off command in full, both
+# modes and every corner, then the project's own checks on the final stage,
+# and each own check on its bad input. Every step runs before the verdict,
+# and the summary names each step's result. SIGNOFF_FLAGS takes --record or
+# --release.
+SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-command check-floorplan scan-final xcheck clock-final regfile-final test-own-checks
+
+.PHONY: signoff signoff-command scan-final clock-final regfile-final
+
+signoff: $(RESULTS)/6_final.gds $(FLOW_DIR)/placed.def
+	mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	        result=PASS; else result=FAIL; fi; \
+	    printf '%-18s %s  (%s)\n' $$step $$result $(BUILD)/signoff/$$step.log | tee -a $(BUILD)/signoff/summary.txt; \
+	done
+	@! grep -q ' FAIL ' $(BUILD)/signoff/summary.txt
+
+signoff-command: $(RESULTS)/6_final.gds
+	signoff run signoff/fkf.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The final report's extraction is nominal. Sign-off's slow and fast corners
+# count 1.12 and 0.88 times its capacitance, and so do the own checks.
+$(RESULTS)/6_final.slow.spef: $(RESULTS)/6_final.gds
+	sed -e 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $@
+
+$(RESULTS)/6_final.fast.spef: $(RESULTS)/6_final.gds
+	sed -e 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $@
+
+scan-final: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
+
+clock-final: $(RESULTS)/6_final.slow.spef
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(RESULTS)/6_final.slow.spef
+
+regfile-final: $(RESULTS)/6_final.slow.spef $(RESULTS)/6_final.fast.spef $(FLOW_DIR)/placed.def
+	$(MAKE) --no-print-directory regfile-report REGFILE_STAGE=$(RESULTS)/6_final.odb \
+	    REGFILE_SPEF_SLOW=$(RESULTS)/6_final.slow.spef REGFILE_SPEF_FAST=$(RESULTS)/6_final.fast.spef \
+	    REGFILE_REGION_DEF=$(FLOW_DIR)/placed.def
+
+# ==========================================================================
+# Layout picture
+# ==========================================================================
+
+# The routed layout's picture in doc/images, drawn from the final GDS with
+# the metal layers only. The Python must have the klayout module.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: picture
+picture: $(RESULTS)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< doc/images/fkf_routed.png 1400

@@ -51,8 +51,9 @@ xcheck:
 
 CLOCK_STAGE    ?= $(RESULTS)/4_cts.odb
 CLOCK_LIMIT_NS ?= 2.7
+CLOCK_SPEF     ?=
 CLOCK_REPORT    = $(call layout_script,scripts/clock_report.tcl,$(1),\
-                      STAGE_ODB=$(3) STAGE_SDC=constraints/fkf_func.sdc \
+                      STAGE_ODB=$(3) STAGE_SDC=constraints/fkf_func.sdc STAGE_SPEF=$(CLOCK_SPEF) \
                       PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)" \
                       CLOCK_LIMIT_NS=$(2) CLOCK_SINKS=$(1:.log=_sinks.tsv))
 
@@ -70,11 +71,15 @@ FAST_CELLS := $(VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAM  := $(VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 REGFILE_STAGE     ?= $(RESULTS)/5_1_grt.odb
+REGFILE_SPEF_SLOW ?=
+REGFILE_SPEF_FAST ?=
+REGFILE_REGION_DEF ?=
 GRT_LOG           ?= $(LOGS)/5_1_grt.log
 CONGESTION_REPORT ?= $(REPORTS)/congestion.rpt
 REGFILE_REPORT     = $(call layout_script,scripts/regfile_report.tcl,$(1),\
                          STAGE_ODB=$(2) GRT_LOG=$(3) CONGESTION_REPORT=$(4) \
                          STAGE_SDC=constraints/fkf_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+                         STAGE_SPEF_SLOW=$(REGFILE_SPEF_SLOW) STAGE_SPEF_FAST=$(REGFILE_SPEF_FAST) REGION_DEF=$(REGFILE_REGION_DEF) \
                          SLOW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)" \
                          FAST_LIB_FILES="$(FAST_CELLS) $(FAST_SRAM)")
 

@@ -8,8 +8,16 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed stage is timed on its extracted wires when STAGE_SPEF names
+# them; otherwise the wires are estimated from placement.
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    read_spef $::env(STAGE_SPEF)
+    puts "Wires: extracted, $::env(STAGE_SPEF)"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "Wires: estimated from placement"
+}
 
 set limit    $::env(CLOCK_LIMIT_NS)
 set failures 0

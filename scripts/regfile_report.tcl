@@ -11,8 +11,18 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed stage is timed on each corner's extracted wires when
+# STAGE_SPEF_SLOW and STAGE_SPEF_FAST name them; otherwise the wires are
+# estimated from placement.
+if {[info exists ::env(STAGE_SPEF_SLOW)] && $::env(STAGE_SPEF_SLOW) ne ""} {
+    read_spef -corner slow $::env(STAGE_SPEF_SLOW)
+    read_spef -corner fast $::env(STAGE_SPEF_FAST)
+    puts "Wires: extracted, $::env(STAGE_SPEF_SLOW) and $::env(STAGE_SPEF_FAST)"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "Wires: estimated from placement"
+}
 
 set block    [ord::get_db_block]
 set failures 0
@@ -38,18 +48,41 @@ foreach candidate [$block getRegions] {
         set region $candidate
     }
 }
-if {$region eq ""} {
+# The clock tree stage removes the unit regions once placement is done, so
+# a later stage takes the region from the placed stage's DEF (REGION_DEF),
+# which must hold it in the database's units.
+if {$region ne ""} {
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} {
+        fail "region $region_name has [llength $boxes] boxes, not one"
+        exit 1
+    }
+    set db_box [lindex $boxes 0]
+    set box_dbu [list [$db_box xMin] [$db_box yMin] [$db_box xMax] [$db_box yMax]]
+    set region_source "[$region getRegionType] in the database"
+} elseif {[info exists ::env(REGION_DEF)] && $::env(REGION_DEF) ne ""} {
+    set stream [open $::env(REGION_DEF)]
+    set def_text [read $stream]
+    close $stream
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $def_text -> def_units] ||
+        $def_units != [$block getDefUnits]} {
+        fail "$::env(REGION_DEF) has no distance units equal to the database's"
+        exit 1
+    }
+    if {![regexp "\n\\s*- $region_name \\( (\\d+) (\\d+) \\) \\( (\\d+) (\\d+) \\)" \
+              $def_text -> x0 y0 x1 y1]} {
+        fail "$::env(REGION_DEF) holds no region $region_name"
+        exit 1
+    }
+    set box_dbu [list $x0 $y0 $x1 $y1]
+    set region_source "from $::env(REGION_DEF)"
+} else {
     fail "the floorplan sets no region $region_name"
     exit 1
 }
-set boxes [$region getBoundaries]
-if {[llength $boxes] != 1} {
-    fail "region $region_name has [llength $boxes] boxes, not one"
-    exit 1
-}
-set box [lindex $boxes 0]
-set region_box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-puts [format "Region %s (%s): (%.2f %.2f) (%.2f %.2f) um" $region_name [$region getRegionType] {*}$region_box]
+lassign $box_dbu box_x0 box_y0 box_x1 box_y1
+set region_box [list [um $box_x0] [um $box_y0] [um $box_x1] [um $box_y1]]
+puts [format "Region %s (%s): (%.2f %.2f) (%.2f %.2f) um" $region_name $region_source {*}$region_box]
 
 # Placed cells of the register files and lanes
 set count   0
@@ -67,8 +100,8 @@ foreach inst [$block getInsts] {
     set low_y  [expr {min($low_y,  [um [$cell yMin]])}]
     set high_x [expr {max($high_x, [um [$cell xMax]])}]
     set high_y [expr {max($high_y, [um [$cell yMax]])}]
-    if {[$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] ||
-        [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
+    if {[$cell xMin] < $box_x0 || [$cell yMin] < $box_y0 ||
+        [$cell xMax] > $box_x1 || [$cell yMax] > $box_y1} {
         incr outside
     }
     incr count
