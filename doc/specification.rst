@@ -380,6 +380,27 @@ it is 53%. The floorplan script computes the die from the measured cell area,
 and every position below from the core edges. The outline is fixed at RTL
 freeze.
 
+RTL freeze. The RTL is frozen at commit 47200f5, the last change to
+``rtl/``. The outline that it gives, read from the floorplan log of the
+routed run ``route-3`` (section 9 and the run records), is:
+
+=====================================  ==============================
+Figure                                 Value
+=====================================  ==============================
+Standard cells, synthesis (LANES = 1)  48,514 cells (sign-off, size)
+Standard-cell area, scan netlist       955,198 um2
+Macro area, eight SRAMs                745,444 um2
+Starting utilization                   53.00%
+Core                                   2,281.92 x 1,406.16 um
+Die                                    2,322.24 x 1,451.52 um
+Die aspect, west to east               1.600:1
+=====================================  ==============================
+
+The core's lower-left corner is (20.16, 22.68) um: the 20 um inset is
+rounded up to the rows' and sites' grid. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.
+
 8.2 Macros
 ----------
 

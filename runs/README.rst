@@ -21,6 +21,12 @@ Record                          Subject
 ``function.rst``                Testbench, coverage and mutant runs
 ``rtl_paths.rst``               Register-file port registers after the
                                 first placement
+``clock_tree.rst``              Clock tree with its three arrival groups,
+                                clock gates copied to their registers
+``routing.rst``                 Global route capacity, detailed route and
+                                the ECO on extracted wires
+``signoff_full.rst``            First full sign-off runs on the routed
+                                layout
 ==============================  ============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded with ``--record``.
