@@ -64,9 +64,10 @@ define equivalence
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
 	    -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQ_DIR)/ref.log; exit 1)
-	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-	    -e '/^module fkf/,/);/s/\bscan_out,\s*//' \
+	perl -0pe 's/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m; \
+	    s/(module fkf\s*\([^;]*?)\bscan_out,\s*/$$1/s; s/(module fkf\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s' \
 	    $(1) > $(EQ_DIR)/in/netlist.v
+	! grep -q '^\s*output.*scan_out' $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@LIB_CELLS@|$(SLOW_CELLS)|' -e 's|@LIB_SRAM@|$(SLOW_SRAM)|' \
 	    -e 's|@THREADS@|$(THREADS)|' $(EQ_JOB) > $(EQ_DIR)/job.yaml
