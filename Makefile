@@ -20,8 +20,8 @@ include tools/flow.mk
 
 export LANES
 
-.PHONY: synth synth-lanes floorplan place cts grt route eco final views ci-flow equivalence early check-floorplan \
-        test-check-floorplan timing clean-flow
+.PHONY: synth synth-lanes floorplan place cts grt route eco final views ci-flow equivalence equivalence-synth early \
+        check-floorplan test-check-floorplan timing clean-flow
 
 # ==========================================================================
 # Synthesis
@@ -366,6 +366,13 @@ timing: $(RESULTS)/3_6_place_repair_timing.odb
 equivalence: $(FLOW_DIR)/global.def
 	$(call equivalence,$(FLOW_DIR)/global.v)
 
+# Sign-off's own equivalence check holds the final netlist to the
+# synthesized one, so this proof of the synthesized netlist against the RTL
+# closes the chain from the RTL to the final netlist.
+equivalence-synth: EQ_DIR = $(realpath $(BUILD))/eqcheck-synth
+equivalence-synth: $(NETLIST)
+	$(call equivalence,$(NETLIST))
+
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/fkf.toml --early $(FLOW_DIR)/placed.def
 
@@ -396,8 +403,8 @@ bench-lanes2:
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := views signoff-command check-floorplan scan-final xcheck report-clock report-regfile \
-                 test-own-checks test-views-check
+SIGNOFF_STEPS := views signoff-command equivalence-synth check-floorplan scan-final xcheck report-clock \
+                 report-regfile test-own-checks test-views-check
 
 .PHONY: signoff signoff-command scan-final
 
