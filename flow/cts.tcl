@@ -22,12 +22,12 @@ proc dbu {um} { ord::microns_to_dbu $um }
 # congested register file, and the targets were lowered to 2.20 and 2.53 ns
 # to stay under the 2.7 ns cap. Once global routing was clear of overflow,
 # the routed core came out 0.07 to 0.13 ns later than the tree's estimate
-# and the stream port registers 0.02 to 0.04 ns later or earlier (runs
-# signoff-3 and signoff-4). These targets aim the core at 2.27 to 2.50 ns
-# and the port mean at about 2.61 ns, inside the plan's windows, with the
-# latest port register some 0.07 ns under the cap.
+# and the stream port registers within 0.02 ns of it (runs signoff-3 to
+# signoff-5). These targets aim the core at 2.27 to 2.50 ns and the stream
+# port registers at 2.60 to 2.65 ns, inside the plan's windows and near the
+# 2.7 ns to which the DMA neighbor balances its own port registers.
 set core_target   2.27
-set port_target   2.57
+set port_target   2.62
 set sram_lead     1.00
 set latency_limit 2.70
 
@@ -388,14 +388,15 @@ proc mean {values} {
 set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 
 proc lengthen {buffer pins target} {
-    upvar #0 db db delay_masters delay_masters
+    upvar #0 db db delay_masters delay_masters clock_cells clock_cells
     set tolerance 0.03
     set added 0
-    while {$target - [mean [arrivals $pins]] > $tolerance && $added < 40} {
+    while {[set shortfall [expr {$target - [mean [arrivals $pins]]}]] > $tolerance && $added < 40} {
         set input [$buffer findITerm A]
+        set feed  [$input getNet]
         set stem  [[[$buffer findITerm X] getNet] getName]
         set cell [clock_buffer [lindex $delay_masters 0] "${stem}_delay$added" \
-                      [$input getNet] [list $input] [$buffer getLocation]]
+                      $feed [list $input] [$buffer getLocation]]
         estimate_parasitics -placement
         foreach master [lrange $delay_masters 1 end] {
             if {[mean [arrivals $pins]] <= $target + $tolerance} {
@@ -403,6 +404,20 @@ proc lengthen {buffer pins target} {
             }
             $cell swapMaster [$db findMaster $master]
             estimate_parasitics -placement
+        }
+
+        # Even the smallest cell can overshoot by more than the shortfall.
+        # It then comes out again, because a branch left late by a whole
+        # buffer sets the arrival of every other branch of its group.
+        if {[mean [arrivals $pins]] - $target > $shortfall} {
+            set output [$input getNet]
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            set clock_cells [lrange $clock_cells 0 end-1]
+            estimate_parasitics -placement
+            break
         }
         incr added
     }
