@@ -218,7 +218,7 @@ views: views-spef
 	cp $(VIEWS_RESULTS)/6_final.v $(HANDOFF_DIR)/fkf.v
 
 	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/fkf.lef --gds $(HANDOFF_DIR)/fkf.gds \
-	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(HANDOFF_DIR)/fkf_fast.lib
+	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(HANDOFF_DIR)/fkf_fast.lib --netlist $(HANDOFF_DIR)/fkf.v
 	$(PROVENANCE) --title "Hand-off views" $(addprefix $(VIEWS_RESULTS)/6_final.,odb spef gds v) \
 	    constraints/fkf_func.sdc constraints/fkf_shift.sdc > $(HANDOFF_DIR)/provenance.txt
 	cd $(HANDOFF_DIR) && sha1sum $(SMALL_VIEWS) fkf.gds fkf.v fkf_slow.spef fkf_fast.spef >> provenance.txt
@@ -232,26 +232,39 @@ views-commit:
 	cp $(addprefix $(HANDOFF_DIR)/,$(SMALL_VIEWS)) views/
 
 # The abstract check must reject a LEF with clk moved off the edge, a
-# TopMetal2 obstruction and no VSS pin, and a GDS with a TopMetal2 shape
-# (layer 134) outside the outline.
+# TopMetal2 obstruction, no VSS pin and hresp as an input, a GDS with a
+# TopMetal2 shape (layer 134) outside the outline, a netlist with haddr as
+# outputs and a fast Liberty without hsel.
+BAD_VIEWS := $(HANDOFF_DIR)/bad
+
 test-views-check:
-	$(call need,$(HANDOFF_DIR)/fkf.lef)
-	mkdir -p $(HANDOFF_DIR)/bad
+	$(call need,$(addprefix $(HANDOFF_DIR)/,fkf.lef fkf.v fkf_slow.lib fkf_fast.lib))
+	mkdir -p $(BAD_VIEWS)
 	sed -e '/^  PIN clk$$/,/^  END clk$$/s/RECT  0 \([0-9.]*\) 1 /RECT  500 \1 501 /' \
 	    -e '/^  PIN VSS$$/,/^  END VSS$$/d' \
 	    -e 's/^  OBS$$/&\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;/' \
-	    $(HANDOFF_DIR)/fkf.lef > $(HANDOFF_DIR)/bad/fkf.lef
+	    -e '/^  PIN hresp$$/,/^  END hresp$$/s/DIRECTION OUTPUT ;/DIRECTION INPUT ;/' \
+	    $(HANDOFF_DIR)/fkf.lef > $(BAD_VIEWS)/fkf.lef
 	$(KLAYOUT_PYTHON) -c 'import klayout.db as db; layout = db.Layout(); cell = layout.create_cell("fkf"); \
-	    cell.shapes(layout.layer(134, 0)).insert(db.DBox(-10, 0, 10, 10)); layout.write("$(HANDOFF_DIR)/bad/fkf.gds")'
-	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/bad/fkf.lef --gds $(HANDOFF_DIR)/bad/fkf.gds \
-	    > $(HANDOFF_DIR)/bad/check.txt
-	cat $(HANDOFF_DIR)/bad/check.txt
-	grep -q 'ABSTRACT FAIL: 1 signal pins on the inside (clk)' $(HANDOFF_DIR)/bad/check.txt
-	grep -q 'ABSTRACT FAIL: no supply pin VSS' $(HANDOFF_DIR)/bad/check.txt
-	grep -q 'ABSTRACT FAIL: obstruction on TopMetal2' $(HANDOFF_DIR)/bad/check.txt
-	grep -q 'ABSTRACT FAIL: GDS reaches outside' $(HANDOFF_DIR)/bad/check.txt
-	grep -q 'ABSTRACT FAIL: GDS draws on TopMetal2' $(HANDOFF_DIR)/bad/check.txt
-	@echo "abstract check rejects the bad LEF and GDS"
+	    cell.shapes(layout.layer(134, 0)).insert(db.DBox(-10, 0, 10, 10)); layout.write("$(BAD_VIEWS)/fkf.gds")'
+	sed -e 's/^ input \[11:0\] haddr;$$/ output [11:0] haddr;/' $(HANDOFF_DIR)/fkf.v > $(BAD_VIEWS)/fkf.v
+	sed -e '/^    pin("hsel") {$$/,/^    }$$/d' $(HANDOFF_DIR)/fkf_fast.lib > $(BAD_VIEWS)/fkf_fast.lib
+	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BAD_VIEWS)/fkf.lef --gds $(BAD_VIEWS)/fkf.gds \
+	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(BAD_VIEWS)/fkf_fast.lib --netlist $(BAD_VIEWS)/fkf.v \
+	    > $(BAD_VIEWS)/check.txt
+	cat $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: 1 signal pins on the inside (clk)' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: no supply pin VSS' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: obstruction on TopMetal2' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: GDS reaches outside' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: GDS draws on TopMetal2' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: fkf_fast.lib lacks 1 ports of the LEF (hsel)$$' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: 1 ports differ in direction (hresp): LEF input, fkf_slow.lib output, fkf_fast.lib output, fkf.v output$$' \
+	    $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: 12 ports differ in direction (haddr\[0\], .*): LEF input, fkf_slow.lib input, fkf_fast.lib input, fkf.v output$$' \
+	    $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT CHECK FAIL: ' $(BAD_VIEWS)/check.txt
+	@echo "abstract check rejects the bad LEF, GDS, netlist and Liberty files"
 
 # ==========================================================================
 # Reports

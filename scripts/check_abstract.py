@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# check_abstract.py: hand-off LEF against the block's placement rules
+# check_abstract.py: hand-off views against the layout and each other
 # ==========================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -15,7 +16,7 @@ SUPPLY_LAYER = "TopMetal1"
 FREE_LAYERS = {"TopVia2", "TopMetal2"}
 FREE_GDS_LAYERS = {133: "TopVia2", 134: "TopMetal2"}
 GRID = 0.0005
-
+PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 failures = []
 
 
@@ -25,7 +26,7 @@ def fail(text):
 
 
 def read_lef(path):
-    """Size, pins as {name: (use, [(layer, rect)])} and obstructions as [(layer, rect)]."""
+    """Size, pins as {name: (use, direction, [(layer, rect)])} and obstructions as [(layer, rect)]."""
     with open(path) as stream:
         text = stream.read()
     header = text.splitlines()[:2]
@@ -52,7 +53,9 @@ def read_lef(path):
     pins = {}
     for name, block in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.M | re.S):
         use = re.search(r"^\s*USE (\w+) ;", block, re.M)
-        pins[name] = (use.group(1) if use else "SIGNAL", shapes(block))
+        direction = re.search(r"^\s*DIRECTION (\w+) ;", block, re.M)
+        pins[name] = (use.group(1) if use else "SIGNAL", direction.group(1).lower() if direction else None,
+                      shapes(block))
     obstructions = []
     for block in re.findall(r"^  OBS\n(.*?)^  END\n", body, re.M | re.S):
         obstructions += shapes(block)
@@ -67,10 +70,128 @@ def edge(rect, width, height):
     return sides[0] if len(sides) == 1 else "corner" if sides else "inside"
 
 
-def liberty_pins(path):
+# ==========================================================================
+# Liberty
+# ==========================================================================
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\[ \t]*\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"\\]+', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind, self.args = kind, args
+        self.attributes, self.complex, self.groups = {}, {}, []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    """The library group; any text that is not a group, attribute or comment raises ValueError."""
     with open(path) as stream:
         text = stream.read()
-    return set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
+    tokens, position, line = [], 0, 1
+    while position < len(text):
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"{path}:{line}: unparsed text {text[position:position + 20]!r}")
+        token = match.group(0)
+        if not (token[0].isspace() or token.startswith("/*") or token.startswith("\\")):
+            tokens.append((token, line))
+        line += token.count("\n")
+        position = match.end()
+    tokens.append((None, line))
+    index = 0
+
+    def take(expected=None):
+        nonlocal index
+        token, at = tokens[index]
+        if token is None or (expected and token != expected):
+            raise ValueError(f"{path}:{at}: expected {expected or 'more'}, found {token!r}")
+        index += 1
+        return token
+
+    def body(group):
+        while tokens[index][0] not in ("}", None):
+            name = take()
+            if tokens[index][0] == ":":
+                take(":")
+                words = []
+                while tokens[index][0] != ";":
+                    words.append(take().strip('"'))
+                take(";")
+                group.attributes[name] = " ".join(words)
+                continue
+            take("(")
+            args = []
+            while tokens[index][0] != ")":
+                token = take()
+                if token != ",":
+                    args.append(token.strip('"'))
+            take(")")
+            if tokens[index][0] == "{":
+                take("{")
+                child = Group(name, args)
+                body(child)
+                take("}")
+                group.groups.append(child)
+            else:
+                take(";")
+                group.complex.setdefault(name, []).append(args)
+
+    top = Group(None, [])
+    body(top)
+    if tokens[index][0] is not None:
+        raise ValueError(f"{path}:{tokens[index][1]}: unmatched }}")
+    libraries = top.children("library")
+    if len(libraries) != 1 or len(top.groups) != 1 or top.attributes or top.complex:
+        raise ValueError(f"{path}: not one library group")
+    return libraries[0]
+
+
+def liberty_cell(library, path):
+    cells = [cell for cell in library.children("cell") if cell.args == [MACRO]]
+    if len(cells) != 1:
+        raise ValueError(f"{path}: no cell {MACRO}")
+    return cells[0]
+
+
+def liberty_ports(cell):
+    """Pins as {name: direction}, bus members by bit, and pg_pins as {name: pg_type}."""
+    ports = {}
+    for pin in cell.children("pin"):
+        ports[pin.args[0]] = pin.attributes.get("direction")
+    for bus in cell.children("bus"):
+        for pin in bus.children("pin"):
+            ports[pin.args[0]] = pin.attributes.get("direction", bus.attributes.get("direction"))
+    supplies = {pin.args[0]: pin.attributes.get("pg_type") for pin in cell.children("pg_pin")}
+    return ports, supplies
+
+
+# ==========================================================================
+# Netlist
+# ==========================================================================
+
+def netlist_ports(path):
+    """Ports of module fkf as {name: direction}, buses by bit, and the header's names."""
+    with open(path) as stream:
+        text = stream.read()
+    module = re.search(rf"^module {MACRO}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        raise ValueError(f"{path}: no module {MACRO}")
+    header = {name.strip() for name in module.group(1).split(",")}
+    ports, declared = {}, set()
+    for direction, high, low, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(2), re.M):
+        for name in (name.strip() for name in names.split(",")):
+            declared.add(name)
+            if high:
+                step = 1 if int(low) >= int(high) else -1
+                for bit in range(int(high), int(low) + step, step):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    return ports, header, declared
 
 
 def gds_layers(path):
@@ -86,11 +207,82 @@ def gds_layers(path):
     return top.name, (box.left, box.bottom, box.right, box.top), used
 
 
+# ==========================================================================
+# Ports of every view
+# ==========================================================================
+
+def directions(ports):
+    counted = {}
+    for direction in ports.values():
+        counted[direction] = counted.get(direction, 0) + 1
+    return ", ".join(f"{count} {direction}" for direction, count in sorted(counted.items(), key=str))
+
+
+def check_ports(pins, libraries, netlist):
+    reference = {name: direction for name, (_, direction, _) in pins.items() if name not in SUPPLIES}
+    supplies = " ".join(name for name in SUPPLIES if name in pins)
+    print(f"  ports  {'LEF':<13} {len(reference)} signal ({directions(reference)}), supply pins {supplies or 'none'}")
+    views = [("LEF", reference)]
+
+    for path, library in libraries:
+        label = os.path.basename(path)
+        try:
+            ports, pg_pins = liberty_ports(liberty_cell(library, path))
+        except ValueError as error:
+            fail(str(error))
+            continue
+        if pg_pins != PG_TYPES:
+            fail(f"{label} has pg_pins {pg_pins}, not {PG_TYPES}")
+        print(f"  ports  {label:<13} {len(ports)} signal ({directions(ports)}), "
+              f"supplies as pg_pin {' '.join(sorted(pg_pins)) or 'none'}")
+        views.append((label, ports))
+
+    if netlist:
+        label = os.path.basename(netlist)
+        try:
+            ports, header, declared = netlist_ports(netlist)
+        except (OSError, ValueError) as error:
+            fail(f"netlist not read: {error}")
+            ports = None
+        if ports is not None:
+            if header != declared:
+                fail(f"{label}: module header and declarations differ ({', '.join(sorted(header ^ declared)[:5])})")
+            powered = sorted(set(SUPPLIES) & set(ports))
+            for name in powered:
+                del ports[name]
+            print(f"  ports  {label:<13} {len(ports)} signal ({directions(ports)}), "
+                  f"{'supply ports ' + ' '.join(powered) if powered else 'no supply ports'}")
+            views.append((label, ports))
+            if not powered:
+                print("  ports  VDD and VSS are in the LEF and Liberty only, so the netlist is compared "
+                      "without them")
+
+    for label, ports in views[1:]:
+        lacking = sorted(set(reference) - set(ports))
+        extra = sorted(set(ports) - set(reference))
+        if lacking:
+            fail(f"{label} lacks {len(lacking)} ports of the LEF ({', '.join(lacking[:5])})")
+        if extra:
+            fail(f"{label} has {len(extra)} ports that the LEF lacks ({', '.join(extra[:5])})")
+
+    patterns = {}
+    for name in sorted(reference):
+        found = [(label, ports[name]) for label, ports in views if name in ports]
+        if len({direction for _, direction in found}) > 1:
+            patterns.setdefault(tuple(found), []).append(name)
+    for found, names in patterns.items():
+        fail(f"{len(names)} ports differ in direction ({', '.join(names[:5])}): "
+             f"{', '.join(f'{label} {direction}' for label, direction in found)}")
+    if not patterns:
+        print(f"  ports  names and directions agree in {len(views)} views")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", help="GDS whose top cell the LEF stands for")
-    parser.add_argument("--lib", action="append", default=[], help="a Liberty view with the same pins")
+    parser.add_argument("--lib", action="append", default=[], help="a Liberty view with the same ports")
+    parser.add_argument("--netlist", help="netlist with the same ports")
     args = parser.parse_args()
 
     header, (width, height), pins, obstructions = read_lef(args.lef)
@@ -99,7 +291,7 @@ def main():
         fail("the first line does not say that the file is generated")
 
     # Signal pins by edge
-    signals = {name: shapes for name, (use, shapes) in pins.items() if name not in SUPPLIES}
+    signals = {name: shapes for name, (use, _, shapes) in pins.items() if name not in SUPPLIES}
     edges = {}
     for name, shapes in signals.items():
         if not shapes:
@@ -122,7 +314,7 @@ def main():
         if name not in pins:
             fail(f"no supply pin {name}")
             continue
-        given, shapes = pins[name]
+        given, _, shapes = pins[name]
         layers = sorted({layer for layer, _ in shapes})
         print(f"  {name:<6} {len(shapes):4d} shapes on {', '.join(layers) or 'nothing'}, USE {given}")
         if given != use:
@@ -144,7 +336,7 @@ def main():
 
     # Free layers
     taken = sorted(layers & FREE_LAYERS)
-    pinned = sorted({f"{name} on {layer}" for name, (_, shapes) in pins.items()
+    pinned = sorted({f"{name} on {layer}" for name, (_, _, shapes) in pins.items()
                      for layer, _ in shapes if layer in FREE_LAYERS})
     if taken:
         fail(f"obstruction on {', '.join(taken)}")
@@ -166,14 +358,14 @@ def main():
         else:
             print(f"  GDS draws nothing on {' or '.join(sorted(FREE_GDS_LAYERS.values()))}")
 
+    libraries = []
     for path in args.lib:
-        timed = liberty_pins(path)
-        lef_only = sorted(set(signals) - timed)
-        lib_only = sorted(timed - set(signals))
-        if lef_only or lib_only:
-            fail(f"{path}: pins only in the LEF {lef_only[:5]}, only in the Liberty {lib_only[:5]}")
-        else:
-            print(f"  {path}: the same {len(timed)} signal pins")
+        try:
+            libraries.append((path, read_liberty(path)))
+        except (OSError, ValueError) as error:
+            fail(f"Liberty not read: {error}")
+    if args.lib or args.netlist:
+        check_ports(pins, libraries, args.netlist)
 
     if failures:
         print(f"ABSTRACT CHECK FAIL: {len(failures)} failures")
