@@ -189,6 +189,7 @@ views-spef:
 
 # Each corner's timing model is written in a session of its own, from an
 # SDC without the driving cells, which would otherwise count into every arc.
+# A few of its arcs are timed again on the layout, also one corner a session.
 # The constraints of each mode are the committed SDC as read on the final
 # layout, written back with numbers alone.
 views: views-spef
@@ -205,6 +206,15 @@ views: views-spef
 	    VIEW_SDC=$(HANDOFF_DIR)/model.sdc VIEW_SPEF=$(HANDOFF_DIR)/fkf_fast.spef \
 	    VIEW_LIB_FILES="$(FAST_CELLS) $(FAST_SRAM)")
 
+	$(call layout_script,scripts/view_arcs.tcl,$(HANDOFF_LOGS)/arcs_slow.log,\
+	    $(VIEW_SETUP) VIEW_CORNER=slow VIEW_OUT=$(HANDOFF_DIR)/arcs_slow.txt \
+	    VIEW_SDC=$(HANDOFF_DIR)/model.sdc VIEW_SPEF=$(HANDOFF_DIR)/fkf_slow.spef \
+	    VIEW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)")
+	$(call layout_script,scripts/view_arcs.tcl,$(HANDOFF_LOGS)/arcs_fast.log,\
+	    $(VIEW_SETUP) VIEW_CORNER=fast VIEW_OUT=$(HANDOFF_DIR)/arcs_fast.txt \
+	    VIEW_SDC=$(HANDOFF_DIR)/model.sdc VIEW_SPEF=$(HANDOFF_DIR)/fkf_fast.spef \
+	    VIEW_LIB_FILES="$(FAST_CELLS) $(FAST_SRAM)")
+
 	$(call layout_script,flow/views.tcl,$(HANDOFF_LOGS)/constraints_func.log,\
 	    $(VIEW_SETUP) $(VIEW_CORNERS) VIEW_KIND=constraints \
 	    VIEW_SDC=constraints/fkf_func.sdc VIEW_OUT=$(HANDOFF_DIR)/fkf_func.sdc)
@@ -218,7 +228,8 @@ views: views-spef
 	cp $(VIEWS_RESULTS)/6_final.v $(HANDOFF_DIR)/fkf.v
 
 	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/fkf.lef --gds $(HANDOFF_DIR)/fkf.gds \
-	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(HANDOFF_DIR)/fkf_fast.lib --netlist $(HANDOFF_DIR)/fkf.v
+	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(HANDOFF_DIR)/fkf_fast.lib --netlist $(HANDOFF_DIR)/fkf.v \
+	    --arcs $(HANDOFF_DIR)/arcs_slow.txt --arcs $(HANDOFF_DIR)/arcs_fast.txt
 	$(PROVENANCE) --title "Hand-off views" $(addprefix $(VIEWS_RESULTS)/6_final.,odb spef gds v) \
 	    constraints/fkf_func.sdc constraints/fkf_shift.sdc > $(HANDOFF_DIR)/provenance.txt
 	cd $(HANDOFF_DIR) && sha1sum $(SMALL_VIEWS) fkf.gds fkf.v fkf_slow.spef fkf_fast.spef >> provenance.txt
@@ -234,11 +245,12 @@ views-commit:
 # The abstract check must reject a LEF with clk moved off the edge, a
 # TopMetal2 obstruction, no VSS pin and hresp as an input, a GDS with a
 # TopMetal2 shape (layer 134) outside the outline, a netlist with haddr as
-# outputs and a fast Liberty without hsel.
+# outputs, a fast Liberty without hsel and a slow one with the setup of
+# win_data[0] 5% high.
 BAD_VIEWS := $(HANDOFF_DIR)/bad
 
 test-views-check:
-	$(call need,$(addprefix $(HANDOFF_DIR)/,fkf.lef fkf.v fkf_slow.lib fkf_fast.lib))
+	$(call need,$(addprefix $(HANDOFF_DIR)/,fkf.lef fkf.v fkf_slow.lib fkf_fast.lib arcs_slow.txt arcs_fast.txt))
 	mkdir -p $(BAD_VIEWS)
 	sed -e '/^  PIN clk$$/,/^  END clk$$/s/RECT  0 \([0-9.]*\) 1 /RECT  500 \1 501 /' \
 	    -e '/^  PIN VSS$$/,/^  END VSS$$/d' \
@@ -249,9 +261,11 @@ test-views-check:
 	    cell.shapes(layout.layer(134, 0)).insert(db.DBox(-10, 0, 10, 10)); layout.write("$(BAD_VIEWS)/fkf.gds")'
 	sed -e 's/^ input \[11:0\] haddr;$$/ output [11:0] haddr;/' $(HANDOFF_DIR)/fkf.v > $(BAD_VIEWS)/fkf.v
 	sed -e '/^    pin("hsel") {$$/,/^    }$$/d' $(HANDOFF_DIR)/fkf_fast.lib > $(BAD_VIEWS)/fkf_fast.lib
+	python3 tests/cases/liberty_scale_arc.py $(HANDOFF_DIR)/fkf_slow.lib $(BAD_VIEWS)/fkf_slow.lib \
+	    'win_data[0]' setup_rising 1.05
 	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BAD_VIEWS)/fkf.lef --gds $(BAD_VIEWS)/fkf.gds \
-	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(BAD_VIEWS)/fkf_fast.lib --netlist $(BAD_VIEWS)/fkf.v \
-	    > $(BAD_VIEWS)/check.txt
+	    --lib $(BAD_VIEWS)/fkf_slow.lib --lib $(BAD_VIEWS)/fkf_fast.lib --netlist $(BAD_VIEWS)/fkf.v \
+	    --arcs $(HANDOFF_DIR)/arcs_slow.txt --arcs $(HANDOFF_DIR)/arcs_fast.txt > $(BAD_VIEWS)/check.txt
 	cat $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: 1 signal pins on the inside (clk)' $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: no supply pin VSS' $(BAD_VIEWS)/check.txt
@@ -263,6 +277,8 @@ test-views-check:
 	    $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: 12 ports differ in direction (haddr\[0\], .*): LEF input, fkf_slow.lib input, fkf_fast.lib input, fkf.v output$$' \
 	    $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: slow setup win_data\[0\] rise off by [0-9.]* ps, over the [0-9.]* ps limit$$' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: slow setup win_data\[0\] fall off by [0-9.]* ps, over the [0-9.]* ps limit$$' $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT CHECK FAIL: ' $(BAD_VIEWS)/check.txt
 	@echo "abstract check rejects the bad LEF, GDS, netlist and Liberty files"
 

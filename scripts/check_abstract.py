@@ -17,6 +17,24 @@ FREE_LAYERS = {"TopVia2", "TopMetal2"}
 FREE_GDS_LAYERS = {133: "TopVia2", 134: "TopMetal2"}
 GRID = 0.0005
 PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
+
+# Model arcs by kind: timing_type, sdf_cond present, table by edge
+ARC_GROUPS = {
+    "setup":        ("setup_rising", False, "{}_constraint"),
+    "hold":         ("hold_rising",  False, "{}_constraint"),
+    "late_output":  ("rising_edge",  False, "cell_{}"),
+    "early_output": ("rising_edge",  True,  "cell_{}"),
+}
+TABLE_VARIABLES = {
+    "related_pin_transition":       "clock_slew",
+    "input_net_transition":         "clock_slew",
+    "constrained_pin_transition":   "data_slew",
+    "total_output_net_capacitance": "load",
+}
+INDEX_MATCH   = 1e-5
+ARC_TOLERANCE = 0.01
+ARC_FLOOR_NS  = 0.0005
+
 failures = []
 
 
@@ -168,6 +186,39 @@ def liberty_ports(cell):
     return ports, supplies
 
 
+def liberty_pin(cell, name):
+    for pin in cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]:
+        if pin.args[0] == name:
+            return pin
+    return None
+
+
+def table_entry(library, table, conditions):
+    """The table's value at the index entries equal to conditions {variable: value}."""
+    templates = {group.args[0]: group for group in library.children("lu_table_template")}
+    template = templates.get(table.args[0])
+    if template is None:
+        raise ValueError(f"no template {table.args[0]}")
+    at = []
+    for number in (1, 2):
+        variable = template.attributes.get(f"variable_{number}")
+        if variable is None:
+            break
+        index = table.complex.get(f"index_{number}") or template.complex.get(f"index_{number}")
+        points = [float(value) for value in index[0][0].split(",")]
+        wanted = conditions.get(TABLE_VARIABLES.get(variable))
+        if wanted is None:
+            raise ValueError(f"no condition for {variable}")
+        found = [place for place, point in enumerate(points) if abs(point - wanted) <= INDEX_MATCH]
+        if not found:
+            raise ValueError(f"no {variable} index at {wanted:g}")
+        at.append(found[0])
+    rows = [[float(value) for value in row.split(",")] for row in table.complex["values"][0]]
+    if len(at) == 1:
+        return rows[0][at[0]]
+    return rows[at[0]][at[1]]
+
+
 # ==========================================================================
 # Netlist
 # ==========================================================================
@@ -277,12 +328,80 @@ def check_ports(pins, libraries, netlist):
         print(f"  ports  names and directions agree in {len(views)} views")
 
 
+# ==========================================================================
+# Model arcs against the layout's timing
+# ==========================================================================
+
+def read_arcs(path):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    corner = re.fullmatch(r"corner (\w+)", lines[0]) if lines else None
+    if not corner:
+        raise ValueError(f"{path}: no corner line")
+    arcs = []
+    for number, line in enumerate(lines[1:], 2):
+        match = re.fullmatch(r"(\w+)\s+(\S+)\s+(\w+)\s+(rise|fall)\s+(-?\d+\.\d+)((?:\s+\w+=-?\d+\.\d+)+)",
+                             line.strip())
+        if not match:
+            raise ValueError(f"{path}:{number}: unparsed line {line!r}")
+        conditions = {key: float(value) for key, value in (item.split("=") for item in match.group(6).split())}
+        arcs.append((match.group(1), match.group(2), match.group(3), match.group(4), float(match.group(5)),
+                     conditions))
+    return corner.group(1), arcs
+
+
+# Each arc is read at the table entry whose indices equal the port slews
+# and output load of the layout's run, with no interpolation. Clocks are
+# named after their ports, so the clock is the arc's related pin.
+def check_arcs(path, libraries):
+    corner, arcs = read_arcs(path)
+    matching = [(name, library) for name, library in libraries if library.args == [f"{MACRO}_{corner}"]]
+    if len(matching) != 1:
+        fail(f"{path}: no Liberty of library {MACRO}_{corner} given")
+        return
+    lib_path, library = matching[0]
+    cell = liberty_cell(library, lib_path)
+    wanted = {(kind, edge) for kind in ARC_GROUPS for edge in ("rise", "fall")}
+    missing = sorted(wanted - {(kind, edge) for kind, _, _, edge, _, _ in arcs})
+    if missing:
+        fail(f"{path}: no layout timing of {', '.join(' '.join(item) for item in missing)}")
+
+    for kind, name, clock, edge, layout, conditions in arcs:
+        label = f"{corner} {kind} {name} {edge}"
+        if kind not in ARC_GROUPS:
+            fail(f"{label}: no such arc kind")
+            continue
+        timing_type, conditional, table_name = ARC_GROUPS[kind]
+        pin = liberty_pin(cell, name)
+        groups = [group for group in (pin.children("timing") if pin else [])
+                  if group.attributes.get("related_pin") == clock
+                  and group.attributes.get("timing_type") == timing_type
+                  and ("sdf_cond" in group.attributes) == conditional]
+        tables = [table for group in groups for table in group.children(table_name.format(edge))]
+        if len(tables) != 1:
+            fail(f"{label}: {len(tables)} {table_name.format(edge)} tables of {timing_type} in {lib_path}, not 1")
+            continue
+        try:
+            model = table_entry(library, tables[0], conditions)
+        except (ValueError, IndexError, KeyError) as error:
+            fail(f"{label}: {lib_path} not read ({error})")
+            continue
+        off = abs(model - layout)
+        limit = max(ARC_TOLERANCE * abs(layout), ARC_FLOOR_NS)
+        at = " ".join(f"{key}={value:g}" for key, value in conditions.items())
+        print(f"  {corner:<4} {kind:<12} {name:<11} {edge:<4} {clock:<4} Liberty {model:9.5f} ns, "
+              f"layout {layout:9.5f} ns, off {off * 1000:6.2f} ps, limit {limit * 1000:5.2f} ps, at {at}")
+        if off > limit:
+            fail(f"{label} off by {off * 1000:.2f} ps, over the {limit * 1000:.2f} ps limit")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", help="GDS whose top cell the LEF stands for")
     parser.add_argument("--lib", action="append", default=[], help="a Liberty view with the same ports")
     parser.add_argument("--netlist", help="netlist with the same ports")
+    parser.add_argument("--arcs", action="append", default=[], help="layout timing of one corner's model arcs")
     args = parser.parse_args()
 
     header, (width, height), pins, obstructions = read_lef(args.lef)
@@ -366,6 +485,11 @@ def main():
             fail(f"Liberty not read: {error}")
     if args.lib or args.netlist:
         check_ports(pins, libraries, args.netlist)
+    for path in args.arcs:
+        try:
+            check_arcs(path, libraries)
+        except (OSError, ValueError) as error:
+            fail(f"arcs not compared: {error}")
 
     if failures:
         print(f"ABSTRACT CHECK FAIL: {len(failures)} failures")
