@@ -254,6 +254,60 @@ test-views-check:
 	@echo "abstract check rejects the bad LEF and GDS"
 
 # ==========================================================================
+# Abstract pin access
+# ==========================================================================
+
+# The block is placed as a macro on a test die, with one net from the die
+# edge to each signal pin, and the router routes them in detail as the
+# chip's router would. The rebuilt abstract is read where there is one,
+# else the committed view. The capacity that the router keeps back on each
+# layer is taken from the layout flow's settings.
+ACCESS_DIR     := $(BUILD)/abstract_access
+ACCESS_LEF      = $(firstword $(wildcard $(HANDOFF_DIR)/fkf.lef) views/fkf.lef)
+ACCESS_ROUTING  = $(shell sed -n 's/^export \(GRT_ADJUST_[A-Z0-9]*\) *?= *\([0-9.]*\)$$/\1=\2/p' flow/config.mk)
+
+# $(1) LEF, $(2) folder of the run and its log
+ACCESS_RUN = $(call layout_script,flow/abstract_access.tcl,$(2)/route.log,\
+                 ACCESS_LEF=$(1) ACCESS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(ACCESS_ROUTING))
+
+.PHONY: abstract-access test-abstract-access
+
+abstract-access test-abstract-access: THREADS := 4
+
+# The short log holds the LEF's name and sum, then the script's report.
+abstract-access:
+	$(call need,$(ACCESS_LEF))
+	mkdir -p $(ACCESS_DIR)
+	echo "make abstract-access on $(ACCESS_LEF) (sha1 $$(sha1sum < $(ACCESS_LEF) | cut -c 1-40))" \
+	    > $(ACCESS_DIR)/access.txt
+	status=0; \
+	$(call ACCESS_RUN,$(ACCESS_LEF),$(ACCESS_DIR)) || status=1; \
+	sed -n '/^Abstract access: /,$$p' $(ACCESS_DIR)/route.log | grep -v '^\[' >> $(ACCESS_DIR)/access.txt; \
+	grep -q '^ACCESS CHECK PASS' $(ACCESS_DIR)/access.txt || status=1; \
+	cat $(ACCESS_DIR)/access.txt; exit $$status
+
+# The access check must fail on an abstract with clk 500 um inside the
+# outline and on one with clk 2 um in from the west edge. The router finds
+# no access point to either through the obstruction, so no net is routed.
+ACCESS_BAD_CASES := buried recessed
+
+test-abstract-access:
+	$(call need,$(ACCESS_LEF))
+	@echo "Abstract access: bad inputs made from $(ACCESS_LEF)"
+	for case in $(ACCESS_BAD_CASES); do \
+	    mkdir -p $(ACCESS_DIR)/$$case && \
+	    sed -f tests/cases/abstract_$${case}_pin.sed $(ACCESS_LEF) > $(ACCESS_DIR)/$$case/fkf.lef && \
+	    ! cmp -s $(ACCESS_LEF) $(ACCESS_DIR)/$$case/fkf.lef && \
+	    ! ( $(call ACCESS_RUN,$(ACCESS_DIR)/$$case/fkf.lef,$(ACCESS_DIR)/$$case) ) > /dev/null && \
+	    sed -n '/^Abstract access: /,$$p' $(ACCESS_DIR)/$$case/route.log | grep -v '^\[' && \
+	    grep -q 'pin inside the outline, brought out: clk to the west' $(ACCESS_DIR)/$$case/route.log && \
+	    grep -q 'ACCESS FAIL: pin access: a block pin has no access point' $(ACCESS_DIR)/$$case/route.log && \
+	    grep -Eq 'ACCESS FAIL: [0-9]+ nets unrouted' $(ACCESS_DIR)/$$case/route.log && \
+	    grep -q 'ACCESS CHECK FAIL' $(ACCESS_DIR)/$$case/route.log || exit 1; \
+	done
+	@echo "abstract access check rejects both bad abstracts"
+
+# ==========================================================================
 # Reports
 # ==========================================================================
 
