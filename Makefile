@@ -267,18 +267,20 @@ SIGNOFF_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 CLOCK_OUT   := $(REPORTS_DIR)/clock_insertion
 REGFILE_OUT := $(REPORTS_DIR)/regfile
+PORTS_OUT   := $(REPORTS_DIR)/stream_ports
 VIEWS_GRT_LOG     = $(VIEWS_FLOW)/logs/ihp-sg13g2/fkf/base/5_1_grt.log
 VIEWS_CONGESTION  = $(VIEWS_FLOW)/reports/ihp-sg13g2/fkf/base/congestion_final.rpt
 
-.PHONY: reports report-clock report-regfile
+.PHONY: reports report-clock report-regfile report-ports
 
-report-clock report-regfile: THREADS := 4
+report-clock report-regfile report-ports: THREADS := 4
 
-# Both reports are written before the verdict.
+# Every report is written before the verdict.
 reports:
 	status=0; \
 	$(MAKE) --no-print-directory report-clock || status=1; \
 	$(MAKE) --no-print-directory report-regfile || status=1; \
+	$(MAKE) --no-print-directory report-ports || status=1; \
 	exit $$status
 
 report-clock: CLOCK_SPEF = $(SIGNOFF_SPEF_SLOW)
@@ -309,6 +311,34 @@ report-regfile:
 	sed -n '/^Wires: /,$$p' $(REGFILE_OUT).log >> $(REGFILE_OUT).txt; \
 	grep -v '^\[' $(REGFILE_OUT).txt > $(REGFILE_OUT)_excerpt.txt; \
 	cat $(REGFILE_OUT).txt; exit $$status
+
+# The stream ports timed against the DMA neighbor's port registers in
+# place of the mean reference, in a session for each corner. The
+# specification gives the neighbor's arrival at the slow corner only.
+NEIGHBOR_SLOW_NS := 2.70
+# 2.70 ns scaled by the stream port registers' mean arrival on route-7, 1.109 ns fast over 2.561 ns slow
+NEIGHBOR_FAST_NS := 1.17
+
+report-ports:
+	$(call need,$(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST))
+	mkdir -p $(REPORTS_DIR)
+	$(PROVENANCE) --title "Stream ports against the DMA neighbor, slow and fast corners" \
+	    $(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) constraints/fkf_func.sdc \
+	    > $(PORTS_OUT).txt
+	status=0; \
+	$(call STREAM_PORTS_REPORT,$(PORTS_OUT)_slow.log,slow,$(NEIGHBOR_SLOW_NS),$(VIEWS_RESULTS)/6_final.odb,$(SIGNOFF_SPEF_SLOW)) \
+	    || status=1; \
+	$(call STREAM_PORTS_REPORT,$(PORTS_OUT)_fast.log,fast,$(NEIGHBOR_FAST_NS),$(VIEWS_RESULTS)/6_final.odb,$(SIGNOFF_SPEF_FAST)) \
+	    || status=1; \
+	for corner in slow fast; do \
+	    printf '%s corner\n-----------\n\n' "$$(echo $$corner | sed 's/^./\u&/')" >> $(PORTS_OUT).txt; \
+	    sed -n '/^Wires: /,$$p' $(PORTS_OUT)_$$corner.log >> $(PORTS_OUT).txt; \
+	    grep -q '^STREAM PORTS \(PASS\|FAIL\)' $(PORTS_OUT)_$$corner.log \
+	        || echo "STREAM PORTS FAIL: no verdict from the $$corner corner's session" >> $(PORTS_OUT).txt; \
+	    echo >> $(PORTS_OUT).txt; \
+	done; \
+	grep -v '^\[' $(PORTS_OUT).txt > $(PORTS_OUT)_excerpt.txt; \
+	cat $(PORTS_OUT).txt; exit $$status
 
 # ==========================================================================
 # DEF and netlists of saved stages

@@ -90,6 +90,17 @@ regfile-report:
 	sed -n '/^Region /,$$p' $(CHECKS_DIR)/regfile_report.log
 
 # ==========================================================================
+# Stream port report
+# ==========================================================================
+
+# $(1) log, $(2) corner, $(3) neighbor's port register arrival in ns,
+# $(4) stage, $(5) SPEF or nothing for wires estimated from placement
+STREAM_PORTS_REPORT = $(call layout_script,scripts/stream_ports.tcl,$(1),\
+                          PORTS_CORNER=$(2) NEIGHBOR_NS=$(3) STAGE_ODB=$(4) STAGE_SPEF=$(5) \
+                          STAGE_SDC=constraints/fkf_func.sdc PORTS_SDC=$(1:.log=.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+                          LIB_FILES="$(if $(filter fast,$(2)),$(FAST_CELLS) $(FAST_SRAM),$(SLOW_CELLS) $(SLOW_SRAM))")
+
+# ==========================================================================
 # Checks on bad inputs
 # ==========================================================================
 
