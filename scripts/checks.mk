@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk: scan shift, reset, clock tree and register file checks
+# checks.mk: scan shift, reset, clock, register file and port checks
 # ==========================================================================
 
 CHECKS_DIR := $(BUILD)/checks
@@ -145,5 +145,9 @@ test-own-checks:
 	    STAGE_ODB=$(BAD_STAGE) CONGESTED_ODB=$(CONGESTED) CONGESTION_REPORT=$(CONGESTED_RPT))
 	! ( $(call REGFILE_REPORT,$(BAD_DIR)/regfile_report.log,$(CONGESTED),$(CONGESTED_LOG),$(CONGESTED_RPT)) )
 	grep 'inside region regfile_lane' $(BAD_DIR)/regfile_report.log
+
+	@echo "Stream port report: neighbor's port registers at 7.0 ns"
+	! ( $(call STREAM_PORTS_REPORT,$(BAD_DIR)/stream_ports.log,slow,7.0,$(BAD_STAGE),) )
+	grep '^STREAM PORTS FAIL: setup slack -[0-9.]* ns on window in$$' $(BAD_DIR)/stream_ports.log
 
 	@echo "Every check failed on its bad input"
