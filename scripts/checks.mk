@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk: scan shift, reset, clock tree and register file checks
+# checks.mk: scan shift, reset, clock, register file and port checks
 # ==========================================================================
 
 CHECKS_DIR := $(BUILD)/checks
@@ -90,6 +90,17 @@ regfile-report:
 	sed -n '/^Region /,$$p' $(CHECKS_DIR)/regfile_report.log
 
 # ==========================================================================
+# Stream port report
+# ==========================================================================
+
+# $(1) log, $(2) corner, $(3) neighbor's port register arrival in ns,
+# $(4) stage, $(5) SPEF or nothing for wires estimated from placement
+STREAM_PORTS_REPORT = $(call layout_script,scripts/stream_ports.tcl,$(1),\
+                          PORTS_CORNER=$(2) NEIGHBOR_NS=$(3) STAGE_ODB=$(4) STAGE_SPEF=$(5) \
+                          STAGE_SDC=constraints/fkf_func.sdc PORTS_SDC=$(1:.log=.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+                          LIB_FILES="$(if $(filter fast,$(2)),$(FAST_CELLS) $(FAST_SRAM),$(SLOW_CELLS) $(SLOW_SRAM))")
+
+# ==========================================================================
 # Checks on bad inputs
 # ==========================================================================
 
@@ -134,5 +145,9 @@ test-own-checks:
 	    STAGE_ODB=$(BAD_STAGE) CONGESTED_ODB=$(CONGESTED) CONGESTION_REPORT=$(CONGESTED_RPT))
 	! ( $(call REGFILE_REPORT,$(BAD_DIR)/regfile_report.log,$(CONGESTED),$(CONGESTED_LOG),$(CONGESTED_RPT)) )
 	grep 'inside region regfile_lane' $(BAD_DIR)/regfile_report.log
+
+	@echo "Stream port report: neighbor's port registers at 7.0 ns"
+	! ( $(call STREAM_PORTS_REPORT,$(BAD_DIR)/stream_ports.log,slow,7.0,$(BAD_STAGE),) )
+	grep '^STREAM PORTS FAIL: setup slack -[0-9.]* ns on window in$$' $(BAD_DIR)/stream_ports.log
 
 	@echo "Every check failed on its bad input"
