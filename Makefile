@@ -517,7 +517,8 @@ bench-lanes2:
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := views signoff-command equivalence-synth check-floorplan scan-final xcheck report-clock \
-                 report-regfile test-own-checks test-views-check
+                 report-regfile report-ports abstract-access test-own-checks test-views-check \
+                 test-abstract-access
 
 .PHONY: signoff signoff-command scan-final
 
