@@ -23,12 +23,10 @@ proc dbu {um} { ord::microns_to_dbu $um }
 # to stay under the 2.7 ns cap. Once global routing was clear of overflow,
 # the routed core came out 0.07 to 0.13 ns later than the tree's estimate
 # and the stream port registers within 0.02 ns of it (runs signoff-3 to
-# signoff-5). On route-8 the core spread over 0.27 ns from 2.196 ns, its
-# egress branch 0.04 ns early, and the core target was raised to centre the
-# group in the plan's 2.20 to 2.50 ns window. The stream port registers are
-# aimed at 2.60 to 2.65 ns, inside their window and near the 2.7 ns to which
-# the DMA neighbor balances its own port registers.
-set core_target   2.29
+# signoff-5). These targets aim the core at 2.27 to 2.50 ns and the stream
+# port registers at 2.60 to 2.65 ns, inside the plan's windows and near the
+# 2.7 ns to which the DMA neighbor balances its own port registers.
+set core_target   2.27
 set port_target   2.62
 set sram_lead     1.00
 set latency_limit 2.70
@@ -410,8 +408,9 @@ proc lengthen {buffer pins target} {
 
         # Even the smallest cell can overshoot by more than the shortfall.
         # It then comes out again, because a branch left late by a whole
-        # buffer sets the arrival of every other branch of its group.
-        if {[mean [arrivals $pins]] - $target > $shortfall} {
+        # buffer sets the arrival of every other branch of its group. A near
+        # tie keeps the cell, so that the branch still waits for its target.
+        if {[mean [arrivals $pins]] - $target > $shortfall + $tolerance} {
             set output [$input getNet]
             $input disconnect
             $input connect $feed
