@@ -399,7 +399,7 @@ report-regfile:
 # place of the mean reference, in a session for each corner. The
 # specification gives the neighbor's arrival at the slow corner only.
 NEIGHBOR_SLOW_NS := 2.70
-# 2.70 ns scaled by the stream port registers' mean arrival on route-7, 1.109 ns fast over 2.561 ns slow
+# 2.70 ns scaled by the stream port registers' mean arrival, 1.131 ns fast over 2.612 ns slow on route-9
 NEIGHBOR_FAST_NS := 1.17
 
 report-ports:
