@@ -1,15 +1,15 @@
 name,figure,value
 fkf,bench_cycles_per_block,26174
-fkf,cell_area_um2,1.12675e+06
+fkf,cell_area_um2,1.12629e+06
 fkf,core_area_um2,3.20874e+06
 fkf,die_area_um2,3.37078e+06
 fkf,excepted_endpoints,1830
 fkf,exceptions,14
-fkf,hold_slack_ns,0.064313
+fkf,hold_slack_ns,0.114611
 fkf,max_delays_ns,47.52
 fkf,period_ns,7.52
-fkf,power_mw,63.5479
-fkf,setup_slack_ns,0.121821
+fkf,power_mw,63.4777
+fkf,setup_slack_ns,0.076572
 fkf,synth_cells,48514
 fkf,timed_endpoints,45113
-fkf,wire_length_um,5.80381e+06
+fkf,wire_length_um,5.79307e+06
