@@ -351,12 +351,13 @@ SIGNOFF_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 CLOCK_OUT   := $(REPORTS_DIR)/clock_insertion
 REGFILE_OUT := $(REPORTS_DIR)/regfile
 PORTS_OUT   := $(REPORTS_DIR)/stream_ports
+SETUP_OUT   := $(REPORTS_DIR)/setup_paths
 VIEWS_GRT_LOG     = $(VIEWS_FLOW)/logs/ihp-sg13g2/fkf/base/5_1_grt.log
 VIEWS_CONGESTION  = $(VIEWS_FLOW)/reports/ihp-sg13g2/fkf/base/congestion_final.rpt
 
-.PHONY: reports report-clock report-regfile report-ports
+.PHONY: reports report-clock report-regfile report-ports report-setup
 
-report-clock report-regfile report-ports: THREADS := 4
+report-clock report-regfile report-ports report-setup: THREADS := 4
 
 # Every report is written before the verdict.
 reports:
@@ -364,7 +365,27 @@ reports:
 	$(MAKE) --no-print-directory report-clock || status=1; \
 	$(MAKE) --no-print-directory report-regfile || status=1; \
 	$(MAKE) --no-print-directory report-ports || status=1; \
+	$(MAKE) --no-print-directory report-setup || status=1; \
 	exit $$status
+
+# The ten worst setup paths of each mode at the slow corner, each mode in a
+# session of its own.
+report-setup:
+	$(call need,$(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW))
+	mkdir -p $(REPORTS_DIR)
+	$(PROVENANCE) --title "Worst setup paths, slow corner" $(VIEWS_RESULTS)/6_final.odb \
+	    $(SIGNOFF_SPEF_SLOW) constraints/fkf_func.sdc constraints/fkf_shift.sdc > $(SETUP_OUT).txt
+	status=0; \
+	for mode in func shift; do \
+	    $(call layout_script,scripts/setup_paths.tcl,$(SETUP_OUT)_$$mode.log,\
+	        STAGE_ODB=$(VIEWS_RESULTS)/6_final.odb STAGE_SPEF=$(SIGNOFF_SPEF_SLOW) \
+	        STAGE_SDC=constraints/fkf_$$mode.sdc PATH_COUNT=10 \
+	        SLOW_LIB_FILES="$(SLOW_CELLS) $(SLOW_SRAM)") || status=1; \
+	    printf '\nMode %s\n\n' $$mode >> $(SETUP_OUT).txt; \
+	    sed -n '/^Wires: /,$$p' $(SETUP_OUT)_$$mode.log | grep -v '^\[' >> $(SETUP_OUT).txt; \
+	    grep -q '^SETUP PATHS DONE' $(SETUP_OUT)_$$mode.log || status=1; \
+	done; \
+	cat $(SETUP_OUT).txt; exit $$status
 
 report-clock: CLOCK_SPEF = $(SIGNOFF_SPEF_SLOW)
 report-clock:
@@ -517,7 +538,7 @@ bench-lanes2:
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := views signoff-command equivalence-synth check-floorplan scan-final xcheck report-clock \
-                 report-regfile report-ports abstract-access test-own-checks test-views-check \
+                 report-regfile report-ports report-setup abstract-access test-own-checks test-views-check \
                  test-abstract-access
 
 .PHONY: signoff signoff-command scan-final
