@@ -58,12 +58,12 @@ their name in the model's check script.
      - Stream port registers at 2.2 ns against the DMA's 2.7 ns lose hold on ``res_*``
      - Serious
      - Port registers built to 2.55 to 2.7 ns
-     - Clock report on the routed database (not run yet: needs the clock tree)
+     - Clock report and stream port report on ``route-9`` (``signoff-7``): port registers at 2.602 to 2.629 ns, ``res_*`` hold against the DMA's registers +0.307 ns slow and +0.067 ns fast
    * - R8
      - SRAM input hold up to 1.38 ns fails by 0.7 ns with the SRAM clock level with its registers
      - Serious
      - SRAM clock about 1.0 ns early, wrapper delay cells
-     - Sign-off hold at both corners (not run yet: needs the clock tree)
+     - Sign-off hold at both corners (``signoff-7``: +0.115 ns worst), SRAM clock pins 1.29 to 1.37 ns ahead of their wrapper registers in the clock report
    * - R9
      - Scan shift writes the SRAM arrays
      - Minor

@@ -92,7 +92,8 @@ follows. ``VIEWS_FLOW`` names another flow folder of the same layout.
 
    make views          # every view into build/views, with the LEF check
    make views-commit   # LEF, Liberty and SDC files into views/
-   make reports        # clock insertion and register file reports into build/reports
+   make reports        # clock, register file, stream port and setup path reports into build/reports
+   make abstract-access  # the abstract routed on a test die, one net to each signal pin
 
 2 Placement at the Top
 ======================
@@ -176,14 +177,14 @@ Net      Layer      Straps  Width (um)  Pitch (um)  Centre x (um)     Span y (um
 
 .. End of the supply pins
 
-The block's own static drop is 0.16% of the supply in sign-off run
-``signoff-5`` (1.92 mV on VSS, and 1.65 mV or 0.14% on VDD), against the
+The block's own static drop is 0.17% of the supply in sign-off run
+``signoff-7`` (2.01 mV on VSS, and 1.61 mV or 0.13% on VDD), against the
 specification's limit of 3% on each rail. Sign-off holds every strap at the
 ideal supply over its whole length. The drop along the straps between the
 landings of the chip's grid, and the drop in the chip's grid itself, add to
-this figure and must fit in the remaining 2.84%.
+this figure and must fit in the remaining 2.83%.
 
-The block takes 63.55 mW on the sustained workload in ``signoff-5``, in the
+The block takes 63.48 mW on the sustained workload in ``signoff-7``, in the
 ``func`` mode with ``clk`` at 7.52 ns and ``hclk`` at 10 ns. At 1.20 V this
 is about 53 mA, which the chip's grid must carry to the straps.
 
@@ -202,17 +203,25 @@ TopVia2 and TopMetal2 are left to the chip's grid.
 
 The abstract carries no halo. The block's rows stand 20.16 um inside the
 west and east edges and 22.68 um inside the south and north edges. In the
-GDS of ``route-7`` no drawn shape comes within 19.9 um of the east edge
+GDS of ``route-9`` no drawn shape comes within 19.9 um of the east edge
 or 22.0 um of the north edge. On the west and south edges only signal wiring
 comes nearer, on Metal2 to Metal5 and, on the south edge, on TopMetal1, and
 it reaches the outline at the pins. The top must leave room outside these
 two edges for its routes into the pins.
 
+``make abstract-access`` places the abstract on a test die with 20.16 um
+of margin on the west and south and routes a net from the die's edge to
+each of the 317 signal pins on Metal1 to TopMetal1. On the abstract of
+``route-9`` every net was routed with no violation. Each wire meets its pin
+on the pin's own layer at the outline, 0.05 um from the obstruction on
+either side. Neither of the two routers tried (``tools/README.rst``)
+counts that as a spacing error.
+
 The block carries no metal fill, because its flow leaves out the density
 fill step. Its rows are filled with plain filler cells (``sg13g2_fill_1`` and
 ``sg13g2_fill_2``) without decap cells. The chip's fill step must therefore
 cover the block's area on the merged GDS. The density rules were not run on
-the block (``signoff-5``).
+the block (``signoff-7``).
 
 3 Clocks and Resets
 ===================
@@ -222,27 +231,55 @@ the block (``signoff-5``).
 
 ``clk`` and ``hclk`` are asynchronous, and the block needs no relation
 between them. The insertion delay of ``clk`` is at most 2.7 ns to every flop
-and SRAM clock pin at the slow corner. The stream port registers are built to
-an arrival of 2.55 to 2.7 ns.
+and SRAM clock pin at the slow corner. The DMA neighbor balances its own
+stream port registers to 2.7 ns, and the block's stream port registers are
+built to an arrival of 2.55 to 2.7 ns, close to the neighbor's.
 
 The clock insertion report of ``make reports`` gives the late arrivals at
 the slow corner, with the block's derates, on sign-off's own extraction of
-the signed-off layout. On the layout of run ``route-7`` (sign-off run
-``signoff-5``) it gives the figures below, measured from the ``clk`` and
+the signed-off layout. On the layout of run ``route-9`` (sign-off run
+``signoff-7``) it gives the figures below, measured from the ``clk`` and
 ``hclk`` ports.
 
 ========================  =====  ========  ========  =========
 Sinks                     Count  Min (ns)  Max (ns)  Mean (ns)
 ========================  =====  ========  ========  =========
-Stream port registers       399     2.509     2.644      2.561
-Core registers            7,506     2.287     2.481      2.385
-SRAM clock pins               8     1.015     1.159      1.049
-``hclk`` registers          664     0.757     0.869      0.836
+Stream port registers       399     2.602     2.629      2.612
+Core registers            7,506     2.265     2.460      2.363
+SRAM clock pins               8     1.003     1.115      1.018
+``hclk`` registers          664     0.743     0.856      0.819
 ========================  =====  ========  ========  =========
 
-The DMA neighbor balances its own stream port registers to the mean arrival
-at the block's stream port registers, 2.561 ns. The latest ``clk`` sink
-arrives at 2.644 ns, 0.056 ns inside the cap.
+The latest ``clk`` sink, a stream port register, arrives at 2.629 ns, 0.071
+ns inside the cap. The neighbor's port registers at 2.7 ns arrive 0.071 to
+0.098 ns after the block's, 0.088 ns on average.
+
+The block's SDC, and sign-off with it, counts the port budgets of section 4
+from a reference register near the mean of all the block's ``clk``
+registers (about 2.37 ns at the slow corner on ``route-9``), not from the
+neighbor's 2.7 ns. The stream port report of ``make reports`` therefore
+times every stream port again against a clock at the neighbor's arrival:
+2.70 ns at the slow corner and 1.17 ns at the fast corner, a figure that
+the Mahimahi-FKF Specification derives in section 8.4 (Clock tree) from the
+block's own tree. The table gives its worst slacks on ``route-9``
+(``signoff-7``'s extraction), in ns.
+
+=================  =============  ============  =============  ============
+Interface          Setup (slow)   Hold (slow)   Setup (fast)   Hold (fast)
+=================  =============  ============  =============  ============
+Window in          1.812          1.273         3.336          0.452
+``win_ready``      2.076          1.508         3.457          0.521
+Tail in            1.545          1.205         2.984          0.438
+``tail_ready``     1.488          1.782         3.042          0.581
+``res_ready``      0.393          1.159         2.265          0.433
+Result out         1.998          0.307         2.972          0.067
+=================  =============  ============  =============  ============
+
+The neighbor's arrival may therefore lie from 1.541 to 3.007 ns at the slow
+corner. At the fast corner it may be up to 0.067 ns later than 1.17 ns,
+where the hold of ``res_data`` at the neighbor binds, and up to 0.409 ns
+earlier. A neighbor whose fast-corner tree does not scale as the block's
+must check its own figure against this range.
 
 3.2 Resets
 ----------
@@ -255,15 +292,14 @@ The table gives what the ports do while each reset is asserted and after its
 release, as the Mahimahi-FKF Interface specifies in section 4 (Resets) and
 the Mahimahi-FKF Specification in section 7 (Clocks, Resets and Modes). The
 compute logic leaves reset on the second rising edge of ``clk`` after
-``rst_n`` rises. The stream ports' ready outputs are registered, so they
-rise one ``clk`` cycle later.
+``rst_n`` rises.
 
 ===========  ==================  ================================  ================================
 Reset        Ports               While asserted                    After release
 ===========  ==================  ================================  ================================
-``rst_n``    ``win_ready``,      Low. A partly received window or  High after the third rising edge
-             ``tail_ready``      tail is discarded.                of ``clk``, so the first beat
-                                                                   can be taken on the fourth.
+``rst_n``    ``win_ready``,      Low. A partly received window or  Low until the compute logic has
+             ``tail_ready``      tail is discarded.                left reset. A beat is taken only
+                                                                   while its ready is high.
 ``rst_n``    ``res_valid``       Low. A block in flight is         Low until the first result
                                  discarded.
 ``rst_n``    AHB-Lite            Served as usual.                  A pending commit is taken.
@@ -317,11 +353,11 @@ are held at 0 by case analysis. In ``shift`` they are held at 1, and
 
 The SDC counts every delay from the clock arrival at one register of the
 block, the one whose arrival lies nearest the mean over all the block's
-registers of that clock at both corners. On ``route-7`` the view SDCs name
-``u_sequencer.u_load_path.aligned_point[32]`` for ``clk`` and
-``u_control.held_notch_k[10]`` for ``hclk``. The DMA neighbor balances its
-port registers to 2.7 ns, as planned in section 8.4 (Clock tree) of the
-Mahimahi-FKF Specification. See section 3.1.
+registers of that clock at both corners. On ``route-9`` the view SDCs name
+``u_sequencer.u_store_path.stored_word[18]`` for ``clk`` and
+``u_control.held_notch_k[12]`` for ``hclk``. The DMA neighbor balances its
+port registers to 2.7 ns, and section 3.1 gives the stream ports' slack
+against that figure.
 
 5 Streams
 =========
@@ -337,9 +373,9 @@ time pass and needs its tail to finish the block.
 Scan has eight chains, seven on ``clk`` and one on ``hclk``, shifted at
 25 MHz with ``scan_en`` and ``test_mode`` at 1. No chain crosses a clock
 domain, so no lockup latch is needed. The chains are listed below. Their
-lengths were counted on the final netlist of ``route-7``, from each
-``scan_in`` through the scan inputs of its flops to its ``scan_out``, and
-they add up to the 8,569 registers that ``signoff-5`` counts.
+lengths are those that the chain step recorded for ``route-9``, at which
+the scan shift simulation of its final netlist shifts every chain, and they
+add up to the 8,569 registers that ``signoff-7`` counts.
 
 =====  ===============  ================  ========  =====
 Chain  Input            Output            Clock     Flops

@@ -477,6 +477,22 @@ SRAM clock pins           About 1.0 ns ahead of their   SRAM input hold is up to
 Register-to-register hold is fixed in the data paths. ``hclk`` enters on the
 south edge and drives only the control unit.
 
+The stream port budgets of section 8.6 count from the DMA neighbor's port
+registers, which the neighbor balances to 2.7 ns at the slow corner. The
+block's SDC and sign-off count them instead from the ``clk`` register whose
+arrival lies nearest the mean over all the block's ``clk`` registers, about
+2.37 ns, so the stream port registers are built close to 2.7 ns and the
+stream ports are also timed against the neighbor. The stream port report
+(``make reports``) replaces every stream port's delays by the same delays
+against a clock whose latency is the neighbor's arrival. That arrival is
+2.70 ns at the slow corner. At the fast corner it is not given by the
+requirements, and the report takes the neighbor's tree to scale between
+the corners as the block's own does: 2.70 ns times the mean arrival of the
+block's stream port registers at the fast corner over that at the slow
+corner, 1.131 ns over 2.612 ns on the final layout, which gives 1.17 ns.
+Every stream path must meet setup and hold against both figures, and the
+report states how far each figure can move before a path misses.
+
 8.5 Power grid
 --------------
 

@@ -35,6 +35,9 @@ Record                          Subject
 ``closure.rst``                 Sign-off of the cleared layout, hold paths,
                                 clock, register file, equivalence and the
                                 extra design rules
+``release.rst``                 Stream port arrivals, setup paths, the
+                                equivalence chain, the views check, the
+                                abstract's pin access and release 1.0
 ==============================  ============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded with ``--record``.

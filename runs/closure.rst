@@ -174,7 +174,9 @@ globally placed netlist, with a checked certificate, and now fails on any
 point that is not proven. The same step on the final netlist was not
 decided: the tree's clock gate copies leave 2,330 registers without a
 partner, and a run that allowed the copies and named both resets ended
-after 520 s with 163 points undecided. Both stand in ``signoff/pending``.
+after 520 s with 163 points undecided. Both stood in ``signoff/pending``
+until the proof of the synthesized netlist closed the chain
+(``runs/release.rst``, section 4).
 
 6 Extra design rules
 ====================

@@ -34,3 +34,5 @@ route-6,2026-12-22,9771ac4,sign-off,0.22,0.00,0.076,0,0,,"SIGNOFF PASS (signoff-
 grt-5n-b,2026-12-22,bc83fac,global route,,,,1,,,"clock targets 2.27 and 2.57 ns; 2 on Metal3 along the u_wm0 strip after the final route; uncommitted flow"
 grt-5o,2026-12-22,12ed6a1,global route,0.41,,0.10,0,,,"u_wm0 strip of 80 um; 0 after the final route, 0 in the region"
 route-7,2026-12-22,12ed6a1,sign-off,0.12,0.00,0.064,0,0,,"layout of grt-5o; SIGNOFF PASS in both modes and all corners (signoff-5), every own check of make signoff passes; routed clock core 2.287 to 2.481 ns, ports 2.509 to 2.644 ns"
+route-8,2026-12-23,8a93648,sign-off,0.33,0.00,0.067,0,0,,"port target 2.62 ns, overshooting delay cells taken back; sign-off run signoff-6 failed only its record check (setup moved); ports 2.602 to 2.629 ns, core 2.196 to 2.463 ns, under the plan's 2.20 ns"
+route-9,2026-12-23,bd70c7b,sign-off,0.08,0.00,0.115,0,0,,"a near tie keeps the delay cell; SIGNOFF PASS (signoff-7, recorded), every own check of make signoff passes; ports 2.602 to 2.629 ns, core 2.265 to 2.460 ns, latest clk sink 2.629 ns"
