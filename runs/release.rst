@@ -2,9 +2,9 @@
 .. release.rst: stream port arrivals, equivalence chain and release 1.0
 .. ==========================================================================
 
-###################################
+####################################
 Stream Port Arrivals and Release 1.0
-###################################
+####################################
 
 The layout of ``route-7`` passed sign-off, but its stream port registers
 arrived at 2.509 to 2.644 ns, the earliest 0.041 ns before the plan's window
