@@ -569,6 +569,14 @@ drc-extra: $(RESULTS)/6_final.gds
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/fkf.toml
 	signoff run $(BUILD)/drc-extra/fkf.toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
 
+# Sign-off's release bars, in a run of its own on the signed-off layout,
+# with nothing allowed to stay open.
+RELEASE_OUT := $(BUILD)/signoff/release
+
+.PHONY: release
+release: $(RESULTS)/6_final.gds
+	signoff run signoff/fkf.toml --release --out $(RELEASE_OUT) -j $(THREADS)
+
 scan-final: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 
