@@ -203,3 +203,27 @@ obstruction spacing there would need the obstruction cut back from the
 pins. Both bad abstracts of ``make test-abstract-access`` (``clk`` 500 um
 and 2 um inside the outline) stop at pin access and fail, so the check's
 count of routing violations has not been seen to fail on a bad abstract.
+
+6 Extra design rules
+====================
+
+``make drc-extra`` ran sign-off's design rule check with the kit's extra
+rules on the GDS and DEF of ``route-9`` in a run of its own, on six threads
+(``drc-extra-9``). It passed with no marker. Density was not checked, since
+the flow draws no metal fill.
+
+7 Release run
+=============
+
+``make release`` runs ``signoff run signoff/fkf.toml --release`` on the
+layout of ``route-9``, with its own output folder. On the commit tagged
+``v1.0`` it passed with nothing open and no pending row (``release-1``),
+with the figures of ``signoff-7``.
+
+``make signoff`` from a clean checkout of commit 9845abc, with a new build
+folder and eight threads, rebuilt ``route-9`` to the same DEF (sha1
+29d0ce1a4f) and gave SIGNOFF PASS with the figures that ``signoff-7``
+recorded, and every own step passed (``signoff-8``). Its ``lock`` check
+did not apply in that folder, so the limits' copy was compared only in
+``signoff-7`` and ``release-1``. Its clock insertion and stream port reports
+equal those of ``signoff-7`` line for line.
