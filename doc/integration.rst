@@ -40,7 +40,12 @@ corners. The LEF has the signal pins on the west and south edges, VDD and
 VSS as the TopMetal1 straps of each net, and obstructions over the whole
 outline on Metal1 to TopMetal1. It has no shape and no obstruction on
 TopMetal2 or TopVia2, and ``make views`` checks this in the LEF and the GDS
-together with the pin edges and the supply pins.
+together with the pin edges and the supply pins. The same check holds the
+port names and directions of the LEF, both Liberty files and the netlist to
+one set, and compares six arcs of each Liberty file (setup of
+``win_data[0]``, hold of ``haddr[0]`` and clock-to-output of
+``res_data[0]``, each rising and falling) with the block's own timing on the
+same extraction, within 1% or 0.5 ps.
 
 Each Liberty model is written in a session of its own for the ``func`` mode,
 with the clock propagated through the built tree and without the SDC's

@@ -227,3 +227,50 @@ recorded, and every own step passed (``signoff-8``). Its ``lock`` check
 did not apply in that folder, so the limits' copy was compared only in
 ``signoff-7`` and ``release-1``. Its clock insertion and stream port reports
 equal those of ``signoff-7`` line for line.
+
+8 Run excerpts
+==============
+
+``drc-extra-9`` (``make drc-extra``, six threads, on the layout of
+``route-9``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5083 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules, 0 markers
+
+``release-1`` (``make release`` on ``v1.0``, eight threads):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_block=26174 synth_cells=48514 die_area_um2=3.3708e+06 core_area_um2=3.2087e+06
+   cell_area_um2=1.1263e+06 wire_length_um=5.7931e+06 power_mw=63.478 period_ns=7.52 setup_slack_ns=0.076572
+   hold_slack_ns=0.11461 timed_endpoints=45113 exceptions=14 excepted_endpoints=1830 max_delays_ns=47.52
+   SIGNOFF PASS fkf: 31 passed; not applicable: frozen, levels, faults
+
+``make signoff`` from a clean checkout of ``v1.0`` itself, with a new build
+folder and eight threads (``signoff-9``), rebuilt the same DEF (sha1
+29d0ce1a4f) and gave the same figures and SIGNOFF PASS, and all fourteen
+steps passed, the setup path report included.
+
+.. code-block:: text
+
+   views              PASS
+   signoff-command    PASS
+   equivalence-synth  PASS
+   check-floorplan    PASS
+   scan-final         PASS
+   xcheck             PASS
+   report-clock       PASS
+   report-regfile     PASS
+   report-ports       PASS
+   report-setup       PASS
+   abstract-access    PASS
+   test-own-checks    PASS
+   test-views-check   PASS
+   test-abstract-access PASS

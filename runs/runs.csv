@@ -36,3 +36,7 @@ grt-5o,2026-12-22,12ed6a1,global route,0.41,,0.10,0,,,"u_wm0 strip of 80 um; 0 a
 route-7,2026-12-22,12ed6a1,sign-off,0.12,0.00,0.064,0,0,,"layout of grt-5o; SIGNOFF PASS in both modes and all corners (signoff-5), every own check of make signoff passes; routed clock core 2.287 to 2.481 ns, ports 2.509 to 2.644 ns"
 route-8,2026-12-23,8a93648,sign-off,0.33,0.00,0.067,0,0,,"port target 2.62 ns, overshooting delay cells taken back; sign-off run signoff-6 failed only its record check (setup moved); ports 2.602 to 2.629 ns, core 2.196 to 2.463 ns, under the plan's 2.20 ns"
 route-9,2026-12-23,bd70c7b,sign-off,0.08,0.00,0.115,0,0,,"a near tie keeps the delay cell; SIGNOFF PASS (signoff-7, recorded), every own check of make signoff passes; ports 2.602 to 2.629 ns, core 2.265 to 2.460 ns, latest clk sink 2.629 ns"
+signoff-8,2026-12-23,9845abc,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout with a new build folder: same DEF as route-9 (29d0ce1a4f), SIGNOFF PASS with the recorded figures, every own step passes"
+drc-extra-9,2026-12-23,9845abc,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on route-9: 862 rules, no marker, 5,083 s on six threads"
+release-1,2026-12-23,4cec7da,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release on v1.0: SIGNOFF PASS, 31 checks, nothing pending"
+signoff-9,2026-12-23,4cec7da,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout of v1.0: same DEF and figures, all fourteen steps pass"
