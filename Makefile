@@ -514,6 +514,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # ==========================================================================
 # Testbench on two lanes

@@ -183,7 +183,7 @@ only after a commit (section 5).
 ========  ======================  ======  ==============  ============================
 Offset    Name                    Access  Reset           Fields
 ========  ======================  ======  ==============  ============================
-0x000     ``ID``                  RO      0x464B_0001     Design and version
+0x000     ``ID``                  RO      0x464B_0002     Design and version
 0x004     ``COMMIT``              RW      0               Bit 0, see section 3.3
 0x008     ``STATUS``              RO/W1C  see 3.3         Bits 5:0, see section 3.3
 0x00C     ``BLOCK_COUNT``         RO      0               Bits 15:0, blocks completed
@@ -198,9 +198,11 @@ Offset    Name                    Access  Reset           Fields
 ...       ...
 0x05C     ``NOTCH_POWER7``        RO      0
 0x060     ``NOTCH_ACTIVE``        RO      0               Bits 7:0, see section 3.5
+0x064     ``SAT_COUNT``           RO      0               Bits 11:0, see section 3.5
 ========  ======================  ======  ==============  ============================
 
-Unused bits read as 0 and are ignored on write.
+Unused bits read as 0 and are ignored on write. Release 1.0 reads ``ID`` as
+0x464B_0001 and has no ``SAT_COUNT``, so its offset 0x064 answers ERROR.
 
 3.3 COMMIT and STATUS
 ---------------------
@@ -250,8 +252,16 @@ factor 2^-SMOOTH_SHIFT. ``NOTCH_THRESHOLD`` is compared with the smoothed power.
 ``NOTCH_POWERn`` holds slot n's smoothed power after the last completed block,
 whatever section it came from. ``NOTCH_ACTIVE`` bit n is 1 when slot n was
 notched in that block. ``BLOCK_COUNT`` counts blocks whose last result beat
-was taken since ``rst_n``, modulo 2^16. These registers follow the compute
-domain within 32 ``hclk`` cycles.
+was taken since ``rst_n``, modulo 2^16. ``SAT_COUNT`` holds the number of
+samples of the last completed block that the output stage saturated, that
+is, the samples that set ``STATUS.OUTPUT_SAT`` (specification, section 4.8).
+Each of the block's 1,024 hop samples and 1,024 new tail samples counts at
+most once, so the count runs from 0 to 2,048. A block is completed when its
+last result beat is taken, and it moves ``BLOCK_COUNT`` and ``SAT_COUNT``
+together. These registers follow the compute domain within 32 ``hclk``
+cycles. ``BLOCK_COUNT`` and ``SAT_COUNT`` are taken in the same status
+report, so both always describe the same block when ``BLOCK_COUNT`` reads
+the same before and after ``SAT_COUNT`` is read.
 
 Powers and the threshold have one scale. With the channel pass's forward
 bin mantissas ``re`` and ``im`` (Q1.15 integers) and ``E`` the number of
@@ -273,7 +283,7 @@ configuration until it takes a commit. A commit that still reads as pending
 when ``rst_n`` is asserted is taken after the release. A commit already taken
 but not yet applied is discarded, and events reported in the last 16 ``hclk``
 cycles before ``rst_n`` can be lost. While the compute domain is in reset,
-``BLOCK_COUNT``, ``NOTCH_POWERn`` and ``NOTCH_ACTIVE`` keep their values, and
+``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn`` and ``NOTCH_ACTIVE`` keep their values, and
 they read the compute domain's reset values within 32 ``hclk`` cycles of the
 release. The DMA neighbor must reset its own stream state with ``rst_n``.
 

@@ -280,8 +280,10 @@ With ``sh = E_time + E_channel + e_inverse(c) - 11`` (the 11 accounts for
 the 1/32 and 1/64 of the two inverse transforms), the sample is ``r << sh``
 when sh is at least 0, and ``(r + 2^(-sh-1)) >> -sh`` otherwise. The hop
 sample n is this value plus tail sample n, and the new tail sample n is the
-value for sample n + 32. Each is saturated to 16 bits once, and a
-saturation is counted in ``STATUS.OUTPUT_SAT``.
+value for sample n + 32. Each is saturated to 16 bits once. A saturation
+sets ``STATUS.OUTPUT_SAT`` and is counted in ``SAT_COUNT``, which gives the
+block's number of saturated hop and new tail samples, 0 to 2,048, once its
+last result beat is taken.
 
 4.9 Accuracy
 ------------
