@@ -1,0 +1,131 @@
+# ==========================================================================
+# fkf_eco.toml: sign-off of release 1.1, the ECO on the 1.0 layout
+# ==========================================================================
+
+include = "signoff/fkf.limits.toml"
+name    = "fkf-eco"
+design  = "build/eco/design.json"
+
+# The design description names the patched copy of the sources that make
+# eco-source writes. The layout is the ECO's, and files.synth the netlist of
+# the patched RTL, so equiv proves the patched layout against it.
+[files]
+synth = "build/eco/synth/fkf.v"
+def   = "build/eco/flow/results/ihp-sg13g2/fkf/base/6_final.def"
+gds   = "build/eco/flow/results/ihp-sg13g2/fkf/base/6_final.gds"
+
+# ==========================================================================
+# Frozen 1.0 layout
+# ==========================================================================
+
+# Release 1.0 is the layout of route-9 (commit 4cec7da), which make final
+# builds from this checkout. The ECO keeps its ports, pins, outline, every
+# placed cell and the clock tree.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/fkf/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the routed 1.0 layout, which chip integration holds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fkf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fkf_shift.sdc"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement"
+
+# ==========================================================================
+# Netlist structure
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock"]
+reason = "the AHB-Lite slave ignores the burst, protection and lock signals and takes every transfer as a single one (Mahimahi-FKF Interface, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[0] only tells BUSY from IDLE and SEQ from NONSEQ, and the slave answers BUSY as IDLE and SEQ as NONSEQ (Mahimahi-FKF Interface, section 3.1)"
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "compute reset, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so the port drives the compute reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.request", "u_control.acknowledge", "u_control.compute_alive"]
+reason = "request, acknowledge and alive flags of the configuration and status handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.held_*", "u_control.take", "u_control.report_*"]
+reason = "held configuration, take flag and status report, held stable while the handshake that enables their capture runs"
+
+# ==========================================================================
+# Decks
+# ==========================================================================
+
+# The kit's extra rules take the design rule run of this 3.4 mm2 die past
+# an hour, so the runs of this configuration check the main rules alone,
+# and say so. make drc-extra runs the same check with this key set, in a
+# run of its own: on the layout of route-7 (commit 12ed6a1) it ran 862 rules,
+# main and extra, and found no marker.
+[decks]
+extra_rules = false
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Written by make views from the final layout and copied into views/ by
+# make views-commit. The check compares the two copies and builds nothing,
+# so make views runs before sign-off.
+[[rebuilt]]
+committed = "views/fkf.lef"
+built     = "build/views/fkf.lef"
+
+[[rebuilt]]
+committed = "views/fkf_slow.lib"
+built     = "build/views/fkf_slow.lib"
+
+[[rebuilt]]
+committed = "views/fkf_fast.lib"
+built     = "build/views/fkf_fast.lib"
+
+[[rebuilt]]
+committed = "views/fkf_func.sdc"
+built     = "build/views/fkf_func.sdc"
+
+[[rebuilt]]
+committed = "views/fkf_shift.sdc"
+built     = "build/views/fkf_shift.sdc"
