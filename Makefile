@@ -229,21 +229,26 @@ views: views-spef
 
 	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/fkf.lef --gds $(HANDOFF_DIR)/fkf.gds \
 	    --lib $(HANDOFF_DIR)/fkf_slow.lib --lib $(HANDOFF_DIR)/fkf_fast.lib --netlist $(HANDOFF_DIR)/fkf.v \
-	    --arcs $(HANDOFF_DIR)/arcs_slow.txt --arcs $(HANDOFF_DIR)/arcs_fast.txt
+	    --arcs $(HANDOFF_DIR)/arcs_slow.txt --arcs $(HANDOFF_DIR)/arcs_fast.txt \
+	    $(if $(VIEWS_REFERENCE),--same-as $(VIEWS_REFERENCE))
 	$(PROVENANCE) --title "Hand-off views" $(addprefix $(VIEWS_RESULTS)/6_final.,odb spef gds v) \
 	    constraints/fkf_func.sdc constraints/fkf_shift.sdc > $(HANDOFF_DIR)/provenance.txt
 	cd $(HANDOFF_DIR) && sha1sum $(SMALL_VIEWS) fkf.gds fkf.v fkf_slow.spef fkf_fast.spef >> provenance.txt
 	cat $(HANDOFF_DIR)/provenance.txt
 
-# The small views are committed, and sign-off's rebuilt check holds each
-# to the one built here.
+# The small views are committed, a folder for each release, and sign-off's
+# rebuilt check holds each to the one built here.
+VIEWS_COMMITTED := views/1.0
+VIEWS_REFERENCE :=
+
 views-commit:
 	$(call need,$(addprefix $(HANDOFF_DIR)/,$(SMALL_VIEWS)))
-	mkdir -p views
-	cp $(addprefix $(HANDOFF_DIR)/,$(SMALL_VIEWS)) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(HANDOFF_DIR)/,$(SMALL_VIEWS)) $(VIEWS_COMMITTED)/
 
 # The abstract check must reject a LEF with clk moved off the edge, a
-# TopMetal2 obstruction, no VSS pin and hresp as an input, a GDS with a
+# TopMetal2 obstruction, no VSS pin, hresp as an input and another height,
+# also against the good LEF as the earlier release's, a GDS with a
 # TopMetal2 shape (layer 134) outside the outline, a netlist with haddr as
 # outputs, a fast Liberty without hsel and a slow one with the setup of
 # win_data[0] 5% high.
@@ -256,6 +261,7 @@ test-views-check:
 	    -e '/^  PIN VSS$$/,/^  END VSS$$/d' \
 	    -e 's/^  OBS$$/&\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;/' \
 	    -e '/^  PIN hresp$$/,/^  END hresp$$/s/DIRECTION OUTPUT ;/DIRECTION INPUT ;/' \
+	    -e 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\) ;$$/  SIZE \1 BY 1500 ;/' \
 	    $(HANDOFF_DIR)/fkf.lef > $(BAD_VIEWS)/fkf.lef
 	$(KLAYOUT_PYTHON) -c 'import klayout.db as db; layout = db.Layout(); cell = layout.create_cell("fkf"); \
 	    cell.shapes(layout.layer(134, 0)).insert(db.DBox(-10, 0, 10, 10)); layout.write("$(BAD_VIEWS)/fkf.gds")'
@@ -265,7 +271,8 @@ test-views-check:
 	    'win_data[0]' setup_rising 1.05
 	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BAD_VIEWS)/fkf.lef --gds $(BAD_VIEWS)/fkf.gds \
 	    --lib $(BAD_VIEWS)/fkf_slow.lib --lib $(BAD_VIEWS)/fkf_fast.lib --netlist $(BAD_VIEWS)/fkf.v \
-	    --arcs $(HANDOFF_DIR)/arcs_slow.txt --arcs $(HANDOFF_DIR)/arcs_fast.txt > $(BAD_VIEWS)/check.txt
+	    --arcs $(HANDOFF_DIR)/arcs_slow.txt --arcs $(HANDOFF_DIR)/arcs_fast.txt \
+	    --same-as $(HANDOFF_DIR)/fkf.lef > $(BAD_VIEWS)/check.txt
 	cat $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: 1 signal pins on the inside (clk)' $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: no supply pin VSS' $(BAD_VIEWS)/check.txt
@@ -279,6 +286,9 @@ test-views-check:
 	    $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: slow setup win_data\[0\] rise off by [0-9.]* ps, over the [0-9.]* ps limit$$' $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT FAIL: slow setup win_data\[0\] fall off by [0-9.]* ps, over the [0-9.]* ps limit$$' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: outline 2322.24 x 1500 um differs from 2322.24 x 1451.52 um of ' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: 2 pins differ in use, direction or shapes from .* (clk, hresp)$$' $(BAD_VIEWS)/check.txt
+	grep -q 'ABSTRACT FAIL: 1 pins of .* missing (VSS)$$' $(BAD_VIEWS)/check.txt
 	grep -q 'ABSTRACT CHECK FAIL: ' $(BAD_VIEWS)/check.txt
 	@echo "abstract check rejects the bad LEF, GDS, netlist and Liberty files"
 
@@ -292,7 +302,7 @@ test-views-check:
 # else the committed view. The capacity that the router keeps back on each
 # layer is taken from the layout flow's settings.
 ACCESS_DIR     := $(BUILD)/abstract_access
-ACCESS_LEF      = $(firstword $(wildcard $(HANDOFF_DIR)/fkf.lef) views/fkf.lef)
+ACCESS_LEF      = $(firstword $(wildcard $(HANDOFF_DIR)/fkf.lef) $(VIEWS_COMMITTED)/fkf.lef)
 ACCESS_ROUTING  = $(shell sed -n 's/^export \(GRT_ADJUST_[A-Z0-9]*\) *?= *\([0-9.]*\)$$/\1=\2/p' flow/config.mk)
 
 # $(1) LEF, $(2) folder of the run and its log
@@ -530,53 +540,61 @@ bench-lanes2:
 # Sign-off
 # ==========================================================================
 
-# The whole sign-off of the routed layout: the hand-off views, which
-# sign-off holds equal to the committed ones, the sign-off command in full,
-# both modes and every corner, then the project's own checks and reports on
-# the final stage, and each own check on its bad input. Every step runs
-# before the verdict, and the summary names each step's result.
+# The whole sign-off of a routed layout: the hand-off views, which sign-off
+# holds equal to the committed ones, the sign-off command in full, both
+# modes and every corner, then the project's own checks and reports on the
+# final stage, and each own check on its bad input. Every step runs before
+# the verdict, and the summary names each step's result. make signoff signs
+# off release 1.1 (the ECO, below), and make signoff-base release 1.0.
 # SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_OUT   := $(BUILD)/signoff/full
-SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := views signoff-command equivalence-synth check-floorplan scan-final xcheck report-clock \
-                 report-regfile report-ports report-setup abstract-access test-own-checks test-views-check \
-                 test-abstract-access
+SIGNOFF_CONFIG := signoff/fkf.toml
+SIGNOFF_LAYOUT := $(RESULTS)/6_final.gds
+SIGNOFF_OUT    := $(BUILD)/signoff/full
+SIGNOFF_FLAGS  ?=
+SIGNOFF_STEPS  := views signoff-command equivalence-synth check-floorplan scan-final xcheck report-clock \
+                  report-regfile report-ports report-setup abstract-access test-own-checks test-views-check \
+                  test-abstract-access
 
-.PHONY: signoff signoff-command scan-final
+.PHONY: signoff signoff-base signoff-command scan-final
 
-signoff: $(RESULTS)/6_final.gds $(FLOW_DIR)/placed.def
-	mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/summary.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+# $(1) folder of the logs and summary, $(2) steps, $(3) variables of the steps
+define signoff_steps
+	mkdir -p $(1)
+	@rm -f $(1)/summary.txt
+	@for step in $(2); do \
+	    if $(MAKE) --no-print-directory $$step $(3) > $(1)/$$step.log 2>&1; then \
 	        result=PASS; else result=FAIL; fi; \
-	    printf '%-18s %s  (%s)\n' $$step $$result $(BUILD)/signoff/$$step.log | tee -a $(BUILD)/signoff/summary.txt; \
+	    printf '%-22s %s  (%s)\n' $$step $$result $(1)/$$step.log | tee -a $(1)/summary.txt; \
 	done
-	@! grep -q ' FAIL ' $(BUILD)/signoff/summary.txt
+	@! grep -q ' FAIL ' $(1)/summary.txt
+endef
 
-signoff-command: $(RESULTS)/6_final.gds
-	signoff run signoff/fkf.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-base: $(RESULTS)/6_final.gds $(FLOW_DIR)/placed.def
+	$(call signoff_steps,$(BUILD)/signoff,$(SIGNOFF_STEPS),)
+
+signoff-command: $(SIGNOFF_LAYOUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Sign-off's design rule check with the kit's extra rules, in a run of its
 # own, since it takes over an hour on this die and the configuration's runs
-# leave those rules out. Its configuration is the project's with that one
+# leave those rules out. Its configuration is the release's with that one
 # key set.
 DRC_EXTRA_OUT := $(BUILD)/signoff/drc-extra
 
-.PHONY: drc-extra
-drc-extra: $(RESULTS)/6_final.gds
+.PHONY: drc-extra drc-extra-base
+drc-extra-base: $(RESULTS)/6_final.gds
 	mkdir -p $(BUILD)/drc-extra
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf.toml > $(BUILD)/drc-extra/fkf.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/fkf.toml
-	signoff run $(BUILD)/drc-extra/fkf.toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
+	signoff run $(BUILD)/drc-extra/fkf.toml --only drc --out $(DRC_EXTRA_OUT)-base -j $(THREADS)
 
 # Sign-off's release bars, in a run of its own on the signed-off layout,
 # with nothing allowed to stay open.
 RELEASE_OUT := $(BUILD)/signoff/release
 
-.PHONY: release
-release: $(RESULTS)/6_final.gds
-	signoff run signoff/fkf.toml --release --out $(RELEASE_OUT) -j $(THREADS)
+.PHONY: release release-base
+release-base: $(RESULTS)/6_final.gds
+	signoff run signoff/fkf.toml --release --out $(RELEASE_OUT)-base -j $(THREADS)
 
 scan-final: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
@@ -604,3 +622,57 @@ congestion-picture: $(FLOW_DIR)/placed.def
 	$(KLAYOUT_PYTHON) scripts/congestion_picture.py $(CONGESTION_REPORT) $< \
 	    runs/images/congestion_$(PICTURE_RUN)_region.png 700 --box $(REGFILE_BOX) \
 	    $(if $(wildcard $(CONGESTION_REPORT)),,--none)
+
+# ==========================================================================
+# Release 1.1 sign-off
+# ==========================================================================
+
+# Release 1.1 is the ECO of eco/eco.mk on the routed 1.0 layout. Its views,
+# sign-off run, reports and checks use the same steps as 1.0, pointed at the
+# ECO's layout and folders, and two steps of its own: the 1.0 layout that
+# the ECO starts from must be exactly the released one, and the scan and
+# four-state checks read the 1.1 netlist and RTL.
+ECO_FLOW    ?= $(BUILD)/eco/flow
+ECO_RESULTS ?= $(ECO_FLOW)/results/ihp-sg13g2/fkf/base
+
+BASE_DEF_SHA1 := 29d0ce1a4f685f2930a9fb6a1d1840841ca58420
+
+ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_eco.toml SIGNOFF_LAYOUT=$(ECO_RESULTS)/6_final.gds \
+                   SIGNOFF_OUT=$(BUILD)/signoff/eco VIEWS_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/views \
+                   VIEWS_COMMITTED=views/1.1 VIEWS_REFERENCE=views/1.0/fkf.lef REPORTS_DIR=$(ECO_DIR)/reports \
+                   ACCESS_DIR=$(ECO_DIR)/abstract_access
+SIGNOFF_STEPS_ECO := base-layout views signoff-command eco-equivalence-synth eco-scan-final eco-xcheck \
+                     report-clock report-regfile report-ports report-setup abstract-access test-own-checks \
+                     test-views-check test-abstract-access
+
+.PHONY: base-layout eco-xcheck views-eco views-commit-eco
+
+# The 1.0 layout as released: its DEF, rebuilt from this checkout, must
+# equal route-9's byte for byte.
+base-layout: $(RESULTS)/6_final.gds
+	@echo "1.0 DEF $(RESULTS)/6_final.def: sha1 $$(sha1sum < $(RESULTS)/6_final.def | cut -c 1-40)"
+	test "$$(sha1sum < $(RESULTS)/6_final.def | cut -c 1-40)" = $(BASE_DEF_SHA1)
+
+signoff: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	$(call signoff_steps,$(BUILD)/signoff/eco-steps,$(SIGNOFF_STEPS_ECO),$(ECO_SIGNOFF_VARS))
+
+views-eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views $(ECO_SIGNOFF_VARS)
+
+views-commit-eco:
+	$(MAKE) --no-print-directory views-commit $(ECO_SIGNOFF_VARS)
+
+eco-xcheck: $(ECO_NETLIST)
+	status=0; \
+	$(call xcheck,$(ECO_DIR)/checks/xcheck_rtl,$(ECO_RTL_FILES)) || status=1; \
+	$(call xcheck,$(ECO_DIR)/checks/xcheck_synth,$(ECO_NETLIST)) || status=1; \
+	exit $$status
+
+drc-extra: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_DIR)/drc-extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf_eco.toml > $(ECO_DIR)/drc-extra/fkf_eco.toml
+	grep -q '^extra_rules = true$$' $(ECO_DIR)/drc-extra/fkf_eco.toml
+	signoff run $(ECO_DIR)/drc-extra/fkf_eco.toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
+
+release: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/fkf_eco.toml --release --out $(RELEASE_OUT) -j $(THREADS)

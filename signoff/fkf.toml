@@ -91,25 +91,25 @@ extra_rules = false
 # Hand-off views
 # ==========================================================================
 
-# Written by make views from the final layout and copied into views/ by
+# Written by make views from the final layout and copied into views/1.0/ by
 # make views-commit. The check compares the two copies and builds nothing,
 # so make views runs before sign-off.
 [[rebuilt]]
-committed = "views/fkf.lef"
+committed = "views/1.0/fkf.lef"
 built     = "build/views/fkf.lef"
 
 [[rebuilt]]
-committed = "views/fkf_slow.lib"
+committed = "views/1.0/fkf_slow.lib"
 built     = "build/views/fkf_slow.lib"
 
 [[rebuilt]]
-committed = "views/fkf_fast.lib"
+committed = "views/1.0/fkf_fast.lib"
 built     = "build/views/fkf_fast.lib"
 
 [[rebuilt]]
-committed = "views/fkf_func.sdc"
+committed = "views/1.0/fkf_func.sdc"
 built     = "build/views/fkf_func.sdc"
 
 [[rebuilt]]
-committed = "views/fkf_shift.sdc"
+committed = "views/1.0/fkf_shift.sdc"
 built     = "build/views/fkf_shift.sdc"
