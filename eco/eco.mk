@@ -75,7 +75,7 @@ SPARES_STAGE = $(call layout_script,flow/eco_spares.tcl,$(2)/spares.log,\
 SPARES_DIFF  = python3 scripts/placement_diff.py --before $(SPARES_BASE).def --added spare_ \
                    --removable 'sg13g2_fill_*' --removed-list $(SPARES_TRIAL)/spares.txt
 
-.PHONY: eco-spares-trial test-eco-spares
+.PHONY: eco-spares-trial test-eco-spares eco-spares-picture eco-picture
 
 eco-spares-trial test-eco-spares: THREADS := 2
 
@@ -113,3 +113,15 @@ test-eco-spares:
 	grep -q '^PLACEMENT DIFF FAIL: 1 components moved (u_lane._06676_)$$' $(SPARES_BAD)/moved.txt
 	grep -q '^PLACEMENT DIFF FAIL: 1 components changed orientation (u_mask._3069_)$$' $(SPARES_BAD)/moved.txt
 	@echo "spare stage and placement diff reject their bad inputs"
+
+# The placement picture with the ECO's cells and the spares drawn over the
+# 1.0 cells: of the trial, and of the ECO's final layout.
+ECO_FINAL_DEF ?= $(ECO_DIR)/flow/results/ihp-sg13g2/fkf/base/6_final.def
+
+eco-spares-picture:
+	$(call need,$(SPARES_TRIAL)/spares.def)
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --eco $(SPARES_TRIAL)/spares.def $(SPARES_TRIAL)/spares.png 1000
+
+eco-picture:
+	$(call need,$(ECO_FINAL_DEF))
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --eco $(ECO_FINAL_DEF) $(ECO_DIR)/fkf_eco_placed.png 1000

@@ -1,9 +1,11 @@
 # ==========================================================================
 # placement_picture.py: PNG of the placement, cells coloured by unit
 # ==========================================================================
-# Usage: python3 placement_picture.py DEF PNG WIDTH
-# Run with a Python that has the klayout module.
+# Usage: python3 placement_picture.py DEF PNG WIDTH [--eco]
+# Run with a Python that has the klayout module. With --eco the ECO's new
+# cells and the spare cells are drawn over the 1.0 cells, which fade.
 
+import argparse
 import os
 import re
 import sys
@@ -29,6 +31,14 @@ UNITS = [
 SPARE_COLOURS = [0x5254a3, 0x8ca252, 0xbd9e39, 0xad494a, 0xa55194, 0x6b6ecf]
 TOP_LEVEL = ("top level", 0x000000)
 ADDED = ("added by layout", 0xb0b0b0)
+
+# Drawn over the rest with --eco, by name prefix
+ECO_CLASSES = [
+    ("eco_",   "ECO cells (eco_)",     0xff0000),
+    ("spare_", "spare cells (spare_)", 0x0000ff),
+]
+FADE = 0.6
+MARKER = 0.004
 
 # Top-level names that the layout tools give to the cells they insert
 ADDED_NAME = re.compile(
@@ -133,7 +143,11 @@ def path_elements(name):
 # Classes
 # ==========================================================================
 
-def cell_class(name, source):
+def cell_class(name, source, eco):
+    if eco:
+        for prefix, label, colour in ECO_CLASSES:
+            if name.startswith(prefix):
+                return label
     elements = path_elements(name)
     if len(elements) > 1:
         return elements[0]
@@ -145,6 +159,20 @@ def cell_class(name, source):
 def is_filler(name, master, classes):
     kind = classes.get(master, [])
     return FILLER_NAME.match(name) or (len(kind) > 1 and kind[1] in FILLER_CLASSES)
+
+
+def faded(colour):
+    channels = [(colour >> shift) & 0xff for shift in (16, 8, 0)]
+    channels = [round(value + (0xff - value) * FADE) for value in channels]
+    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
+
+
+# A new cell is a few microns wide, under a pixel of the die, so its marker
+# is drawn at least this share of the die's width.
+def marker(box, die):
+    side = round(MARKER * die.width())
+    centre = box.center()
+    return box + db.Box(centre.x - side // 2, centre.y - side // 2, centre.x + side // 2, centre.y + side // 2)
 
 
 def footprint(place, size, units):
@@ -180,8 +208,16 @@ def label(shapes, text, x, y, height, centre=False):
     shapes.insert(shape)
 
 
+parser = argparse.ArgumentParser()
+parser.add_argument("def_path")
+parser.add_argument("png")
+parser.add_argument("width", type=int)
+parser.add_argument("--eco", action="store_true",
+                    help="draw the cells named eco_* and spare_* over the faded 1.0 cells")
+arguments = parser.parse_args()
+def_path, png, width = arguments.def_path, arguments.png, arguments.width
+
 sizes, classes, site = read_lef()
-def_path, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 design = read_def(def_path)
 units = design["units"]
 die = db.Box(*design["die"])
@@ -202,7 +238,7 @@ for name, master, source, place in design["components"]:
         elements = path_elements(name)
         srams.append((elements[-2] if len(elements) > 1 else elements[0], box))
     else:
-        cells.setdefault(cell_class(name, source), []).append(box)
+        cells.setdefault(cell_class(name, source, arguments.eco), []).append(box)
 if unknown:
     sys.exit(f"placement_picture: no size for {' '.join(sorted(unknown))}")
 
@@ -213,12 +249,16 @@ for row in design["rows"]:
     x, y, count, step = int(row[3]), int(row[4]), int(row[7]), int(row[11])
     core += db.Box(x, y, x + count * step, y + row_height)
 
-# Legend entries, known units first
+# Legend entries, known units first, the ECO's classes last
+eco_labels = [(label, colour) for prefix, label, colour in ECO_CLASSES] if arguments.eco else []
 legend = [(unit, colour) for unit, colour in UNITS if unit in cells]
 spare = iter(SPARE_COLOURS)
-for unit in sorted(set(cells) - set(dict(UNITS)) - {TOP_LEVEL[0], ADDED[0]}):
+for unit in sorted(set(cells) - set(dict(UNITS)) - {TOP_LEVEL[0], ADDED[0]} - set(dict(eco_labels))):
     legend.append((unit, next(spare, 0x808080)))
 legend += [entry for entry in (TOP_LEVEL, ADDED) if entry[0] in cells]
+if arguments.eco:
+    legend = [(unit, faded(colour)) for unit, colour in legend]
+    legend += [entry for entry in eco_labels if entry[0] in cells]
 
 layout = db.Layout()
 layout.dbu = 1.0 / units
@@ -246,6 +286,8 @@ text_layer = add_layer(view, layout, 6, 0x000000, False, 0)
 # Cells, macros and outlines
 for unit, boxes in cells.items():
     for box in boxes:
+        if unit in dict(eco_labels):
+            box = marker(box, die)
         top.shapes(unit_layers[unit]).insert(box)
 for role, box in srams:
     top.shapes(sram_layer).insert(box)
@@ -290,3 +332,5 @@ view.save_image(png, width, round(width * extent.height() / extent.width()))
 drawn = sum(len(boxes) for boxes in cells.values())
 print(f"placement_picture: {png}, {width} pixels wide, {drawn} cells, "
       f"{len(srams)} SRAMs, {len(design['regions'])} regions, {unplaced} unplaced")
+for label, colour in eco_labels:
+    print(f"placement_picture: {len(cells.get(label, []))} {label}")
