@@ -529,6 +529,103 @@ Stream ports                       3.0 ns (window), 3.4 ns (tail), 3.8 ns (resul
 AHB-Lite ports                     4.0 ns in and 5.0 ns out against ``hclk``
 =================================  =========================================================
 
+8.7 Spare cells
+---------------
+
+From release 1.1 the base layers hold spare cells, so that a later fix can
+be made in the metal and via layers alone. They are placed by the ECO of
+release 1.1 after its new logic cells and before routing, and no cell of
+release 1.0 moves. The spares stand in ten clusters: one in the region of
+each unit (lane, register file, sequencer, mask, control, egress and
+ingress) and one at each stream port skid buffer (``u_win_port``,
+``u_tail_port`` and ``u_res_port``). The control unit's ``hclk`` registers
+lie among its ``clk`` registers, so the AHB side shares the control
+cluster.
+
+A cluster is centred on the area-weighted centre of its unit's cells, which
+are found by the unit's instance name prefix. Its cells take the free sites
+nearest that centre, the two tie cells first and then the widest cells, and
+every one must lie within 150 um of the centre in x and in y. A site is free
+where only a fill cell stands. The fill cells under a spare are removed and
+all others keep their names and places.
+
+Each cluster is built from kits. The kit holds what a small fix needs, as
+the table gives. The logic of release 1.0 is x1 almost throughout, so a gate
+spliced into it is x1, with the least input load and leakage. The x2
+inverter, NAND and NOR drive the longer wire from the cluster to a fix
+farther out in the region. The flop is the scan flop that replaced the
+design's x1 flops.
+
+=============  ====================  ========  =====================================
+Kind           Cell                  Per kit   Inputs tied
+=============  ====================  ========  =====================================
+Inverter       sg13g2_inv_1          2         A low
+Inverter x2    sg13g2_inv_2          1         A low
+NAND           sg13g2_nand2_1        2         A high, B low
+NAND x2        sg13g2_nand2_2        1         A high, B low
+NOR            sg13g2_nor2_1         2         A and B high
+NOR x2         sg13g2_nor2_2         1         A and B high
+Multiplexer    sg13g2_mux2_1         1         A0 low, A1 high, S low
+AND-OR         sg13g2_a21o_1         1         A1, A2 and B1 high
+Scan flop      sg13g2_sdfrbpq_1      1         D, SCD and SCE low, RESET_B high
+=============  ====================  ========  =====================================
+
+Every cluster also holds one sg13g2_tielo and one sg13g2_tiehi, and every
+spare input is tied to one of them. Each input takes the value that gives
+its cell the lowest leakage in the typical Liberty, and the output is then
+static. A spare flop's reset is released, so its output settles low at its
+first clock edge and stays low. Outputs are left open. The gates, the tie
+cells and the tie nets are marked dont_touch. The spare flops are not,
+because the clock tree builder stops at a dont_touch flop.
+
+The clusters take kits in proportion to their unit's cell count, with at
+least one each, so that the spares come to 1% of the logic cells of release
+1.0. Fill cells and antenna diodes are not counted. The trial of the spare
+stage on the 1.0 layout of route-9 (``make eco-spares-trial``) gave the
+clusters below. Its 644 spares are 1.01% of the 63,592 logic cells
+(63,584 standard cells and the eight SRAMs), and 2,490 fill cells gave way.
+
+==========  ==========  ====  ===========  ============================
+Cluster     Unit cells  Kits  Spare cells  Centre (um)
+==========  ==========  ====  ===========  ============================
+lane        7,390       9     110          (1,308.2, 745.4)
+regfile     16,116      19    230          (942.0, 777.7)
+sequencer   5,298       6     74           (375.6, 773.7)
+mask        3,934       5     62           (533.9, 766.1)
+control     4,394       5     62           (812.5, 123.5)
+egress      2,102       3     38           (144.3, 1,143.5)
+ingress     1,973       2     26           (75.4, 430.1)
+win_port    469         1     14           (70.0, 116.6)
+tail_port   468         1     14           (49.9, 1,178.1)
+res_port    462         1     14           (66.0, 892.6)
+Total       42,606      52    644
+==========  ==========  ====  ===========  ============================
+
+Every spare instance and net is named ``spare_`` followed by its cluster
+(``spare_egress_nand2_3``, ``spare_egress_zero``), so that sign-off
+exceptions and pictures can select them by pattern.
+
+A spare flop's clock pin is wired to an existing leaf net of the clock
+tree. A leaf is a net whose loads are all clock pins of flops or clock
+gates, and whose driver reaches the clock port through buffers, delay cells
+and pairs of inverters, so gated clocks and the SRAM clock buffers are no
+leaves. Each flop takes the nearest leaf of its own clock that has fewer
+than 8 sinks and clocks cells of the same unit, so that the fanout limit of
+8 holds and its clock arrives with theirs. The clock is ``clk``, except for
+every second flop of the control cluster, which takes ``hclk``. The control
+cluster therefore holds flops of both clocks. In the trial the 52 spare
+flops joined 41 leaf nets, at up to 120 um from a pin of the net, and those
+nets are routed again by the ECO.
+
+A later metal-only change uses the spares as they stand. It cuts the
+spare's inputs free of the tie nets and wires the inputs and the open output
+to the logic in metal and vias. No base cell moves. A spare flop is already
+on the tree, so using it changes no clock net or clock load. A spare flop is
+on no scan chain. A fix that uses one must either splice it into the nearest
+chain of its clock in metal (its SCD from the previous flop's output, its
+output to the next flop's SCD and its SCE from ``scan_en``) or list it as
+unscanned.
+
 9 Size
 ======
 
