@@ -570,8 +570,10 @@ AND-OR         sg13g2_a21o_1         1         A1, A2 and B1 high
 Scan flop      sg13g2_sdfrbpq_1      1         D, SCD and SCE low, RESET_B high
 =============  ====================  ========  =====================================
 
-Every cluster also holds one sg13g2_tielo and one sg13g2_tiehi, and every
-spare input is tied to one of them. Each input takes the value that gives
+Every spare input is tied to an sg13g2_tielo or sg13g2_tiehi of its
+cluster. A tie drives at most eight inputs, the kit's fanout limit, as the
+ties of release 1.0 do, so a kit needs about four ties (11 inputs tied low
+and 14 high), and each input takes the nearest tie of its value with room. Each input takes the value that gives
 its cell the lowest leakage in the typical Liberty, and the output is then
 static. A spare flop's reset is released, so its output settles low at its
 first clock edge and stays low. Outputs are left open. The gates, the tie
@@ -582,27 +584,28 @@ The clusters take kits in proportion to their unit's cell count, with at
 least one each, so that the spares come to 1% of the logic cells of release
 1.0. Fill cells and antenna diodes are not counted. The trial of the spare
 stage on the 1.0 layout of route-9 (``make eco-spares-trial``) gave the
-clusters below. Its 644 spares are 1.01% of the 63,592 logic cells
-(63,584 standard cells and the eight SRAMs), and 2,490 fill cells gave way.
+clusters below. Its 657 spares, ties included, are 1.03% of the 63,592
+logic cells (63,584 standard cells and the eight SRAMs), and 2,321 fill
+cells gave way.
 
 ==========  ==========  ====  ===========  ============================
 Cluster     Unit cells  Kits  Spare cells  Centre (um)
 ==========  ==========  ====  ===========  ============================
-lane        7,390       9     110          (1,308.2, 745.4)
-regfile     16,116      19    230          (942.0, 777.7)
-sequencer   5,298       6     74           (375.6, 773.7)
-mask        3,934       5     62           (533.9, 766.1)
-control     4,394       5     62           (812.5, 123.5)
-egress      2,102       3     38           (144.3, 1,143.5)
-ingress     1,973       2     26           (75.4, 430.1)
-win_port    469         1     14           (70.0, 116.6)
-tail_port   468         1     14           (49.9, 1,178.1)
-res_port    462         1     14           (66.0, 892.6)
-Total       42,606      52    644
+lane        7,390       7     107          (1,308.2, 745.4)
+regfile     16,116      16    242          (942.0, 777.7)
+sequencer   5,298       5     76           (375.6, 773.7)
+mask        3,934       4     61           (533.9, 766.1)
+control     4,394       4     61           (812.5, 123.5)
+egress      2,102       2     31           (144.3, 1,143.5)
+ingress     1,973       2     31           (75.4, 430.1)
+win_port    469         1     16           (70.0, 116.6)
+tail_port   468         1     16           (49.9, 1,178.1)
+res_port    462         1     16           (66.0, 892.6)
+Total       42,606      43    657
 ==========  ==========  ====  ===========  ============================
 
 Every spare instance and net is named ``spare_`` followed by its cluster
-(``spare_egress_nand2_3``, ``spare_egress_zero``), so that sign-off
+(``spare_egress_nand2_3``, ``spare_egress_zero_1``), so that sign-off
 exceptions and pictures can select them by pattern.
 
 A spare flop's clock pin is wired to an existing leaf net of the clock
@@ -613,8 +616,8 @@ leaves. Each flop takes the nearest leaf of its own clock that has fewer
 than 8 sinks and clocks cells of the same unit, so that the fanout limit of
 8 holds and its clock arrives with theirs. The clock is ``clk``, except for
 every second flop of the control cluster, which takes ``hclk``. The control
-cluster therefore holds flops of both clocks. In the trial the 52 spare
-flops joined 41 leaf nets, at up to 120 um from a pin of the net, and those
+cluster therefore holds flops of both clocks. In the trial the 43 spare
+flops joined 35 leaf nets, at up to 121 um from a pin of the net, and those
 nets are routed again by the ECO.
 
 A later metal-only change uses the spares as they stand. It cuts the

@@ -84,6 +84,10 @@ set kit {
     flop     sg13g2_sdfrbpq_1  1
 }
 set tie_low   sg13g2_tielo
+
+# The kit's fanout limit of 8 holds on a tie net as on any other, as it does
+# on the ties of release 1.0.
+set tie_fanout 8
 set tie_high  sg13g2_tiehi
 set flop_kind flop
 
@@ -315,6 +319,19 @@ foreach {kind master count} $kit {
 }
 stop_on_failures
 
+# Tie cells that one kit needs, for the share of the spare count
+set kit_tied [dict create 0 0 1 0]
+foreach {kind master count} $kit {
+    set values [dict get $ties $master]
+    if {$kind eq $flop_kind} {
+        dict set values RESET_B 1
+    }
+    foreach value [dict values $values] {
+        dict incr kit_tied $value $count
+    }
+}
+set kit_ties [expr {double([dict get $kit_tied 0] + [dict get $kit_tied 1]) / $tie_fanout}]
+
 # ==========================================================================
 # Unit regions
 # ==========================================================================
@@ -353,8 +370,7 @@ stop_on_failures
 
 # Kits by unit share, one at least
 set clustered [tcl::mathop::+ {*}[dict values $unit_cells]]
-set tie_count [expr {2 * [dict size $unit_cells]}]
-set kit_total [expr {double($target - $tie_count) / $kit_size}]
+set kit_total [expr {double($target) / ($kit_size + $kit_ties)}]
 set kits [dict create]
 dict for {cluster count} $unit_cells {
     dict set kits $cluster [expr {max(1, round($kit_total * $count / $clustered))}]
@@ -533,8 +549,26 @@ foreach {cluster pattern} $clusters {
             lappend cells [list $name $master]
         }
     }
-    set cells [concat [list [list spare_${cluster}_tielo $tie_low] [list spare_${cluster}_tiehi $tie_high]] \
-                   [lsort -command wider $cells]]
+    # Ties of each value for at most tie_fanout inputs each
+    set tied [dict create 0 0 1 0]
+    foreach cell $cells {
+        lassign $cell name master
+        set values [dict get $ties $master]
+        if {[dict exists $flop_clock $name]} {
+            dict set values RESET_B 1
+        }
+        foreach value [dict values $values] {
+            dict incr tied $value
+        }
+    }
+    set ties_here {}
+    foreach value {0 1} kind {tielo tiehi} master [list $tie_low $tie_high] {
+        set count [expr {([dict get $tied $value] + $tie_fanout - 1) / $tie_fanout}]
+        for {set i 0} {$i < $count} {incr i} {
+            lappend ties_here [list spare_${cluster}_${kind}_$i $master]
+        }
+    }
+    set cells [concat $ties_here [lsort -command wider $cells]]
 
     lassign [dict get $centres $cluster] x y
     set placed [place_cluster $cluster $cells $x $y]
@@ -750,18 +784,52 @@ stop_on_failures
 # Ties and keep
 # ==========================================================================
 
-# The tie nets are kept as well, so that repair leaves their fanout alone.
+# Each kit brings a tie-low and a tie-high cell, and every spare input
+# takes the nearest tie of its value that has room, so that no tie net
+# spans the whole cluster. The tie nets are kept as well, so that repair
+# leaves their fanout alone.
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
 dict for {cluster insts} $spares {
-    set zero [odb::dbNet_create $block spare_${cluster}_zero]
-    set one  [odb::dbNet_create $block spare_${cluster}_one]
+    set tie_nets [dict create 0 {} 1 {}]
+    set tie_loads [dict create]
     foreach inst $insts {
         set master [[$inst getMaster] getName]
-        if {$master eq $tie_low} {
-            [$inst findITerm L_LO] connect $zero
-        } elseif {$master eq $tie_high} {
-            [$inst findITerm L_HI] connect $one
+        if {$master ni [list $tie_low $tie_high]} {
+            continue
+        }
+        regexp {_([0-9]+)$} [$inst getName] -> index
+        set value [expr {$master eq $tie_high}]
+        set net [odb::dbNet_create $block spare_${cluster}_[expr {$value ? "one" : "zero"}]_$index]
+        [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+        dict lappend tie_nets $value [list $inst $net]
+        dict set tie_loads [$net getName] 0
+    }
+
+    # Inputs of each value, shared evenly among that value's ties
+    set inputs [dict create 0 0 1 0]
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $ties $master]} {
+            continue
+        }
+        set values [dict get $ties $master]
+        if {[dict exists $flop_clock [$inst getName]]} {
+            dict set values RESET_B 1
+        }
+        foreach value [dict values $values] {
+            dict incr inputs $value
         }
     }
+    set room [dict create]
+    foreach value {0 1} {
+        dict set room $value [expr {int(ceil(double([dict get $inputs $value]) / [llength [dict get $tie_nets $value]]))}]
+    }
+
     foreach inst $insts {
         set master [[$inst getMaster] getName]
         if {![dict exists $ties $master]} {
@@ -772,9 +840,28 @@ dict for {cluster insts} $spares {
             dict set values RESET_B 1
         }
         dict for {pin value} $values {
-            [$inst findITerm $pin] connect [expr {$value ? $one : $zero}]
+            set best ""
+            foreach tie [dict get $tie_nets $value] {
+                lassign $tie tie_inst net
+                if {[dict get $tie_loads [$net getName]] >= [dict get $room $value]} {
+                    continue
+                }
+                set gap [distance $inst $tie_inst]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $net]
+                }
+            }
+            if {$best eq ""} {
+                fail "cluster $cluster: no tie with room for [$inst getName]/$pin"
+                continue
+            }
+            set net [lindex $best 1]
+            [$inst findITerm $pin] connect $net
+            dict incr tie_loads [$net getName]
         }
     }
+    say "  cluster $cluster: [llength [dict get $tie_nets 0]] tie pairs, at most\
+         [lindex [lsort -integer -decreasing [dict values $tie_loads]] 0] inputs a tie net"
 
     # Keep, once wired
     foreach inst $insts {
@@ -782,8 +869,10 @@ dict for {cluster insts} $spares {
             $inst setDoNotTouch 1
         }
     }
-    foreach net [list $zero $one] {
-        $net setDoNotTouch 1
+    foreach value {0 1} {
+        foreach tie [dict get $tie_nets $value] {
+            [lindex $tie 1] setDoNotTouch 1
+        }
     }
 }
 
@@ -926,12 +1015,15 @@ foreach row $flop_rows {
 say ""
 say "Tie nets"
 dict for {cluster insts} $spares {
-    set pins {}
-    foreach value {zero one} {
-        lappend pins [expr {[llength [[$block findNet spare_${cluster}_$value] getITerms]] - 1}]
+    set counts [dict create zero {} one {}]
+    foreach net [$block getNets] {
+        if {[regexp "^spare_${cluster}_(zero|one)_\[0-9\]+\$" [$net getName] -> value]} {
+            dict lappend counts $value [expr {[llength [$net getITerms]] - 1}]
+        }
     }
-    say [format "  %-10s  %4d inputs on spare_%s_zero, %4d on spare_%s_one" $cluster [lindex $pins 0] $cluster \
-             [lindex $pins 1] $cluster]
+    say [format "  %-10s  %2d low nets of %s inputs, %2d high nets of %s inputs" $cluster \
+             [llength [dict get $counts zero]] [join [lsort -integer [dict get $counts zero]] ","] \
+             [llength [dict get $counts one]] [join [lsort -integer [dict get $counts one]] ","]]
 }
 
 say ""
