@@ -641,9 +641,9 @@ ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_eco.toml SIGNOFF_LAYOUT=$(ECO_RESU
                    SIGNOFF_OUT=$(BUILD)/signoff/eco VIEWS_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/views \
                    VIEWS_COMMITTED=views/1.1 VIEWS_REFERENCE=views/1.0/fkf.lef REPORTS_DIR=$(ECO_DIR)/reports \
                    ACCESS_DIR=$(ECO_DIR)/abstract_access
-SIGNOFF_STEPS_ECO := base-layout views signoff-command eco-equivalence-synth eco-scan-final eco-xcheck \
+SIGNOFF_STEPS_ECO := base-layout views views-compare signoff-command eco-equivalence-synth eco-scan-final eco-xcheck \
                      report-clock report-regfile report-ports report-setup abstract-access test-own-checks \
-                     test-views-check test-abstract-access
+                     test-views-check test-views-compare test-abstract-access
 
 .PHONY: base-layout eco-xcheck views-eco views-commit-eco
 
@@ -676,3 +676,23 @@ drc-extra: $(ECO_RESULTS)/6_final.gds
 
 release: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/fkf_eco.toml --release --out $(RELEASE_OUT) -j $(THREADS)
+
+# The arcs of the 1.1 models against those of 1.0, a corner at a time, for
+# the integration notes. The comparison must fail on a model that lost the
+# tables of a port.
+.PHONY: views-compare test-views-compare
+views-compare:
+	$(call need,$(addprefix $(ECO_DIR)/views/,fkf_slow.lib fkf_fast.lib))
+	status=0; \
+	for corner in slow fast; do \
+	    python3 scripts/compare_liberty.py --before views/1.0/fkf_$$corner.lib \
+	        --after $(ECO_DIR)/views/fkf_$$corner.lib || status=1; \
+	done; exit $$status
+
+test-views-compare:
+	mkdir -p $(ECO_DIR)/bad_views
+	sed -e '/^    pin("hsel") {$$/,/^    }$$/d' views/1.0/fkf_fast.lib > $(ECO_DIR)/bad_views/fkf_fast.lib
+	! python3 scripts/compare_liberty.py --before views/1.0/fkf_fast.lib \
+	    --after $(ECO_DIR)/bad_views/fkf_fast.lib > $(ECO_DIR)/bad_views/compare.txt
+	grep -q '^COMPARE FAIL: [0-9]* tables only before, first (.hsel.' $(ECO_DIR)/bad_views/compare.txt
+	@echo "model comparison rejects a model without hsel"

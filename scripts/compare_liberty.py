@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# compare_liberty.py: arcs that moved between two releases' models
+# ==========================================================================
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_abstract import liberty_cell, read_liberty  # noqa: E402
+
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition",
+          "rise_constraint", "fall_constraint")
+
+
+def arcs(path):
+    """{(pin, related pin, timing type, sdf_cond, table): [values]} of the block's cell."""
+    cell = liberty_cell(read_liberty(path), path)
+    pins = cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]
+    found = {}
+    for pin in pins:
+        for timing in pin.children("timing"):
+            key = (pin.args[0], timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", ""),
+                   timing.attributes.get("sdf_cond", ""))
+            for table in timing.groups:
+                if table.kind in TABLES:
+                    rows = table.complex["values"][0]
+                    found[key + (table.kind,)] = [float(value) for row in rows for value in row.split(",")]
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", required=True, help="model of the earlier release")
+    parser.add_argument("--after", required=True, help="model of the new release")
+    parser.add_argument("--moved-ps", type=float, default=1.0, help="a change up to this counts as unmoved")
+    parser.add_argument("--top", type=int, default=10, help="largest changes listed")
+    args = parser.parse_args()
+
+    before, after = arcs(args.before), arcs(args.after)
+    print(f"Arcs of {args.before} ({len(before)} tables) against {args.after} ({len(after)} tables)")
+    failed = False
+    for name, keys in (("only before", sorted(set(before) - set(after))), ("only after", sorted(set(after) - set(before)))):
+        if keys:
+            failed = True
+            print(f"COMPARE FAIL: {len(keys)} tables {name}, first {keys[0]}")
+
+    changes = []
+    for key in sorted(set(before) & set(after)):
+        old, new = before[key], after[key]
+        if len(old) != len(new):
+            failed = True
+            print(f"COMPARE FAIL: table {key} changed shape")
+            continue
+        index = max(range(len(old)), key=lambda place: abs(new[place] - old[place]))
+        changes.append((abs(new[index] - old[index]) * 1000.0, new[index] - old[index], key))
+
+    moved = [change for change in changes if change[0] > args.moved_ps]
+    pins = sorted({change[2][0].split("[")[0] for change in moved})
+    print(f"  {len(changes)} tables compared, {len(moved)} moved by more than {args.moved_ps:g} ps")
+    print(f"  port groups with a moved arc: {', '.join(pins) if pins else 'none'}")
+    print(f"  largest changes, table entry of largest difference:")
+    for size, signed, key in sorted(changes, reverse=True)[:args.top]:
+        pin, related, kind, condition, table = key
+        label = f"{pin} {kind}{' (' + condition + ')' if condition else ''} {table} from {related}"
+        print(f"    {signed * 1000.0:+8.2f} ps  {label}")
+    by_group = {}
+    for size, signed, key in changes:
+        group = (key[0].split("[")[0], key[2])
+        by_group[group] = max(by_group.get(group, 0.0), size)
+    print("  largest change by port group and arc type:")
+    for (group, kind), size in sorted(by_group.items()):
+        print(f"    {group:<12} {kind:<18} {size:8.2f} ps")
+    print("COMPARE FAIL" if failed else "COMPARE DONE")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
