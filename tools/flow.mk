@@ -83,6 +83,34 @@ equivalence-netlist:
 	test -f "$(EQ_NETLIST)"
 	$(call equivalence,$(EQ_NETLIST))
 
+# A netlist against another, such as a layout netlist against the
+# synthesized one that a proof of its own holds to the RTL. Registers pair
+# by name and the tree's copies of a clock gate are allowed, which the RTL
+# job above cannot pair. The scan outputs are taken off both sides.
+# $(1) golden netlist, $(2) netlist, $(3) checker of the report
+EQ_NETLIST_JOB ?= tools/eqcheck_netlist.yaml
+SCAN_OUT_OFF = perl -0pe 's/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m; \
+    s/(module fkf\s*\([^;]*?)\bscan_out,\s*/$$1/s; s/(module fkf\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s'
+
+define equivalence_netlists
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SCAN_OUT_OFF) $(1) > $(EQ_DIR)/in/golden.v
+	$(SCAN_OUT_OFF) $(2) > $(EQ_DIR)/in/netlist.v
+	! grep -q '^\s*output.*scan_out' $(EQ_DIR)/in/golden.v $(EQ_DIR)/in/netlist.v
+	sed -e 's|@LIB_CELLS@|$(SLOW_CELLS)|' -e 's|@LIB_SRAM@|$(SLOW_SRAM)|' \
+	    -e 's|@THREADS@|$(THREADS)|' $(EQ_NETLIST_JOB) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -4 eqcheck.log | cut -c 1-400; \
+	    $(3)
+endef
+
+# Only a full proof passes.
+EQ_PROVEN = python3 $(CURDIR)/tools/eqcheck_report.py $$status report.json job.log
+
+# A run that is meant to find differences: the registers whose next state
+# differs are listed, and an undecided point fails.
+EQ_POINTS = python3 $(CURDIR)/tools/eqcheck_points.py report.json
+
 # This include comes before the Makefile's first target, which stays the
 # default goal.
 .DEFAULT_GOAL :=
