@@ -20,7 +20,7 @@ include tools/flow.mk
 
 export LANES
 
-.PHONY: synth synth-lanes floorplan place cts grt route eco final views ci-flow equivalence equivalence-synth early \
+.PHONY: synth synth-lanes floorplan place cts grt route repair final views ci-flow equivalence equivalence-synth early \
         check-floorplan test-check-floorplan timing clean-flow
 
 # ==========================================================================
@@ -137,7 +137,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 # ECO and GDS
 # ==========================================================================
 
-eco: $(RESULTS)/6_1_fill.odb
+repair: $(RESULTS)/6_1_fill.odb
 
 final: $(RESULTS)/6_final.gds
 

@@ -56,3 +56,115 @@ eco-equivalence-synth: SYNTH_DIR = $(ECO_SYNTH)
 eco-equivalence-synth: RTL_FILES = $(ECO_RTL_FILES)
 eco-equivalence-synth: $(ECO_NETLIST)
 	$(call equivalence,$(ECO_NETLIST))
+
+# ==========================================================================
+# Layout chain
+# ==========================================================================
+
+# Each stage is a session on the saved database of the stage before, so
+# make starts again from the stage whose input changed. The last steps are
+# the stock flow's own, in the ECO's flow folder.
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/fkf/base
+ECO_LOGS    := $(ECO_FLOW)/logs/ihp-sg13g2/fkf/base
+ECO_REPORTS := $(ECO_FLOW)/reports/ihp-sg13g2/fkf/base
+ECO_ORFS     = $(ORFS) WORK_HOME=$(abspath $(ECO_FLOW))
+ECO_COMMON  := flow/eco_common.tcl
+
+# $(1) script, $(2) log stem, then variables for the script. The stock
+# flow's run target keeps no exit status, so the stage's last line is
+# searched for.
+define eco_stage
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(3) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
+	grep -q '^ECO [A-Z]* DONE' $(ECO_LOGS)/$(2).log || (tail -40 $(ECO_LOGS)/$(2).log; exit 1)
+endef
+
+.PHONY: eco eco-start eco-patch eco-scan eco-place eco-spares eco-route eco-repair
+
+# ==========================================================================
+# Start
+# ==========================================================================
+
+eco-start: $(ECO_RESULTS)/eco_1_start.odb
+
+$(ECO_RESULTS)/eco_1_start.odb: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_1_start.sdc
+	cp $< $@
+
+# ==========================================================================
+# Patch
+# ==========================================================================
+
+# Registers of 1.0 whose next state the patch changes. make eco-changed
+# compares the 1.0 netlist with the 1.1 one and lists those that differ,
+# and the proof of the patched netlist shows that no other register changed.
+# data_write keeps its cone, since a write to the new offset is an error in
+# both releases.
+ECO_CHANGED := u_control.hreadyout u_control.hresp u_control.data_index[*] \
+               $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,u_control.hrdata[$(bit)])
+ECO_PATCH   := $(ECO_DIR)/patch/patch.txt
+
+$(ECO_PATCH): $(ECO_NETLIST) $(BASE_RESULTS)/6_final.v scripts/eco_patch.py eco/eco.mk
+	mkdir -p $(dir $@)
+	python3 scripts/eco_patch.py --new $(ECO_NETLIST) --old $(BASE_RESULTS)/6_final.v \
+	    --liberty $(SLOW_CELLS) --liberty $(SLOW_SRAM) $(foreach register,$(ECO_CHANGED),--changed '$(register)') \
+	    --out $@ > $(dir $@)/patch.log || (cat $(dir $@)/patch.log; exit 1)
+	cat $(dir $@)/patch.log
+
+eco-patch: $(ECO_RESULTS)/eco_2_patch.proved
+
+$(ECO_RESULTS)/eco_2_patch.odb: $(ECO_RESULTS)/eco_1_start.odb $(ECO_PATCH) flow/eco_patch.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_patch.tcl,eco_2_patch,\
+	    ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_2_patch.txt)
+	test -f $@
+
+# The patched netlist against the synthesized 1.1 netlist, which
+# eco-equivalence-synth proves against the 1.1 RTL, so the two close the
+# chain. The scan stage waits for both.
+ECO_SYNTH_PROVED := $(ECO_SYNTH)/fkf.proved
+
+$(ECO_SYNTH_PROVED): $(ECO_NETLIST)
+	rm -f $@
+	$(MAKE) --no-print-directory eco-equivalence-synth
+	touch $@
+
+$(ECO_RESULTS)/eco_2_patch.proved: EQ_DIR = $(realpath $(BUILD))/eqcheck-eco-patch
+$(ECO_RESULTS)/eco_2_patch.proved: $(ECO_RESULTS)/eco_2_patch.odb $(ECO_SYNTH_PROVED)
+	rm -f $@
+	$(call equivalence_netlists,$(ECO_NETLIST),$(ECO_RESULTS)/eco_2_patch.v,$(EQ_PROVEN))
+	touch $@
+
+# The 1.0 netlist against the 1.1 one. The points that differ must all be
+# registers of ECO_CHANGED. Points that read the new registers cannot be
+# paired, and the run says how many.
+.PHONY: eco-changed
+eco-changed: EQ_DIR = $(realpath $(BUILD))/eqcheck-eco-changed
+eco-changed: $(ECO_NETLIST) $(BASE_RESULTS)/6_final.v
+	$(call equivalence_netlists,$(ECO_NETLIST),$(BASE_RESULTS)/6_final.v,$(EQ_POINTS) > $(abspath $(ECO_DIR))/changed.txt)
+	cat $(ECO_DIR)/changed.txt
+	grep -q '^verdict: ' $(ECO_DIR)/changed.txt
+	for register in $$(sed -n 's/^differs: \([^ $$]*\).*/\1/p' $(ECO_DIR)/changed.txt); do \
+	    echo '$(ECO_CHANGED)' | tr ' ' '\n' | sed 's/\[\*\]/[*/' | \
+	        awk -v name="$$register" 'BEGIN { found = 0 } { pattern = $$0; sub(/\[\*$$/, "[", pattern); \
+	            if (name == $$0 || (substr($$0, length($$0) - 1) == "[*" && index(name, pattern) == 1)) found = 1 } \
+	            END { exit !found }' || { echo "ECO CHANGED FAIL: $$register is not in ECO_CHANGED"; exit 1; }; \
+	done
+	@echo "ECO CHANGED PASS: every register that differs is patched"
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+# The stage's log holds the chain lengths in the form that the scan shift
+# check reads.
+ECO_CHAIN_LOG := $(ECO_LOGS)/eco_3_scan.log
+
+eco-scan: $(ECO_RESULTS)/eco_3_scan.odb
+
+$(ECO_RESULTS)/eco_3_scan.odb: $(ECO_RESULTS)/eco_2_patch.proved flow/eco_scan.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_scan.tcl,eco_3_scan,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_3_scan.txt)
+	test -f $@
