@@ -168,3 +168,91 @@ $(ECO_RESULTS)/eco_3_scan.odb: $(ECO_RESULTS)/eco_2_patch.proved flow/eco_scan.t
 	rm -f $@
 	$(call eco_stage,flow/eco_scan.tcl,eco_3_scan,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_3_scan.txt)
 	test -f $@
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+eco-place: $(ECO_RESULTS)/eco_4_place.odb
+
+$(ECO_RESULTS)/eco_4_place.odb: $(ECO_RESULTS)/eco_3_scan.odb flow/eco_place.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_place.tcl,eco_4_place,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_4_place.txt)
+	test -f $@
+
+# ==========================================================================
+# Spares
+# ==========================================================================
+
+# The spare cells are placed by flow/eco_spares.tcl, a session that reads
+# ECO_IN and writes ECO_OUT and ECO_REPORT. Until that script exists the
+# stage passes its input on unchanged.
+ECO_SPARES := $(wildcard flow/eco_spares.tcl)
+
+eco-spares: $(ECO_RESULTS)/eco_5_spares.odb
+
+$(ECO_RESULTS)/eco_5_spares.odb: $(ECO_RESULTS)/eco_4_place.odb $(ECO_SPARES)
+	rm -f $@
+ifneq ($(ECO_SPARES),)
+	$(call layout_script,$(ECO_SPARES),$(ECO_LOGS)/eco_5_spares.log,\
+	    ECO_IN=$< ECO_OUT=$@ ECO_REPORT=$(ECO_REPORTS)/eco_5_spares.txt)
+else
+	cp $< $@
+	echo "flow/eco_spares.tcl does not exist, so no spare cells were placed" > $(ECO_REPORTS)/eco_5_spares.txt
+endif
+	test -f $@
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+eco-route: $(ECO_RESULTS)/eco_6_route.odb
+
+$(ECO_RESULTS)/eco_6_route.odb: $(ECO_RESULTS)/eco_5_spares.odb flow/eco_route.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_route.tcl,eco_6_route,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_6_route.txt)
+	test -f $@
+
+# ==========================================================================
+# Timing of each stage
+# ==========================================================================
+
+# Each stage is timed on its extracted wires in both modes, one session a
+# mode with both corners, as sign-off reads them. The table of each stage
+# goes beside its report.
+ECO_STAGES := eco_1_start eco_2_patch eco_3_scan eco_4_place eco_6_route 6_1_fill
+
+.PHONY: eco-timing
+eco-timing: $(foreach stage,$(ECO_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt)
+	cat $^
+
+$(ECO_REPORTS)/%_timing.txt: $(ECO_RESULTS)/%.odb flow/eco_timing.tcl $(ECO_COMMON) \
+                             constraints/fkf_func.sdc constraints/fkf_shift.sdc
+	$(call eco_stage,flow/eco_timing.tcl,$*_timing_func,ECO_STAGE=$* ECO_MODE=func \
+	    ECO_MODE_SDC=$(CURDIR)/constraints/fkf_func.sdc ECO_TIMING_OUT=$(abspath $(@:.txt=_func.txt)))
+	$(call eco_stage,flow/eco_timing.tcl,$*_timing_shift,ECO_STAGE=$* ECO_MODE=shift \
+	    ECO_MODE_SDC=$(CURDIR)/constraints/fkf_shift.sdc ECO_TIMING_OUT=$(abspath $(@:.txt=_shift.txt)))
+	cat $(@:.txt=_func.txt) $(@:.txt=_shift.txt) > $@
+
+# ==========================================================================
+# Repair, final report and GDS
+# ==========================================================================
+
+eco-repair: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_6_route.odb flow/eco_repair.tcl $(ECO_COMMON) \
+                             constraints/fkf_func.sdc constraints/fkf_shift.sdc
+	rm -f $@
+	$(call eco_stage,flow/eco_repair.tcl,eco_7_repair,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_7_repair.txt)
+	test -f $@
+
+# The stock final step takes its SDC from the routed stage's, so the
+# repaired SDC stands in for it.
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds

@@ -200,3 +200,185 @@ proc eco_clock_root {net} {
     }
     return {}
 }
+
+# ==========================================================================
+# Placement around the 1.0 cells
+# ==========================================================================
+
+# Fillers come out before a legalization, so that the placer sees the gaps,
+# and go back under their own names where no new cell landed.
+proc eco_take_fillers {} {
+    set block [ord::get_db_block]
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [eco_master $inst]]} {
+            lappend fillers [list [$inst getName] [eco_master $inst] {*}[$inst getLocation] \
+                                 [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    foreach entry $fillers {
+        odb::dbInst_destroy [$block findInst [lindex $entry 0]]
+    }
+    return $fillers
+}
+
+# Returns the fillers that a cell now covers, which stay out.
+proc eco_put_back_fillers {fillers} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set rows  [dict create]
+    foreach inst [$block getInsts] {
+        if {[eco_marked $inst eco_added] && [$inst isPlaced]} {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set removed {}
+    foreach entry $fillers {
+        lassign $entry name master_name x y orient status
+        set master [$db findMaster $master_name]
+        set x_end  [expr {$x + [$master getWidth]}]
+        set covered 0
+        if {[dict exists $rows $y]} {
+            foreach span [dict get $rows $y] {
+                if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
+                    set covered 1
+                    break
+                }
+            }
+        }
+        if {$covered} {
+            lappend removed [list $name $master_name $x $y]
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+    }
+    return $removed
+}
+
+# Every placed 1.0 cell is locked, and the list of statuses comes back for
+# eco_release.
+proc eco_lock_held {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[eco_marked $inst eco_added] || [string match sg13g2_fill_* [eco_master $inst]]} {
+            continue
+        }
+        lappend held [list $inst [$inst getPlacementStatus] {*}[$inst getLocation]]
+        if {[$inst isPlaced] && ![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $held
+}
+
+proc eco_release {held} {
+    set moved {}
+    foreach entry $held {
+        lassign $entry inst status x y
+        $inst setPlacementStatus $status
+        lassign [$inst getLocation] now_x now_y
+        if {$now_x != $x || $now_y != $y} {
+            lappend moved [$inst getName]
+        }
+    }
+    return $moved
+}
+
+# ==========================================================================
+# Extracted timing
+# ==========================================================================
+
+# The platform's wire values, which every stage loads for its estimates,
+# also overwrite the layers' resistances in the database. The layers take
+# the technology LEF's values back before extraction, as in the 1.0 repair.
+proc eco_restore_resistances {lef} {
+    set tech [ord::get_db_tech]
+    set file [open $lef]
+    set layer ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set found 0
+        } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && !$found && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            set found 1
+        }
+    }
+    close $file
+}
+
+# Sign-off reads the slow corner at 1.12 times the extracted capacitance and
+# the fast corner at 0.88. Nets without a wire get no parasitics.
+set ::eco_corner_scales {slow 1.12 fast 0.88}
+
+proc eco_extract {stem} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $stem.spef
+    foreach {corner scale} $::eco_corner_scales {
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $stem.spef > $stem.$corner.spef
+        read_spef -corner $corner $stem.$corner.spef
+    }
+}
+
+proc eco_read_spef {stem} {
+    foreach {corner scale} $::eco_corner_scales {
+        read_spef -corner $corner $stem.$corner.spef
+    }
+}
+
+# Worst setup and hold slack of each corner, for the 1.0 endpoints and for
+# the new ones (on cells that the ECO added, or on a new net such as the
+# next state of a changed register), with the count of ends that miss.
+# Recovery and removal ends on reset pins count with setup and hold.
+proc eco_new_end {inst pin} {
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    if {[eco_marked $inst eco_added]} {
+        return 1
+    }
+    set iterm [$inst findITerm $pin]
+    expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [eco_marked [$iterm getNet] eco_added]}
+}
+
+proc eco_timing {label mode} {
+    set lines {}
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set worst_old ""
+            set worst_new ""
+            set misses 0
+            foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 400 \
+                              -endpoint_path_count 1 -sort_by_slack] {
+                set slack [get_property $path slack]
+                set end   [get_full_name [get_property $path endpoint]]
+                set split [string last / $end]
+                set inst  [expr {$split < 0 ? "NULL" : [[ord::get_db_block] findInst [string range $end 0 [expr {$split - 1}]]]}]
+                set new   [eco_new_end $inst [string range $end [expr {$split + 1}] end]]
+                if {$slack < 0} {
+                    incr misses
+                }
+                if {$new && $worst_new eq ""} {
+                    set worst_new [list $slack $end]
+                } elseif {!$new && $worst_old eq ""} {
+                    set worst_old [list $slack $end]
+                }
+            }
+            set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+            set text [format "%-6s %-5s %-4s %-5s 1.0 %8s  new %8s  misses %3d  (worst 1.0 end %s)" \
+                          $label $mode $corner $kind \
+                          [expr {$worst_old eq "" ? "-" : [format %+.3f [lindex $worst_old 0]]}] \
+                          [expr {$worst_new eq "" ? "-" : [format %+.3f [lindex $worst_new 0]]}] \
+                          $misses [expr {$worst_old eq "" ? "-" : [lindex $worst_old 1]}]]
+            puts "ECO timing: $text"
+            lappend lines $text
+        }
+    }
+    return $lines
+}

@@ -505,6 +505,31 @@ proc split_by_place {iterms limit} {
            [split_by_place [lrange $sorted $half end] $limit]
 }
 
+# A clock gate copy is a small cell, and the tree gave each copy only a
+# few flops. A new flop goes on a copy only while the copy stays within the
+# most sinks that any copy of that gate had in 1.0.
+set gate_load [dict create]
+dict for {key nets} $leaves {
+    lassign $key root branch
+    if {[lindex $root 0] ne "gate"} {
+        continue
+    }
+    set most 0
+    foreach net $nets {
+        set most [expr {max($most, [eco_sinks $net])}]
+    }
+    dict set gate_load $root $most
+}
+
+# A new flop's planned place moves halfway to the driver of its clock leaf,
+# so that the leaf's wire stays short.
+proc pull_towards {inst point} {
+    lassign [eco_centre $inst] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {($x + [lindex $point 0]) / 2 - [$master getWidth] / 2}] \
+        [expr {($y + [lindex $point 1]) / 2 - [$master getHeight] / 2}]
+}
+
 set clock_buffers {}
 set flop_branch [dict create]
 set left [dict create]
@@ -516,12 +541,17 @@ foreach inst $new_flops {
     if {![dict exists $leaves $branch]} {
         error "ECO patch: no leaf net of the clock $root for $name"
     }
-    set clock_net [eco_nearest_with_room [dict get $leaves $branch] [eco_centre $inst]]
+    set limit $eco_fanout_limit
+    if {[lindex $root 0] eq "gate"} {
+        set limit [dict get $gate_load $root]
+    }
+    set clock_net [eco_nearest_with_room [dict get $leaves $branch] [eco_centre $inst] [expr {$limit}]]
     if {$clock_net eq ""} {
         dict lappend left $branch [$inst findITerm CLK]
     } else {
         [$inst findITerm CLK] connect $clock_net
         eco_touch $clock_net
+        pull_towards $inst [eco_net_origin $clock_net]
     }
 
     # The scan data pin loops back to the flop's own output until the
@@ -558,6 +588,7 @@ dict for {branch iterms} $left {
         $buffer setPlacementStatus PLACED
         foreach iterm $group {
             $iterm connect $out
+            pull_towards [$iterm getInst] $point
         }
         lappend clock_buffers [list [$buffer getName] [eco_master $buffer] [$parent getName] [llength $group] [$leaf getName]]
     }
