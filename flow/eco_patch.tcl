@@ -506,8 +506,12 @@ proc split_by_place {iterms limit} {
 }
 
 # A clock gate copy is a small cell, and the tree gave each copy only a
-# few flops. A new flop goes on a copy only while the copy stays within the
-# most sinks that any copy of that gate had in 1.0.
+# few flops. A copy takes at most one new flop, only if it had fewer sinks
+# than the most that any copy of that gate had in 1.0, and the flop is
+# planned right at the copy. Copies loaded to the most, with the new flops
+# up to 40 um away, left 20 clock pins at 219 ps of slew at the typical
+# corner, over the 150 ps limit.
+set gate_used [dict create]
 set gate_load [dict create]
 dict for {key nets} $leaves {
     lassign $key root branch
@@ -521,13 +525,14 @@ dict for {key nets} $leaves {
     dict set gate_load $root $most
 }
 
-# A new flop's planned place moves halfway to the driver of its clock leaf,
-# so that the leaf's wire stays short.
-proc pull_towards {inst point} {
+# A new flop's planned place moves towards the driver of its clock leaf,
+# halfway on a tree leaf, so that the leaf's wire stays short.
+proc pull_towards {inst point share} {
     lassign [eco_centre $inst] x y
     set master [$inst getMaster]
-    $inst setLocation [expr {($x + [lindex $point 0]) / 2 - [$master getWidth] / 2}] \
-        [expr {($y + [lindex $point 1]) / 2 - [$master getHeight] / 2}]
+    set x [expr {$x + $share * ([lindex $point 0] - $x)}]
+    set y [expr {$y + $share * ([lindex $point 1] - $y)}]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
 }
 
 set clock_buffers {}
@@ -542,16 +547,24 @@ foreach inst $new_flops {
         error "ECO patch: no leaf net of the clock $root for $name"
     }
     set limit $eco_fanout_limit
-    if {[lindex $root 0] eq "gate"} {
-        set limit [dict get $gate_load $root]
+    set candidates [dict get $leaves $branch]
+    set gate [expr {[lindex $root 0] eq "gate"}]
+    if {$gate} {
+        set limit [expr {[dict get $gate_load $root] - 1}]
+        set candidates [lmap net $candidates {expr {[dict exists $gate_used [$net getName]] ? [continue] : $net}}]
     }
-    set clock_net [eco_nearest_with_room [dict get $leaves $branch] [eco_centre $inst] [expr {$limit}]]
+    set clock_net [eco_nearest_with_room $candidates [eco_centre $inst] $limit]
     if {$clock_net eq ""} {
         dict lappend left $branch [$inst findITerm CLK]
     } else {
         [$inst findITerm CLK] connect $clock_net
         eco_touch $clock_net
-        pull_towards $inst [eco_net_origin $clock_net]
+        if {$gate} {
+            dict set gate_used [$clock_net getName] 1
+            pull_towards $inst [eco_net_origin $clock_net] 1.0
+        } else {
+            pull_towards $inst [eco_net_origin $clock_net] 0.5
+        }
     }
 
     # The scan data pin loops back to the flop's own output until the
@@ -588,7 +601,7 @@ dict for {branch iterms} $left {
         $buffer setPlacementStatus PLACED
         foreach iterm $group {
             $iterm connect $out
-            pull_towards [$iterm getInst] $point
+            pull_towards [$iterm getInst] $point 0.5
         }
         lappend clock_buffers [list [$buffer getName] [eco_master $buffer] [$parent getName] [llength $group] [$leaf getName]]
     }
