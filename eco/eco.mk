@@ -131,7 +131,7 @@ $(ECO_SYNTH_PROVED): $(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-equivalence-synth
 	touch $@
 
-$(ECO_RESULTS)/eco_2_patch.proved: EQ_DIR = $(realpath $(BUILD))/eqcheck-eco-patch
+$(ECO_RESULTS)/eco_2_patch.proved: EQ_DIR = $(realpath $(BUILD))/equivalence-eco-patch
 $(ECO_RESULTS)/eco_2_patch.proved: $(ECO_RESULTS)/eco_2_patch.odb $(ECO_SYNTH_PROVED)
 	rm -f $@
 	$(call equivalence_netlists,$(ECO_NETLIST),$(ECO_RESULTS)/eco_2_patch.v,$(EQ_PROVEN))
@@ -141,7 +141,7 @@ $(ECO_RESULTS)/eco_2_patch.proved: $(ECO_RESULTS)/eco_2_patch.odb $(ECO_SYNTH_PR
 # registers of ECO_CHANGED. Points that read the new registers cannot be
 # paired, and the run says how many.
 .PHONY: eco-changed
-eco-changed: EQ_DIR = $(realpath $(BUILD))/eqcheck-eco-changed
+eco-changed: EQ_DIR = $(realpath $(BUILD))/equivalence-eco-changed
 eco-changed: $(ECO_NETLIST) $(BASE_RESULTS)/6_final.v
 	$(call equivalence_netlists,$(ECO_NETLIST),$(BASE_RESULTS)/6_final.v,$(EQ_POINTS) > $(abspath $(ECO_DIR))/changed.txt)
 	cat $(ECO_DIR)/changed.txt
@@ -226,11 +226,15 @@ ECO_STAGES := eco_1_start eco_2_patch eco_3_scan eco_4_place eco_6_route 6_1_fil
 eco-timing: $(foreach stage,$(ECO_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt)
 	cat $^
 
+ECO_UNROUTED_STAGES := eco_2_patch eco_3_scan eco_4_place
+$(foreach stage,$(ECO_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt): ECO_UNROUTED = 0
+$(foreach stage,$(ECO_UNROUTED_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt): ECO_UNROUTED = 1
+
 $(ECO_REPORTS)/%_timing.txt: $(ECO_RESULTS)/%.odb flow/eco_timing.tcl $(ECO_COMMON) \
                              constraints/fkf_func.sdc constraints/fkf_shift.sdc
-	$(call eco_stage,flow/eco_timing.tcl,$*_timing_func,ECO_STAGE=$* ECO_MODE=func \
+	$(call eco_stage,flow/eco_timing.tcl,$*_timing_func,ECO_STAGE=$* ECO_MODE=func ECO_UNROUTED=$(ECO_UNROUTED) \
 	    ECO_MODE_SDC=$(CURDIR)/constraints/fkf_func.sdc ECO_TIMING_OUT=$(abspath $(@:.txt=_func.txt)))
-	$(call eco_stage,flow/eco_timing.tcl,$*_timing_shift,ECO_STAGE=$* ECO_MODE=shift \
+	$(call eco_stage,flow/eco_timing.tcl,$*_timing_shift,ECO_STAGE=$* ECO_MODE=shift ECO_UNROUTED=$(ECO_UNROUTED) \
 	    ECO_MODE_SDC=$(CURDIR)/constraints/fkf_shift.sdc ECO_TIMING_OUT=$(abspath $(@:.txt=_shift.txt)))
 	cat $(@:.txt=_func.txt) $(@:.txt=_shift.txt) > $@
 
@@ -256,3 +260,38 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_ORFS) do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# ==========================================================================
+# Checks of the ECO layout
+# ==========================================================================
+
+# The scan shift check on the final netlist with the chain lengths of the
+# scan stage, and the clock insertion and stream port reports on the
+# extraction of the ECO's timing sign-off run.
+ECO_SIGNOFF_LAYOUT := $(BUILD)/signoff/eco-layout
+ECO_SIGNOFF_TIMING := $(BUILD)/signoff/eco-timing
+ECO_CHECKS = --only frozen,equiv,structure,placement,routing,antenna
+ECO_TIMING_CHECKS = --only slack,electrical,clocks,crossings
+
+.PHONY: eco-scan-shift eco-signoff eco-reports
+
+eco-scan-shift: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SCAN_CHAIN_LOG=$(ECO_CHAIN_LOG) CHECKS_DIR=$(ECO_DIR)/checks
+
+# Sign-off of the layout while the bench checks wait for their testbench
+# patch. Both runs go ahead before the verdict. The goals are left out,
+# since the limits' bench figure needs the bench.
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_PROVED)
+	status=0; \
+	signoff run signoff/fkf_eco.toml $(ECO_CHECKS) --out $(ECO_SIGNOFF_LAYOUT) -j $(THREADS) || status=1; \
+	signoff run signoff/fkf_eco.toml $(ECO_TIMING_CHECKS) --out $(ECO_SIGNOFF_TIMING) -j $(THREADS) || status=1; \
+	exit $$status
+
+eco-reports:
+	status=0; \
+	for report in report-clock report-ports; do \
+	    $(MAKE) --no-print-directory $$report VIEWS_FLOW=$(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_TIMING) \
+	        REPORTS_DIR=$(ECO_DIR)/reports > $(ECO_DIR)/$$report.log 2>&1 || status=1; \
+	done; \
+	exit $$status

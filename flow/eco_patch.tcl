@@ -508,9 +508,8 @@ proc split_by_place {iterms limit} {
 # A clock gate copy is a small cell, and the tree gave each copy only a
 # few flops. A copy takes at most one new flop, only if it had fewer sinks
 # than the most that any copy of that gate had in 1.0, and the flop is
-# planned right at the copy. Copies loaded to the most, with the new flops
-# up to 40 um away, left 20 clock pins at 219 ps of slew at the typical
-# corner, over the 150 ps limit.
+# planned right at the copy. Copies loaded to the most left 20 clock pins
+# at 219 ps of slew at the typical corner, over the 150 ps limit.
 set gate_used [dict create]
 set gate_load [dict create]
 dict for {key nets} $leaves {
