@@ -38,6 +38,8 @@ Record                          Subject
 ``release.rst``                 Stream port arrivals, setup paths, the
                                 equivalence chain, the views check, the
                                 abstract's pin access and release 1.0
+``eco.rst``                     Release 1.1 by functional ECO on the routed
+                                1.0 layout
 ==============================  ============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded with ``--record``.

@@ -40,3 +40,6 @@ signoff-8,2026-12-23,9845abc,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a 
 drc-extra-9,2026-12-23,9845abc,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on route-9: 862 rules, no marker, 5,083 s on six threads"
 release-1,2026-12-23,4cec7da,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release on v1.0: SIGNOFF PASS, 31 checks, nothing pending"
 signoff-9,2026-12-23,4cec7da,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout of v1.0: same DEF and figures, all fourteen steps pass"
+eco-1,2026-12-23,2ab4712,sign-off,0.08,0.00,0.057,,0,,"first release 1.1 ECO layout: signoff --only slack electrical clocks crossings failed clocks, 219 ps of clock slew behind report gate copies with four sinks"
+eco-2,2026-12-23,fefbe61,sign-off,0.08,0.00,0.104,,0,,"release 1.1 ECO layout: every check of both partial runs passes, but 70 clk_control registers of 1.0 arrive up to 0.077 ns later"
+eco-3,2026-12-23,7db17f6,sign-off,0.08,0.00,0.115,,0,,"release 1.1 ECO layout: frozen, equiv, structure, placement, routing, antenna, slack, electrical, clocks and crossings pass; bench checks not run"
