@@ -20,7 +20,7 @@ include tools/flow.mk
 
 export LANES
 
-.PHONY: synth synth-lanes floorplan place cts grt route eco final views ci-flow equivalence equivalence-synth early \
+.PHONY: synth synth-lanes floorplan place cts grt route repair final views ci-flow equivalence equivalence-synth early \
         check-floorplan test-check-floorplan timing clean-flow
 
 # ==========================================================================
@@ -137,7 +137,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 # ECO and GDS
 # ==========================================================================
 
-eco: $(RESULTS)/6_1_fill.odb
+repair: $(RESULTS)/6_1_fill.odb
 
 final: $(RESULTS)/6_final.gds
 
@@ -641,7 +641,7 @@ ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_eco.toml SIGNOFF_LAYOUT=$(ECO_RESU
                    SIGNOFF_OUT=$(BUILD)/signoff/eco VIEWS_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/views \
                    VIEWS_COMMITTED=views/1.1 VIEWS_REFERENCE=views/1.0/fkf.lef REPORTS_DIR=$(ECO_DIR)/reports \
                    ACCESS_DIR=$(ECO_DIR)/abstract_access
-SIGNOFF_STEPS_ECO := base-layout views views-compare signoff-command eco-equivalence-synth eco-scan-final eco-xcheck \
+SIGNOFF_STEPS_ECO := base-layout views views-compare signoff-command eco-equivalence-synth eco-scan-shift eco-xcheck \
                      report-clock report-regfile report-ports report-setup abstract-access test-own-checks \
                      test-views-check test-views-compare test-abstract-access
 

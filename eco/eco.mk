@@ -125,3 +125,242 @@ eco-spares-picture:
 eco-picture:
 	$(call need,$(ECO_FINAL_DEF))
 	$(KLAYOUT_PYTHON) scripts/placement_picture.py --eco $(ECO_FINAL_DEF) $(ECO_DIR)/fkf_eco_placed.png 1000
+
+# ==========================================================================
+# Layout chain
+# ==========================================================================
+
+# Each stage is a session on the saved database of the stage before, so
+# make starts again from the stage whose input changed. The last steps are
+# the stock flow's own, in the ECO's flow folder.
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/fkf/base
+ECO_LOGS    := $(ECO_FLOW)/logs/ihp-sg13g2/fkf/base
+ECO_REPORTS := $(ECO_FLOW)/reports/ihp-sg13g2/fkf/base
+ECO_ORFS     = $(ORFS) WORK_HOME=$(abspath $(ECO_FLOW))
+ECO_COMMON  := flow/eco_common.tcl
+
+# $(1) script, $(2) log stem, then variables for the script. The stock
+# flow's run target keeps no exit status, so the stage's last line is
+# searched for.
+define eco_stage
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(3) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
+	grep -q '^ECO [A-Z]* DONE' $(ECO_LOGS)/$(2).log || (tail -40 $(ECO_LOGS)/$(2).log; exit 1)
+endef
+
+.PHONY: eco eco-start eco-patch eco-scan eco-place eco-spares eco-route eco-repair
+
+# ==========================================================================
+# Start
+# ==========================================================================
+
+eco-start: $(ECO_RESULTS)/eco_1_start.odb
+
+$(ECO_RESULTS)/eco_1_start.odb: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_1_start.sdc
+	cp $< $@
+
+# ==========================================================================
+# Patch
+# ==========================================================================
+
+# Registers of 1.0 whose next state the patch changes. make eco-changed
+# compares the 1.0 netlist with the 1.1 one and lists those that differ,
+# and the proof of the patched netlist shows that no other register changed.
+# data_write keeps its cone, since a write to the new offset is an error in
+# both releases.
+ECO_CHANGED := u_control.hreadyout u_control.hresp u_control.data_index[*] \
+               $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,u_control.hrdata[$(bit)])
+ECO_PATCH   := $(ECO_DIR)/patch/patch.txt
+
+$(ECO_PATCH): $(ECO_NETLIST) $(BASE_RESULTS)/6_final.v scripts/eco_patch.py eco/eco.mk
+	mkdir -p $(dir $@)
+	python3 scripts/eco_patch.py --new $(ECO_NETLIST) --old $(BASE_RESULTS)/6_final.v \
+	    --liberty $(SLOW_CELLS) --liberty $(SLOW_SRAM) $(foreach register,$(ECO_CHANGED),--changed '$(register)') \
+	    --out $@ > $(dir $@)/patch.log || (cat $(dir $@)/patch.log; exit 1)
+	cat $(dir $@)/patch.log
+
+eco-patch: $(ECO_RESULTS)/eco_2_patch.proved
+
+$(ECO_RESULTS)/eco_2_patch.odb: $(ECO_RESULTS)/eco_1_start.odb $(ECO_PATCH) flow/eco_patch.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_patch.tcl,eco_2_patch,\
+	    ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_2_patch.txt)
+	test -f $@
+
+# The patched netlist against the synthesized 1.1 netlist, which
+# eco-equivalence-synth proves against the 1.1 RTL, so the two close the
+# chain. The scan stage waits for both.
+ECO_SYNTH_PROVED := $(ECO_SYNTH)/fkf.proved
+
+$(ECO_SYNTH_PROVED): $(ECO_NETLIST)
+	rm -f $@
+	$(MAKE) --no-print-directory eco-equivalence-synth
+	touch $@
+
+$(ECO_RESULTS)/eco_2_patch.proved: EQ_DIR = $(realpath $(BUILD))/equivalence-eco-patch
+$(ECO_RESULTS)/eco_2_patch.proved: $(ECO_RESULTS)/eco_2_patch.odb $(ECO_SYNTH_PROVED)
+	rm -f $@
+	$(call equivalence_netlists,$(ECO_NETLIST),$(ECO_RESULTS)/eco_2_patch.v,$(EQ_PROVEN))
+	touch $@
+
+# The 1.0 netlist against the 1.1 one. The points that differ must all be
+# registers of ECO_CHANGED. Points that read the new registers cannot be
+# paired, and the run says how many.
+.PHONY: eco-changed
+eco-changed: EQ_DIR = $(realpath $(BUILD))/equivalence-eco-changed
+eco-changed: $(ECO_NETLIST) $(BASE_RESULTS)/6_final.v
+	$(call equivalence_netlists,$(ECO_NETLIST),$(BASE_RESULTS)/6_final.v,$(EQ_POINTS) > $(abspath $(ECO_DIR))/changed.txt)
+	cat $(ECO_DIR)/changed.txt
+	grep -q '^verdict: ' $(ECO_DIR)/changed.txt
+	for register in $$(sed -n 's/^differs: \([^ $$]*\).*/\1/p' $(ECO_DIR)/changed.txt); do \
+	    echo '$(ECO_CHANGED)' | tr ' ' '\n' | sed 's/\[\*\]/[*/' | \
+	        awk -v name="$$register" 'BEGIN { found = 0 } { pattern = $$0; sub(/\[\*$$/, "[", pattern); \
+	            if (name == $$0 || (substr($$0, length($$0) - 1) == "[*" && index(name, pattern) == 1)) found = 1 } \
+	            END { exit !found }' || { echo "ECO CHANGED FAIL: $$register is not in ECO_CHANGED"; exit 1; }; \
+	done
+	@echo "ECO CHANGED PASS: every register that differs is patched"
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+# The stage's log holds the chain lengths in the form that the scan shift
+# check reads.
+ECO_CHAIN_LOG := $(ECO_LOGS)/eco_3_scan.log
+
+eco-scan: $(ECO_RESULTS)/eco_3_scan.odb
+
+$(ECO_RESULTS)/eco_3_scan.odb: $(ECO_RESULTS)/eco_2_patch.proved flow/eco_scan.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_scan.tcl,eco_3_scan,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_3_scan.txt)
+	test -f $@
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+eco-place: $(ECO_RESULTS)/eco_4_place.odb
+
+$(ECO_RESULTS)/eco_4_place.odb: $(ECO_RESULTS)/eco_3_scan.odb flow/eco_place.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_place.tcl,eco_4_place,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_4_place.txt)
+	test -f $@
+
+# ==========================================================================
+# Spares
+# ==========================================================================
+
+# The spare cells are placed by flow/eco_spares.tcl, a session that reads
+# ECO_IN and writes ECO_OUT and ECO_REPORT. Until that script exists the
+# stage passes its input on unchanged.
+ECO_SPARES := $(wildcard flow/eco_spares.tcl)
+
+eco-spares: $(ECO_RESULTS)/eco_5_spares.odb
+
+$(ECO_RESULTS)/eco_5_spares.odb: $(ECO_RESULTS)/eco_4_place.odb $(ECO_SPARES)
+	rm -f $@
+ifneq ($(ECO_SPARES),)
+	$(call layout_script,$(ECO_SPARES),$(ECO_LOGS)/eco_5_spares.log,\
+	    ECO_IN=$< ECO_OUT=$@ ECO_REPORT=$(ECO_REPORTS)/eco_5_spares.txt)
+else
+	cp $< $@
+	echo "flow/eco_spares.tcl does not exist, so no spare cells were placed" > $(ECO_REPORTS)/eco_5_spares.txt
+endif
+	test -f $@
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+eco-route: $(ECO_RESULTS)/eco_6_route.odb
+
+$(ECO_RESULTS)/eco_6_route.odb: $(ECO_RESULTS)/eco_5_spares.odb flow/eco_route.tcl $(ECO_COMMON)
+	rm -f $@
+	$(call eco_stage,flow/eco_route.tcl,eco_6_route,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_6_route.txt)
+	test -f $@
+
+# ==========================================================================
+# Timing of each stage
+# ==========================================================================
+
+# Each stage is timed on its extracted wires in both modes, one session a
+# mode with both corners, as sign-off reads them. The table of each stage
+# goes beside its report.
+ECO_STAGES := eco_1_start eco_2_patch eco_3_scan eco_4_place eco_6_route 6_1_fill
+
+.PHONY: eco-timing
+eco-timing: $(foreach stage,$(ECO_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt)
+	cat $^
+
+ECO_UNROUTED_STAGES := eco_2_patch eco_3_scan eco_4_place
+$(foreach stage,$(ECO_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt): ECO_UNROUTED = 0
+$(foreach stage,$(ECO_UNROUTED_STAGES),$(ECO_REPORTS)/$(stage)_timing.txt): ECO_UNROUTED = 1
+
+$(ECO_REPORTS)/%_timing.txt: $(ECO_RESULTS)/%.odb flow/eco_timing.tcl $(ECO_COMMON) \
+                             constraints/fkf_func.sdc constraints/fkf_shift.sdc
+	$(call eco_stage,flow/eco_timing.tcl,$*_timing_func,ECO_STAGE=$* ECO_MODE=func ECO_UNROUTED=$(ECO_UNROUTED) \
+	    ECO_MODE_SDC=$(CURDIR)/constraints/fkf_func.sdc ECO_TIMING_OUT=$(abspath $(@:.txt=_func.txt)))
+	$(call eco_stage,flow/eco_timing.tcl,$*_timing_shift,ECO_STAGE=$* ECO_MODE=shift ECO_UNROUTED=$(ECO_UNROUTED) \
+	    ECO_MODE_SDC=$(CURDIR)/constraints/fkf_shift.sdc ECO_TIMING_OUT=$(abspath $(@:.txt=_shift.txt)))
+	cat $(@:.txt=_func.txt) $(@:.txt=_shift.txt) > $@
+
+# ==========================================================================
+# Repair, final report and GDS
+# ==========================================================================
+
+eco-repair: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_6_route.odb flow/eco_repair.tcl $(ECO_COMMON) \
+                             constraints/fkf_func.sdc constraints/fkf_shift.sdc
+	rm -f $@
+	$(call eco_stage,flow/eco_repair.tcl,eco_7_repair,ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_7_repair.txt)
+	test -f $@
+
+# The stock final step takes its SDC from the routed stage's, so the
+# repaired SDC stands in for it.
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# ==========================================================================
+# Checks of the ECO layout
+# ==========================================================================
+
+# The scan shift check on the final netlist with the chain lengths of the
+# scan stage, and the clock insertion and stream port reports on the
+# extraction of the ECO's timing sign-off run.
+ECO_SIGNOFF_LAYOUT := $(BUILD)/signoff/eco-layout
+ECO_SIGNOFF_TIMING := $(BUILD)/signoff/eco-timing
+ECO_CHECKS = --only frozen,equiv,structure,placement,routing,antenna
+ECO_TIMING_CHECKS = --only slack,electrical,clocks,crossings
+
+.PHONY: eco-scan-shift eco-signoff eco-reports
+
+eco-scan-shift: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SCAN_CHAIN_LOG=$(ECO_CHAIN_LOG) CHECKS_DIR=$(ECO_DIR)/checks
+
+# Sign-off of the layout while the bench checks wait for their testbench
+# patch. Both runs go ahead before the verdict. The goals are left out,
+# since the limits' bench figure needs the bench.
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_PROVED)
+	status=0; \
+	signoff run signoff/fkf_eco.toml $(ECO_CHECKS) --out $(ECO_SIGNOFF_LAYOUT) -j $(THREADS) || status=1; \
+	signoff run signoff/fkf_eco.toml $(ECO_TIMING_CHECKS) --out $(ECO_SIGNOFF_TIMING) -j $(THREADS) || status=1; \
+	exit $$status
+
+eco-reports:
+	status=0; \
+	for report in report-clock report-ports; do \
+	    $(MAKE) --no-print-directory $$report VIEWS_FLOW=$(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_TIMING) \
+	        REPORTS_DIR=$(ECO_DIR)/reports > $(ECO_DIR)/$$report.log 2>&1 || status=1; \
+	done; \
+	exit $$status
