@@ -554,6 +554,13 @@ proc pull_towards {inst point share} {
     $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
 }
 
+# Core branches carry the core registers, and the stream port and SRAM
+# branches have arrival groups of their own.
+proc core_branch {name} {
+    expr {![string match *port* $name] && ![string match *sram* $name]}
+}
+
+set borrowed_leaves 0
 set clock_buffers {}
 set flop_branch [dict create]
 set left [dict create]
@@ -573,6 +580,28 @@ foreach inst $new_flops {
         set candidates [lmap net $candidates {expr {[dict exists $gate_used [$net getName]] ? [continue] : $net}}]
     }
     set clock_net [eco_nearest_with_room $candidates [eco_centre $inst] $limit]
+
+    # A flop whose own branch is full takes the nearest leaf with room on
+    # another core branch of its clock before a new leaf buffer is added,
+    # since the core branches are balanced to one arrival group and an
+    # added buffer arrives late. A leaf buffer on the full clk_control
+    # branch put five flops at 2.535 to 2.541 ns, past the core group's
+    # 2.50 ns.
+    if {$clock_net eq "" && !$gate} {
+        set others {}
+        dict for {key nets} $leaves {
+            lassign $key other_root other_branch
+            if {$other_root eq $root && $other_branch ne [lindex $branch 1]
+                    && [core_branch $other_branch]} {
+                lappend others {*}$nets
+            }
+        }
+        set clock_net [eco_nearest_with_room $others [eco_centre $inst] $limit]
+        if {$clock_net ne ""} {
+            dict set flop_branch $name [dict get $branch_of [$clock_net getName]]
+            incr borrowed_leaves
+        }
+    }
     if {$clock_net eq ""} {
         dict lappend left $branch [$inst findITerm CLK]
     } else {
@@ -638,6 +667,7 @@ dict for {name iterms} $by_root {
 }
 attach_pins [lmap inst $new_flops {$inst findITerm SCE}] [[$block findBTerm scan_en] getNet]
 
+say "$borrowed_leaves new flops on a leaf of another core branch, their own branch being full"
 say "[llength $clock_buffers] clock buffers added where every leaf of the root was full"
 foreach entry $clock_buffers {
     say [format "  %-14s %-14s on %-24s %d flops, beside the full leaf %s" {*}$entry]

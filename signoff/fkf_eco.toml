@@ -28,9 +28,8 @@ reason = "release 1.1 is a functional ECO on the routed 1.0 layout, which chip i
 
 # The patch removes the cells that fed only the old next-state cones of
 # data_index, hreadyout, hresp and hrdata[0] to [11]. The names are the
-# patch stage's list of removed cells. The new flops and the two leaf
-# buffers that the hclk and clk_control branches needed join the clock
-# tree.
+# patch stage's list of removed cells. The new flops, the leaf buffer that
+# the hclk registers needed and the spare flops join the clock tree.
 except = [
     # synthesized gates of the old address decode and read multiplexer
     "u_control._2998_", "u_control._2999_", "u_control._3000_", "u_control._3003_",
@@ -109,18 +108,21 @@ except = [
     # the new registers of SAT_COUNT, added to the clock tree
     "u_egress.sat_running*", "u_egress.clipped_pair*", "u_control.last_sat_count*",
     "u_control.report_sat_count*", "u_control.fabric_sat_count*",
-    # leaf buffers where every leaf of the branch had 8 sinks
+    # the leaf buffer of the hclk registers, where every hclk leaf near the
+    # control unit had 8 sinks
     "eco_clkbuf_*",
+    # spare flops, each on a clock leaf that had fewer than 8 sinks
+    "spare_*_flop*",
 ]
 
 # ==========================================================================
 # ECO goals
 # ==========================================================================
 
-# No cell of 1.0 moves or changes size. The patch adds 1,131 cells (1,069
-# gates, 50 flops, 12 ties) and removes 276, and the route touches about
-# 2,460 nets, new ones included. The spare cells, when they come, add to
-# cells_added.
+# No cell of 1.0 moves or changes size. The patch adds 1,131 cells (1,068
+# gates and buffers, 50 flops, 12 ties and one clock leaf buffer) and
+# removes 276, and the spare stage adds 657 cells, 1% of the logic. The
+# route touches about 2,850 nets, new ones included.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -131,7 +133,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1150
+max = 1800
 
 [[goal]]
 figure = "cells_removed"
@@ -139,7 +141,7 @@ max = 276
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 2900
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
