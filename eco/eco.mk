@@ -56,3 +56,46 @@ eco-equivalence-synth: SYNTH_DIR = $(ECO_SYNTH)
 eco-equivalence-synth: RTL_FILES = $(ECO_RTL_FILES)
 eco-equivalence-synth: $(ECO_NETLIST)
 	$(call equivalence,$(ECO_NETLIST))
+
+# ==========================================================================
+# Checks of the 1.1 testbench
+# ==========================================================================
+
+ECO_JOBS    ?= 4
+ECO_VECTORS := $(ECO_DIR)/vectors
+ECO_UNIT    := $(abspath $(ECO_DIR))/unit
+UNIT_CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: eco-vectors test-eco-vectors eco-unit
+
+# Every vector file of the patched copy, written again by its patched
+# generators in a scratch copy and compared byte for byte
+eco-vectors: $(ECO_DESIGN)
+	bash scripts/check_vectors.sh $(ECO_SRC) $(ECO_VECTORS)
+
+test-eco-vectors: $(ECO_DESIGN)
+	rm -rf $(ECO_DIR)/stale && mkdir -p $(ECO_DIR)/stale
+	cp -r $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_DIR)/stale/
+	echo 0000000000000000 >> $(ECO_DIR)/stale/tests/cases/extremes.mem
+	bash scripts/check_vectors.sh $(ECO_DIR)/stale $(ECO_DIR)/stale-vectors > $(ECO_DIR)/stale.txt; test $$? -eq 1
+	grep -q '^FAIL: extremes.mem differs' $(ECO_DIR)/stale.txt
+	@echo "vector check rejects a stale vector file"
+
+# Unit benches of the two units whose ports changed, run from the patched
+# copy, which holds their vectors
+eco-unit: $(ECO_DESIGN)
+	rm -rf $(ECO_UNIT) && mkdir -p $(ECO_UNIT)
+	cd $(ECO_SRC) && verilator --binary --timing -j $(ECO_JOBS) -Wno-SPECIFYIGN --top-module fkf_control_tb \
+	    -Mdir $(ECO_UNIT)/control tests/unit/fkf_control_tb.sv rtl/fkf_control.sv rtl/fkf_sync.sv \
+	    rtl/fkf_reset_sync.sv rtl/fkf_clock_gate.sv $(UNIT_CELLS) > $(ECO_UNIT)/control_build.log 2>&1
+	cd $(ECO_SRC) && verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-SPECIFYIGN --top-module fkf_egress_tb \
+	    -Mdir $(ECO_UNIT)/egress tests/unit/fkf_egress_tb.sv rtl/fkf_skid.sv rtl/fkf_egress.sv \
+	    rtl/fkf_clock_gate.sv $(UNIT_CELLS) > $(ECO_UNIT)/egress_build.log 2>&1
+	for run in "control +seed=1" "control +seed=2" "egress +seed=1" "egress +stall=0"; do \
+	    set -- $$run; \
+	    (cd $(ECO_SRC) && $(ECO_UNIT)/$$1/Vfkf_$$1_tb $$2) > "$(ECO_UNIT)/$$1_$${2#+}.log" 2>&1 \
+	        && grep -q '^BENCH PASS$$' "$(ECO_UNIT)/$$1_$${2#+}.log" \
+	        || { echo "FAIL $$run, see $(ECO_UNIT)/$$1_$${2#+}.log"; exit 1; }; \
+	    echo "pass $$run"; \
+	done
