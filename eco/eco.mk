@@ -63,11 +63,12 @@ eco-equivalence-synth: $(ECO_NETLIST)
 
 ECO_JOBS    ?= 4
 ECO_VECTORS := $(ECO_DIR)/vectors
+ECO_MUTANTS := $(ECO_DIR)/mutants
 ECO_UNIT    := $(abspath $(ECO_DIR))/unit
 UNIT_CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: eco-vectors test-eco-vectors eco-unit
+.PHONY: eco-vectors test-eco-vectors eco-mutants test-eco-mutants eco-unit
 
 # Every vector file of the patched copy, written again by its patched
 # generators in a scratch copy and compared byte for byte
@@ -81,6 +82,18 @@ test-eco-vectors: $(ECO_DESIGN)
 	bash scripts/check_vectors.sh $(ECO_DIR)/stale $(ECO_DIR)/stale-vectors > $(ECO_DIR)/stale.txt; test $$? -eq 1
 	grep -q '^FAIL: extremes.mem differs' $(ECO_DIR)/stale.txt
 	@echo "vector check rejects a stale vector file"
+
+# Mutants of the SAT_COUNT logic, one at a time, against the runs that
+# check the count. Every mutant must be caught.
+eco-mutants: $(ECO_DESIGN)
+	python3 scripts/eco_mutants.py $(ECO_SRC)/tests/cases/sat_count_mutants.txt $(ECO_SRC) $(ECO_MUTANTS) \
+	    --jobs $(ECO_JOBS)
+
+test-eco-mutants: $(ECO_DESIGN)
+	python3 scripts/eco_mutants.py $(ECO_SRC)/tests/cases/sat_count_noop_mutant.txt $(ECO_SRC) \
+	    $(ECO_DIR)/mutants-noop --jobs $(ECO_JOBS) > $(ECO_DIR)/mutants-noop.txt; test $$? -eq 1
+	grep -q '^SURVIVED reset_value_in_hex' $(ECO_DIR)/mutants-noop.txt
+	@echo "mutant run rejects a mutant that changes nothing"
 
 # Unit benches of the two units whose ports changed, run from the patched
 # copy, which holds their vectors
