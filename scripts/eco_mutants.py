@@ -12,7 +12,7 @@ import subprocess
 import sys
 import time
 
-RUNS = ["+test=ahb", "+test=extremes", "+test=rstn", "+test=hresetn"]
+RUNS = ["+test=ahb", "+test=stalls +seed=2", "+test=extremes", "+test=rstn", "+test=hresetn"]
 PERIOD = "+period_ns=7.52"
 RUN_TIMEOUT = 120
 BENCH = ["tb/fkf_stream_source.sv", "tb/fkf_ahb_master.sv", "tb/fkf_tb.sv"]
