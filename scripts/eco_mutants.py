@@ -86,7 +86,7 @@ def build(source, rtl_root, out, jobs):
 
 
 def run_all(binary, out, jobs):
-    """Runs at most jobs at once; returns {plusargs: (passed, line)}."""
+    """Verdict and first failing line of each run, at most jobs at once."""
     results = {}
     pending = list(RUNS)
     active = []
