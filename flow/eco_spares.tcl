@@ -654,7 +654,11 @@ dict for {inst spot} $planned {
 # A leaf is a net of which every load is the clock pin of a flop or a clock
 # gate, and whose driver reaches a clock port through buffers, delay cells
 # and pairs of inverters alone. Gated clocks and the SRAM pins' own buffers
-# are no leaves.
+# are no leaves. A spare flop on a net into clock gates arrives about a
+# gate's delay, 0.1 to 0.2 ns, ahead of the unit's registers, which a fix
+# that uses it must time. Leaves without clock gates were tried alone, and
+# the register file's flops, all behind the entries' gates, then took leaves
+# 200 to 560 um away, which broke setup by 0.27 ns on the loaded branch.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -706,16 +710,22 @@ proc clock_root {net} {
 }
 
 set leaves [dict create]
+set gate_leaves [dict create]
 foreach net [$block getNets] {
     if {![dict exists $base_nets $net]} {
         continue
     }
     set loads {}
+    set gated 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock]} {
                 set loads {}
                 break
+            }
+            if {[string match *lgcp* [$master getName]]} {
+                set gated 1
             }
             lappend loads $iterm
         }
@@ -731,7 +741,11 @@ foreach net [$block getNets] {
             lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         set names [lmap iterm $loads {[$iterm getInst] getName}]
-        dict set leaves $net [list $root [llength $loads] $points $names]
+        if {$gated} {
+            dict set gate_leaves $net [list $root [llength $loads] $points $names]
+        } else {
+            dict set leaves $net [list $root [llength $loads] $points $names]
+        }
     }
 }
 
@@ -748,26 +762,38 @@ foreach {cluster pattern} $clusters {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # Where no leaf of the unit has room, the nearest core leaf of
+        # another unit serves. Stream port leaves serve their own clusters
+        # alone.
+        set all_leaves [dict merge $leaves $gate_leaves]
         set best ""
-        dict for {net leaf} $leaves {
-            lassign $leaf leaf_root sinks points names
-            set added [expr {[dict exists $leaf_added $net] ? [dict get $leaf_added $net] : 0}]
-            if {$leaf_root ne $root || $sinks + $added >= $leaf_limit} {
-                continue
+        foreach {kind wanted} [list $all_leaves $pattern $all_leaves *] {
+            dict for {net leaf} $kind {
+                lassign $leaf leaf_root sinks points names
+                set added [expr {[dict exists $leaf_added $net] ? [dict get $leaf_added $net] : 0}]
+                if {$leaf_root ne $root || $sinks + $added >= $leaf_limit} {
+                    continue
+                }
+                if {[lsearch -glob $names $wanted] < 0} {
+                    continue
+                }
+                if {$wanted eq "*" && [lsearch -regexp $names {^u_(win|tail|res)_port\.}] >= 0} {
+                    continue
+                }
+                set distance Inf
+                foreach {point_x point_y} $points {
+                    set distance [expr {min($distance, abs($point_x - $x) + abs($point_y - $y))}]
+                }
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $net $distance]
+                }
             }
-            if {[lsearch -glob $names $pattern] < 0} {
-                continue
-            }
-            set distance Inf
-            foreach {point_x point_y} $points {
-                set distance [expr {min($distance, abs($point_x - $x) + abs($point_y - $y))}]
-            }
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $net $distance]
+            if {$best ne ""} {
+                break
             }
         }
         if {$best eq ""} {
-            fail "$name: no $root leaf under $leaf_limit sinks clocks $pattern"
+            fail "$name: no $root leaf under $leaf_limit sinks"
             continue
         }
         lassign $best net distance
@@ -775,7 +801,9 @@ foreach {cluster pattern} $clusters {
         dict incr leaf_added $net
         set driver [driver_of $net]
         lappend flop_rows [list $name $root [$net getName] [[$driver getInst] getName] \
-                               [[[$driver getInst] getMaster] getName] [lindex [dict get $leaves $net] 1] $distance]
+                               [[[$driver getInst] getMaster] getName] \
+                               [lindex [expr {[dict exists $leaves $net] ? [dict get $leaves $net] : [dict get $gate_leaves $net]}] 1] \
+                               $distance]
     }
 }
 stop_on_failures

@@ -62,7 +62,7 @@ foreach sram $srams {
     lappend sram_pins [get_pins -of_objects $sram -filter "name == A_CLK"]
 }
 
-set groups [dict create port {} core {} sram {} hclk {}]
+set groups [dict create port {} core {} spare {} sram {} hclk {}]
 set wrappers [dict create]
 set sinks [open $::env(CLOCK_SINKS) w]
 puts $sinks "pin\tclock\tgroup\tarrival_ns"
@@ -85,6 +85,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set value [arrival $pin]
     if {[regexp {^u_(win|tail|res)_port\.} $name]} {
         record $pin clk port $value
+    } elseif {[regexp {^spare_} $name]} {
+        record $pin clk spare $value
     } else {
         record $pin clk core $value
     }
@@ -117,16 +119,22 @@ proc statistics {values} {
 set titles [dict create \
     port "Stream port registers" \
     core "Core registers" \
+    spare "Spare flops" \
     sram "SRAM clock pins" \
     hclk "hclk registers"]
-set plans [dict create port {2.55 2.70} core {2.20 2.50} sram {} hclk {}]
+set plans [dict create port {2.55 2.70} core {2.20 2.50} spare {} sram {} hclk {}]
+
+# Spare flops stand only in layouts from release 1.1 on.
+set optional {spare}
 
 puts ""
 puts [format "%-24s %6s %7s %7s %7s %7s  %s" Group Sinks Min Max Mean Spread Plan]
 dict for {group title} $titles {
     set values [dict get $groups $group]
     if {[llength $values] == 0} {
-        fail "no sinks in group '$title'"
+        if {$group ni $optional} {
+            fail "no sinks in group '$title'"
+        }
         continue
     }
     lassign [statistics $values] count low high mean spread
@@ -151,7 +159,7 @@ if {[llength [dict get $groups port]] > 0} {
 # ==========================================================================
 
 set over 0
-foreach group {port core sram} {
+foreach group {port core spare sram} {
     foreach value [dict get $groups $group] {
         if {$value > $limit} {
             incr over
@@ -159,7 +167,7 @@ foreach group {port core sram} {
     }
 }
 set highest [tcl::mathfunc::max 0.0 {*}[dict get $groups port] {*}[dict get $groups core] \
-                 {*}[dict get $groups sram]]
+                 {*}[dict get $groups spare] {*}[dict get $groups sram]]
 puts ""
 puts [format "Highest clk arrival %.3f ns, limit %.3f ns, margin %.3f ns" $highest $limit \
           [expr {$limit - $highest}]]
@@ -173,7 +181,7 @@ if {$over > 0} {
 
 # The two latest sinks of each group, by name
 set latest {}
-foreach group {port core sram hclk} {
+foreach group {port core spare sram hclk} {
     set members [lsearch -all -inline -exact -index 2 $ranked $group]
     set sorted  [lsort -real -decreasing -index 0 [lsort -index 1 $members]]
     lappend latest {*}[lrange $sorted 0 1]
