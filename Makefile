@@ -642,16 +642,22 @@ ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_eco.toml SIGNOFF_LAYOUT=$(ECO_RESU
                    VIEWS_COMMITTED=views/1.1 VIEWS_REFERENCE=views/1.0/fkf.lef REPORTS_DIR=$(ECO_DIR)/reports \
                    ACCESS_DIR=$(ECO_DIR)/abstract_access
 SIGNOFF_STEPS_ECO := base-layout views views-compare signoff-command eco-equivalence-synth eco-scan-shift eco-xcheck \
-                     report-clock report-regfile report-ports report-setup abstract-access test-own-checks \
-                     test-views-check test-views-compare test-abstract-access
+                     eco-vectors eco-unit eco-mutants report-clock report-regfile report-ports report-setup \
+                     abstract-access eco-spares-trial test-base-layout test-own-checks test-views-check \
+                     test-views-compare test-abstract-access test-eco-vectors test-eco-mutants test-eco-spares
 
-.PHONY: base-layout eco-xcheck views-eco views-commit-eco
+.PHONY: base-layout test-base-layout eco-xcheck views-eco views-commit-eco
 
 # The 1.0 layout as released: its DEF, rebuilt from this checkout, must
 # equal route-9's byte for byte.
 base-layout: $(RESULTS)/6_final.gds
 	@echo "1.0 DEF $(RESULTS)/6_final.def: sha1 $$(sha1sum < $(RESULTS)/6_final.def | cut -c 1-40)"
 	test "$$(sha1sum < $(RESULTS)/6_final.def | cut -c 1-40)" = $(BASE_DEF_SHA1)
+
+# The comparison must fail against another sum.
+test-base-layout: $(RESULTS)/6_final.gds
+	! $(MAKE) --no-print-directory base-layout BASE_DEF_SHA1=0000000000000000000000000000000000000000
+	@echo "the 1.0 layout check rejects another sum"
 
 signoff: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	$(call signoff_steps,$(BUILD)/signoff/eco-steps,$(SIGNOFF_STEPS_ECO),$(ECO_SIGNOFF_VARS))
