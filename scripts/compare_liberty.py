@@ -46,32 +46,47 @@ def main():
             failed = True
             print(f"COMPARE FAIL: {len(keys)} tables {name}, first {keys[0]}")
 
+    # A table whose size changed (the model writer folds a table that no
+    # longer varies with one of its indices) is compared by its extremes.
     changes = []
+    first = {}
+    reshaped = 0
     for key in sorted(set(before) & set(after)):
         old, new = before[key], after[key]
         if len(old) != len(new):
-            failed = True
-            print(f"COMPARE FAIL: table {key} changed shape")
+            reshaped += 1
+            ends = [(max(new) - max(old)), (min(new) - min(old))]
+            signed = max(ends, key=abs)
+            changes.append((abs(signed) * 1000.0, signed, key))
             continue
         index = max(range(len(old)), key=lambda place: abs(new[place] - old[place]))
         changes.append((abs(new[index] - old[index]) * 1000.0, new[index] - old[index], key))
+        first[key] = (old[0], new[0])
 
     moved = [change for change in changes if change[0] > args.moved_ps]
     pins = sorted({change[2][0].split("[")[0] for change in moved})
-    print(f"  {len(changes)} tables compared, {len(moved)} moved by more than {args.moved_ps:g} ps")
+    print(f"  {len(changes)} tables compared, {len(moved)} moved by more than {args.moved_ps:g} ps, "
+          f"{reshaped} of another size compared by their extremes")
     print(f"  port groups with a moved arc: {', '.join(pins) if pins else 'none'}")
-    print(f"  largest changes, table entry of largest difference:")
+    print("  largest changes: at the table entry of the largest change, and at the first entry")
+    print("  (least slew and load), with the first entry's value after")
     for size, signed, key in sorted(changes, reverse=True)[:args.top]:
         pin, related, kind, condition, table = key
         label = f"{pin} {kind}{' (' + condition + ')' if condition else ''} {table} from {related}"
-        print(f"    {signed * 1000.0:+8.2f} ps  {label}")
+        if key in first:
+            old, new = first[key]
+            print(f"    {signed * 1000.0:+9.2f} ps  {(new - old) * 1000.0:+9.2f} ps  {new:8.3f} ns  {label}")
+        else:
+            print(f"    {signed * 1000.0:+9.2f} ps  {'':>9}     {'':>8}     {label}")
     by_group = {}
     for size, signed, key in changes:
         group = (key[0].split("[")[0], key[2])
-        by_group[group] = max(by_group.get(group, 0.0), size)
-    print("  largest change by port group and arc type:")
-    for (group, kind), size in sorted(by_group.items()):
-        print(f"    {group:<12} {kind:<18} {size:8.2f} ps")
+        at_first = abs(first[key][1] - first[key][0]) * 1000.0 if key in first else 0.0
+        largest, largest_first = by_group.get(group, (0.0, 0.0))
+        by_group[group] = (max(largest, size), max(largest_first, at_first))
+    print("  largest change by port group and arc type, anywhere in the table and at the first entry:")
+    for (group, kind), (size, at_first) in sorted(by_group.items()):
+        print(f"    {group:<12} {kind:<18} {size:8.2f} ps  {at_first:8.2f} ps")
     print("COMPARE FAIL" if failed else "COMPARE DONE")
     return 1 if failed else 0
 
