@@ -121,3 +121,67 @@ their name in the model's check script.
 R7 and R8 need the clock tree, which the first full pass to GDS brings.
 Until then the table names the run that will cover them, and neither has
 been run.
+
+3 Release 1.1
+=============
+
+The change of release 1.1 (``SAT_COUNT`` and its ECO on the 1.0 layout) was
+worked through the plan in the same way before its RTL and scripts were
+written, and again once the first ECO layout stood. Its findings are listed
+below in the form of section 1. ``make eco-mutants`` is the project's own
+mutant run of the new logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - E1
+     - The clipped flags of a block's last pair are held one cycle after the pair is summed, which can be the cycle in which the last beat is taken. A count cleared on the last beat without them loses up to two samples.
+     - Serious
+     - The count seen at the last beat adds the held flags. No pair of the next block is summed before its header has gone, which the egress asserts.
+     - Bench runs ``extremes`` and ``stalls`` (every block), ``make eco-mutants``
+   * - E2
+     - A count crossing on a handshake of its own can pair one block's ``SAT_COUNT`` with another block's ``BLOCK_COUNT``
+     - Minor
+     - ``SAT_COUNT`` is taken in the same status report as ``BLOCK_COUNT``
+     - Bench run ``extremes``, which reads both back to back around each block end
+   * - E3
+     - An 11-bit field holds 2,047, and a block has 2,048 output samples
+     - Serious
+     - 12 bits. The mask never raises a bin, so the count stays at or below 1,792 and bit 11 reads 0 in operation
+     - Model checks ``output_energy`` and ``output_energy_sees_fault``. The largest count reached is 1,344 (run ``extremes``), so bit 11 is never read as 1
+   * - E4
+     - A new flop on a clock leaf that drives 8 sinks breaks the kit's fanout limit, and a leaf buffer added instead changes the frozen tree and arrives late: five flops behind one stood at 2.535 to 2.541 ns, past the core group's 2.50 ns
+     - Serious
+     - New flops take leaves under 8 sinks of their unit's branch, then of another core branch. Only the ``hclk`` registers needed a leaf buffer
+     - Sign-off's ``electrical`` and ``frozen`` checks, ``make report-clock`` on the ECO layout
+   * - E5
+     - A spare flop with its clock tied needs a new clock connection in the metal-only fix that uses it, which then changes a leaf's load and the tree's skew
+     - Serious
+     - Spare flops are on clock leaves from release 1.1 on
+     - Spare stage report, sign-off's ``clocks`` and ``slack`` checks on the ECO layout
+   * - E6
+     - One tie cell of each value for a whole spare cluster drove up to 266 inputs across it, over the fanout limit of 8
+     - Serious
+     - A tie for every eight inputs of a value, and each input on the nearest tie with room
+     - Spare stage report, sign-off's ``electrical`` check
+   * - E7
+     - An ECO that moves a pin or the outline breaks the floorplan that chip integration already holds
+     - Serious
+     - Ports, pins, their order and the outline are frozen
+     - Sign-off's ``frozen`` check, the views check against ``views/1.0`` in ``make views-eco``, ``make test-views-check``
+   * - E8
+     - Software for 1.1 that reads 0x064 on a 1.0 block gets an ERROR response
+     - Minor
+     - ``ID`` steps to version 2, so software can tell the releases apart
+     - Bench run ``ahb``
+   * - E9
+     - With ``hresetn`` held over a block end, ``BLOCK_COUNT`` and ``SAT_COUNT`` read 0 and then, for one report, the block before
+     - Minor
+     - Stated in the Mahimahi-FKF Interface, section 4. The registers follow within 32 ``hclk`` cycles as before
+     - Bench run ``hresetn``

@@ -256,7 +256,10 @@ was taken since ``rst_n``, modulo 2^16. ``SAT_COUNT`` holds the number of
 samples of the last completed block that the output stage saturated, that
 is, the samples that set ``STATUS.OUTPUT_SAT`` (specification, section 4.8).
 Each of the block's 1,024 hop samples and 1,024 new tail samples counts at
-most once, so the count runs from 0 to 2,048. A block is completed when its
+most once, so the field holds 0 to 2,048 in 12 bits. No mask gain exceeds 1,
+so the new tail of a block holds no more energy than its windowed input,
+and at most 768 new tail samples can saturate. The count therefore stays at
+or below 1,792, and bit 11 reads 0 in operation. A block is completed when its
 last result beat is taken, and it moves ``BLOCK_COUNT`` and ``SAT_COUNT``
 together. These registers follow the compute domain within 32 ``hclk``
 cycles. ``BLOCK_COUNT`` and ``SAT_COUNT`` are taken in the same status
@@ -291,7 +294,12 @@ release. The DMA neighbor must reset its own stream state with ``rst_n``.
 released in step with ``hclk`` by the system, and is used without a
 synchronizer. While it is low, ``hreadyout`` is high, ``hresp`` is OKAY, and
 every register returns to its reset value, a pending commit included. The
-compute domain keeps running on the configuration that it took last. The
+compute domain keeps running on the configuration that it took last. After
+the release ``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn`` and
+``NOTCH_ACTIVE`` read 0 until the next status report, which comes within
+32 ``hclk`` cycles. A block that completed while ``hresetn`` was low can be
+missing from the first report, which then still describes the block before
+it, and the report after it catches up. The
 first transfer after ``hresetn`` rises, in its first ``hclk`` cycle, is served
 normally.
 

@@ -282,8 +282,14 @@ when sh is at least 0, and ``(r + 2^(-sh-1)) >> -sh`` otherwise. The hop
 sample n is this value plus tail sample n, and the new tail sample n is the
 value for sample n + 32. Each is saturated to 16 bits once. A saturation
 sets ``STATUS.OUTPUT_SAT`` and is counted in ``SAT_COUNT``, which gives the
-block's number of saturated hop and new tail samples, 0 to 2,048, once its
-last result beat is taken.
+block's number of saturated hop and new tail samples once its last result
+beat is taken. The count is kept in 12 bits, since a block has 2,048 output
+samples. The mask never raises a bin, so at most 768 new tail samples of a
+full-scale window can saturate and the count stays at or below 1,792 (model
+check ``output_energy``). The egress counts the saturated samples of each
+pair as they are summed and adds the flags of the last pair when the last
+beat is taken. No pair of the next block is summed before its header has
+left, so the count of one block never takes a sample of the next.
 
 4.9 Accuracy
 ------------
@@ -613,8 +619,12 @@ tree. A leaf is a net whose loads are all clock pins of flops or clock
 gates, and whose driver reaches the clock port through buffers, delay cells
 and pairs of inverters, so gated clocks and the SRAM clock buffers are no
 leaves. Each flop takes the nearest leaf of its own clock that has fewer
-than 8 sinks and clocks cells of the same unit, so that the fanout limit of
-8 holds and its clock arrives with theirs. The clock is ``clk``, except for
+than 8 sinks and clocks cells of the same unit, or of another unit where the
+unit has none with room, so that the fanout limit of 8 holds and the wire
+to the leaf stays short. A leaf may also feed clock gates, and a spare flop
+on such a leaf arrives about a gate's delay early, 2.12 to 2.24 ns against
+the core registers' 2.27 to 2.47 ns. A fix that uses a spare flop is timed
+with the arrival that it has. The clock is ``clk``, except for
 every second flop of the control cluster, which takes ``hclk``. The control
 cluster therefore holds flops of both clocks. In the trial the 43 spare
 flops joined 35 leaf nets, at up to 121 um from a pin of the net, and those
@@ -628,6 +638,45 @@ on no scan chain. A fix that uses one must either splice it into the nearest
 chain of its clock in metal (its SCD from the previous flop's output, its
 output to the next flop's SCD and its SCE from ``scan_en``) or list it as
 unscanned.
+
+8.8 Engineering change
+----------------------
+
+Release 1.1 is made on the routed layout of release 1.0 (``route-9``) by a
+chain of scripted ECO stages, not by a new run of the flow. The 1.0 sources
+and scripts stay as they are, so the flow still builds the 1.0 layout byte
+for byte, and the change of release 1.1 is a patch of the sources that is
+applied to a copy. The new RTL is synthesized, and the fan-in cones of its
+new registers and of the 1.0 registers whose next state changes are copied
+into the 1.0 database. Registers match by name, and the cones end at
+register outputs, at the nets behind the input buffers and at new tie
+cells. The cells that fed only the old cones are then removed. The table
+gives what the ECO keeps and what it may change.
+
+==========================  ===================================================
+Kept                        May change
+==========================  ===================================================
+Ports, pin shapes and       Nothing
+their order, outline,
+supply grid
+Every 1.0 cell's place,     Cells that fed only the replaced cones are removed,
+orientation and size        and fill cells give way to new cells
+Clock tree of 1.0           New flops and spare flops join leaves that have
+                            fewer than 8 sinks, and a new leaf buffer is added
+                            only where no leaf of the clock has room
+Scan chains                 Each new flop is spliced in beside a nearby flop of
+                            its clock domain, so every functional flop stays on
+                            a chain
+Wires of 1.0                Nets whose pins changed are routed again
+==========================  ===================================================
+
+A new flop takes the nearest leaf of its unit's branch of the tree, then of
+another core branch of the same clock, so that it arrives within the core
+group. Only the ``hclk`` registers of ``SAT_COUNT`` found no ``hclk`` leaf
+with room near the control unit, and they share one new leaf buffer. Timing
+repair may only size new cells and buffer new nets. Sign-off's frozen check
+holds the ECO's layout to the 1.0 DEF and lists every cell that was added,
+removed or changed.
 
 9 Size
 ======
@@ -650,7 +699,11 @@ without change to the plan.
 =================
 
 The sign-off level is ``fkf``, configured by the sign-off configuration of
-that name, which includes the specification's locked limits. The modes are
+that name, which includes the specification's locked limits. Release 1.1
+is signed off by the configuration ``fkf_eco`` (run name ``fkf-eco``), with
+the same limits and settings, the patched sources, a frozen table that
+holds its layout to that of release 1.0, and goals of its own for the
+cells that the ECO adds, removes, resizes and moves. The modes are
 ``func`` and ``shift``, the clocks ``clk`` and ``hclk``, and the resets
 ``rst_n`` and ``hresetn``. The testbench's sustained-workload run prints
 ``FIGURE cycles_per_block N``, the steady-state count between successive

@@ -124,7 +124,7 @@ eco-spares-picture:
 
 eco-picture:
 	$(call need,$(ECO_FINAL_DEF))
-	$(KLAYOUT_PYTHON) scripts/placement_picture.py --eco $(ECO_FINAL_DEF) $(ECO_DIR)/fkf_eco_placed.png 1000
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --eco $(ECO_FINAL_DEF) doc/images/fkf_eco_placed.png 1000
 
 # ==========================================================================
 # Layout chain
