@@ -29,6 +29,18 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# The database holds the synthesized names with their brackets escaped, as
+# the flow's netlist reader wrote them in 1.0. A new register named with
+# bare brackets broke the names of its pins in the extraction, so that
+# sign-off found 206 nets without parasitics and could not run its power
+# analysis.
+proc eco_escaped {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    string map {\[ \\\[ \] \\\]} $name
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -103,7 +115,7 @@ foreach record $records {
             if {$master eq "NULL"} {
                 error "ECO patch: no master $master_name"
             }
-            set inst [odb::dbInst_create $block $master $name]
+            set inst [odb::dbInst_create $block $master [eco_escaped $name]]
             eco_mark $inst eco_added
             lappend new_cells $inst
             dict incr masters $master_name
@@ -140,11 +152,11 @@ foreach record $records {
         }
         clock {
             lassign $rest name root_kind root
-            dict set clocks $name [list $root_kind $root]
+            dict set clocks [eco_escaped $name] [list $root_kind $root]
         }
         reset {
             lassign $rest name reference
-            dict set resets $name $reference
+            dict set resets [eco_escaped $name] $reference
         }
         default {
             error "ECO patch: unknown record $kind"

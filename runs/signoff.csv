@@ -13,3 +13,16 @@ fkf,setup_slack_ns,0.076572
 fkf,synth_cells,48514
 fkf,timed_endpoints,45113
 fkf,wire_length_um,5.79307e+06
+fkf-eco,bench_cycles_per_block,26174
+fkf-eco,cell_area_um2,1.14481e+06
+fkf-eco,core_area_um2,3.20874e+06
+fkf-eco,die_area_um2,3.37078e+06
+fkf-eco,excepted_endpoints,1878
+fkf-eco,exceptions,14
+fkf-eco,hold_slack_ns,0.114525
+fkf-eco,max_delays_ns,47.52
+fkf-eco,period_ns,7.52
+fkf-eco,setup_slack_ns,0.077844
+fkf-eco,synth_cells,48903
+fkf-eco,timed_endpoints,45389
+fkf-eco,wire_length_um,5.93166e+06
