@@ -14,8 +14,10 @@ logic of the changed and new registers, and a chain of layout stages copies
 it into the 1.0 database, stitches the new flops into the scan chains,
 places and routes them and repairs what the change touched. ``make eco``
 runs the chain to ``6_final.gds`` in ``build/eco/flow``, and each stage has
-a target of its own. The figures below are from the layout ``eco-3`` unless
-a section names another run.
+a target of its own. Sections 1 to 10 give the figures of the layout
+``eco-3``, the last one without spare cells, unless a section names another
+run. Section 11 gives the runs that brought in the spare cells and led to
+the released layout, ``eco-7``.
 
 1 Stages
 ========
@@ -31,7 +33,7 @@ Stage  Target       Script                     Database             Work
 2      eco-patch    ``flow/eco_patch.tcl``     ``eco_2_patch``      cones, sweep, clock and reset
 3      eco-scan     ``flow/eco_scan.tcl``      ``eco_3_scan``       new flops into the chains
 4      eco-place    ``flow/eco_place.tcl``     ``eco_4_place``      new cells into the gaps
-5      eco-spares   ``flow/eco_spares.tcl``    ``eco_5_spares``     spare cells (not yet written)
+5      eco-spares   ``flow/eco_spares.tcl``    ``eco_5_spares``     spare cells (section 11)
 6      eco-route    ``flow/eco_route.tcl``     ``eco_6_route``      incremental route
 7      eco-repair   ``flow/eco_repair.tcl``    ``6_1_fill``         repair, antennas, fill
 8      eco          stock final steps          ``6_final``          final report, GDS merge
@@ -207,9 +209,8 @@ came back.
 5 Spares
 ========
 
-``flow/eco_spares.tcl`` does not exist yet, so stage 5 copies its input to
-its output and writes that into its report. No spare cell is in ``eco-3``.
-The figures of the frozen check will change when the spares come in.
+In ``eco-3`` the spare stage was not yet written, so stage 5 copied its
+input to its output. Section 11 gives the runs with the spare cells.
 
 6 Route
 =======
@@ -432,33 +433,87 @@ result.
     the middle of its leaf's sinks, and the latest 1.0 core register is at
     2.482 ns.
 
-11 Open items
-=============
+11 Spare cells and the released layout
+======================================
+
+The spare stage (``flow/eco_spares.tcl``, Mahimahi-FKF Specification,
+section 8.7) joined the chain after the layout ``eco-3``, and so did a
+change to the patch stage: a new flop whose own clock branch is full now
+takes the nearest leaf with room on another core branch of its clock
+before a leaf buffer is added. Each run below was made with ``make eco`` in
+one build folder, at six or eight threads, and timed by sign-off.
+
+=======  ===============================  =========================================================
+Run      Change                           Result
+=======  ===============================  =========================================================
+eco-4    Spares in the chain, the five    ``make eco-signoff``: frozen, equiv, structure, placement,
+         ``last_sat_count`` flops of the  routing, antenna, slack, electrical, clocks and crossings
+         full ``clk_control`` branch on   pass. Setup +0.078 ns, hold +0.115 ns. One leaf buffer
+         leaves of other core branches    (``eco_clkbuf_1``, ``hclk``). The clock report put the
+                                          spare flops in the core group, at 2.121 to 2.637 ns
+eco-5    Spare flops only on leaves       The register file's spare flops found no leaf of their
+         that feed no clock gate          unit (every entry is behind its own gate) and took leaves
+                                          200 to 560 um away. The repair stage read the 1.0 setup at
+                                          -0.273 ns and hold at -0.003 ns. Withdrawn
+eco-6    Spare rule of eco-4, the clock   Layout equal to eco-4 (same SPEF sums). The full sign-off
+         report with a group of its own   failed ``parasitics`` (206 nets without parasitics), and
+         for spare flops                  ``power`` and ``ir`` stopped on a net that they could
+                                          not find
+eco-7    New registers named with         ``parasitics``, ``power`` (64.08 mW) and ``ir`` (0.17%)
+         escaped brackets                 pass. The views are equal to eco-4's. Released layout
+=======  ===============================  =========================================================
+
+The spare flops of eco-4 and eco-7 stand on the leaf nearest their cluster
+that has fewer than 8 sinks, first among their own unit's leaves. Many of
+those leaves also feed clock gates, so the spare flops arrive at 2.12 to
+2.24 ns, a gate's delay ahead of the core registers. The clock report now
+lists them as a group of their own, and the core group holds the
+functional registers alone (2.268 to 2.468 ns on eco-7). The two ``hclk``
+spare flops of the control cluster hang on ``clknet_leaf_5_hclk``, 106 and
+144 um from its driver, the nearest ``hclk`` leaf with room.
+
+The failure of eco-6 came from names. The 1.0 database holds the
+synthesized register names with their brackets escaped
+(``u_control.hrdata\[0\]$_DFFE_PN0P_``), as the flow's netlist reader
+wrote them, and the patch had created the new registers with bare brackets
+(``u_control.fabric_sat_count[5]$_DFFE_PN0P_``). The extraction then wrote
+the pins of the new registers under names that the netlist did not hold.
+The routing and equivalence checks had passed on the same layout, because
+they read the database and the netlist alone. The patch stage now escapes
+the brackets of every new name.
+
+The figures of eco-7 are given below, from sign-off's frozen check and the
+stage reports.
+
+==================================  ==========================================
+Figure                              eco-7
+==================================  ==========================================
+Cells added                         1,788: 1,131 of the patch and 657 spares
+Cells removed                       276
+Cells resized, cells moved          0 and 0
+Nets rerouted (frozen check)        2,849
+1.0 nets rerouted (route stage)     1,330, with 1,130 new nets
+Fillers removed under new cells     3,646 by the placement, and those under
+                                    the spares
+Router violations                   0
+Clock leaf buffers added            1 (``eco_clkbuf_1``, 8 ``hclk`` flops)
+New flops on another core branch    5 (``last_sat_count``)
+Chain lengths                       1,147, 1,134, 1,133, 1,140, 1,129, 1,129,
+                                    1,131 and 676
+==================================  ==========================================
+
+12 Open items
+============
 
 The following were not run or are not met, each with its reason.
 
-- The bench checks of ``signoff/fkf_eco.toml`` (bench, coverage, mutants,
-  gatesim) wait for the testbench patch of SAT_COUNT and were left out with
-  ``--only``. No simulation of the 1.1 RTL or of the ECO netlist ran, apart
-  from the scan shift.
-- The full sign-off run was not made. Besides the bench checks, lock,
-  design, size, rtl, macros, grid, power, ir, drc, lvs, corners,
-  parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults
-  and record did not run on ``eco-3``. The ``rebuilt`` checks will fail
-  until the hand-off views are built again from the ECO layout, and
-  ``make views`` has not been run on it.
 - The proof of the patched netlist against the 1.1 RTL is not decided
   (section 2.4). The chain of the two proofs that passed stands in for it.
-- ``flow/eco_spares.tcl`` is not written, so ``eco-3`` has no spare cells.
-  Spare flops would stand outside the scan chains, and the spare cells will
-  add to ``cells_added`` and may need the goal raised.
 - The route stage's second pass for nets without pin access has not run,
   since no such net came up.
-- The five ``last_sat_count`` flops behind ``eco_clkbuf_2`` arrive past the
-  plan's core window (section 9). Timing meets, and the window was not met
-  for them.
-- The eight new leaf loads on ``eco_clkbuf_1`` and the five on
-  ``eco_clkbuf_2`` are clock tree additions that the frozen check allows by
-  name. No other clock buffer was added.
+- The eight ``hclk`` flops on ``eco_clkbuf_1`` are a clock tree addition
+  that the frozen check allows by name. No other clock buffer was added.
 - The stage timings of stages 2 to 4 rest on placement estimates, not on
   extraction (section 8).
+- The spare flops arrive 0.03 to 0.15 ns ahead of the core registers, and a
+  fix that uses one must time it with that arrival.

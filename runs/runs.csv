@@ -43,3 +43,7 @@ signoff-9,2026-12-23,4cec7da,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a 
 eco-1,2026-12-23,2ab4712,sign-off,0.08,0.00,0.057,,0,,"first release 1.1 ECO layout: signoff --only slack electrical clocks crossings failed clocks, 219 ps of clock slew behind report gate copies with four sinks"
 eco-2,2026-12-23,fefbe61,sign-off,0.08,0.00,0.104,,0,,"release 1.1 ECO layout: every check of both partial runs passes, but 70 clk_control registers of 1.0 arrive up to 0.077 ns later"
 eco-3,2026-12-23,7db17f6,sign-off,0.08,0.00,0.115,,0,,"release 1.1 ECO layout: frozen, equiv, structure, placement, routing, antenna, slack, electrical, clocks and crossings pass; bench checks not run"
+eco-4,2026-12-23,acf9c4b,sign-off,0.08,0.00,0.115,,0,,"release 1.1 ECO with 657 spares and the borrowed clk leaves: make eco-signoff passes (frozen: 1,788 added, 276 removed, 0 moved, 2,849 nets rerouted); spare flops in the clock report's core group"
+eco-5,2026-12-23,acf9c4b,route,-0.27,,-0.003,,0,,"uncommitted trial: spare flops on leaves without clock gates only: register file spares 200 to 560 um from their leaves; the repair stage read 1.0 setup at -0.273 ns on the flow's extraction; withdrawn"
+eco-6,2026-12-23,381d930,sign-off,0.08,0.00,0.115,,0,,"layout equal to eco-4; full sign-off failed parasitics (206 nets) and stopped power and ir on new register names with bare brackets"
+eco-7,2026-12-23,0cbad37,sign-off,0.08,0.00,0.115,,0,,"new register names escaped; parasitics, power (64.08 mW) and IR drop (0.17%) pass; views equal to eco-4's; the layout of release 1.1"
