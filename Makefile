@@ -411,14 +411,18 @@ report-clock:
 
 report-regfile: REGFILE_SPEF_SLOW  = $(SIGNOFF_SPEF_SLOW)
 report-regfile: REGFILE_SPEF_FAST  = $(SIGNOFF_SPEF_FAST)
-report-regfile: REGFILE_REGION_DEF = $(VIEWS_FLOW)/placed.def
+# The regions come from the placed stage's DEF. An ECO layout keeps the
+# regions of the layout it started from, so it names that DEF.
+REGION_SOURCE_DEF ?= $(VIEWS_FLOW)/placed.def
+
+report-regfile: REGFILE_REGION_DEF = $(REGION_SOURCE_DEF)
 report-regfile:
-	$(call need,$(VIEWS_RESULTS)/6_final.odb $(VIEWS_FLOW)/placed.def $(VIEWS_GRT_LOG) \
+	$(call need,$(VIEWS_RESULTS)/6_final.odb $(REGION_SOURCE_DEF) $(VIEWS_GRT_LOG) \
 	    $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST))
 	mkdir -p $(REPORTS_DIR)
 	$(PROVENANCE) --title "Register file, slow and fast corners" $(VIEWS_RESULTS)/6_final.odb \
 	    $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) \
-	    $(VIEWS_FLOW)/placed.def $(VIEWS_GRT_LOG) $(wildcard $(VIEWS_CONGESTION)) constraints/fkf_func.sdc > $(REGFILE_OUT).txt
+	    $(REGION_SOURCE_DEF) $(VIEWS_GRT_LOG) $(wildcard $(VIEWS_CONGESTION)) constraints/fkf_func.sdc > $(REGFILE_OUT).txt
 	status=0; \
 	$(call REGFILE_REPORT,$(REGFILE_OUT).log,$(VIEWS_RESULTS)/6_final.odb,$(VIEWS_GRT_LOG),$(VIEWS_CONGESTION)) \
 	    || status=1; \
@@ -640,13 +644,26 @@ BASE_DEF_SHA1 := 29d0ce1a4f685f2930a9fb6a1d1840841ca58420
 ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_eco.toml SIGNOFF_LAYOUT=$(ECO_RESULTS)/6_final.gds \
                    SIGNOFF_OUT=$(BUILD)/signoff/eco VIEWS_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/views \
                    VIEWS_COMMITTED=views/1.1 VIEWS_REFERENCE=views/1.0/fkf.lef REPORTS_DIR=$(ECO_DIR)/reports \
-                   ACCESS_DIR=$(ECO_DIR)/abstract_access
+                   ACCESS_DIR=$(ECO_DIR)/abstract_access REGION_SOURCE_DEF=$(FLOW_DIR)/placed.def \
+                   VIEWS_GRT_LOG=$(ECO_CONGESTION)/global_route.log VIEWS_CONGESTION=$(ECO_CONGESTION)/congestion.rpt
 SIGNOFF_STEPS_ECO := base-layout views views-compare signoff-command eco-equivalence-synth eco-scan-shift eco-xcheck \
-                     eco-vectors eco-unit eco-mutants report-clock report-regfile report-ports report-setup \
+                     eco-vectors eco-unit eco-mutants report-clock eco-congestion report-regfile report-ports report-setup \
                      abstract-access eco-spares-trial test-base-layout test-own-checks test-views-check \
                      test-views-compare test-abstract-access test-eco-vectors test-eco-mutants test-eco-spares
 
-.PHONY: base-layout test-base-layout eco-xcheck views-eco views-commit-eco
+.PHONY: base-layout test-base-layout eco-xcheck eco-congestion views-eco views-commit-eco
+
+# The ECO's incremental route prints no congestion table, so the finished
+# layout is routed globally once more, in a session that saves nothing, for
+# the register file report.
+ECO_CONGESTION := $(ECO_DIR)/congestion
+
+eco-congestion: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/placed.def
+	mkdir -p $(ECO_CONGESTION)
+	$(call layout_script,scripts/global_congestion.tcl,$(ECO_CONGESTION)/global_route.log,\
+	    STAGE_ODB=$(ECO_RESULTS)/6_final.odb CONGESTION_REPORT=$(ECO_CONGESTION)/congestion.rpt $(ACCESS_ROUTING))
+	grep -q '^GLOBAL CONGESTION DONE' $(ECO_CONGESTION)/global_route.log
+	grep '^Total ' $(ECO_CONGESTION)/global_route.log | tail -1
 
 # The 1.0 layout as released: its DEF, rebuilt from this checkout, must
 # equal route-9's byte for byte.

@@ -22,6 +22,7 @@ fkf-eco,exceptions,14
 fkf-eco,hold_slack_ns,0.114525
 fkf-eco,max_delays_ns,47.52
 fkf-eco,period_ns,7.52
+fkf-eco,power_mw,64.0808
 fkf-eco,setup_slack_ns,0.077844
 fkf-eco,synth_cells,48903
 fkf-eco,timed_endpoints,45389
