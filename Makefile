@@ -685,6 +685,11 @@ views-eco: $(ECO_RESULTS)/6_final.gds
 views-commit-eco:
 	$(MAKE) --no-print-directory views-commit $(ECO_SIGNOFF_VARS)
 
+# The reports of the 1.1 layout, on the extraction of its sign-off run
+.PHONY: reports-eco
+reports-eco: eco-congestion
+	$(MAKE) --no-print-directory reports $(ECO_SIGNOFF_VARS)
+
 eco-xcheck: $(ECO_NETLIST)
 	status=0; \
 	$(call xcheck,$(ECO_DIR)/checks/xcheck_rtl,$(ECO_RTL_FILES)) || status=1; \

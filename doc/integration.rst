@@ -244,51 +244,55 @@ and SRAM clock pin at the slow corner. The DMA neighbor balances its own
 stream port registers to 2.7 ns, and the block's stream port registers are
 built to an arrival of 2.55 to 2.7 ns, close to the neighbor's.
 
-The clock insertion report of ``make reports`` gives the late arrivals at
-the slow corner, with the block's derates, on sign-off's own extraction of
-the signed-off layout. On the layout of run ``route-9`` (sign-off run
-``signoff-7``) it gives the figures below, measured from the ``clk`` and
-``hclk`` ports.
+The clock insertion report gives the late arrivals at the slow corner,
+with the block's derates, on sign-off's own extraction of the signed-off
+layout. On the layout of release 1.1 (run ``eco-7``, sign-off run
+``signoff-10``) it gives the figures below, measured from the ``clk`` and
+``hclk`` ports, with those of release 1.0 (``route-9``, ``signoff-7``).
 
-========================  =====  ========  ========  =========
-Sinks                     Count  Min (ns)  Max (ns)  Mean (ns)
-========================  =====  ========  ========  =========
-Stream port registers       399     2.602     2.629      2.612
-Core registers            7,506     2.265     2.460      2.363
-SRAM clock pins               8     1.003     1.115      1.018
-``hclk`` registers          664     0.743     0.856      0.819
-========================  =====  ========  ========  =========
+========================  =====  ===================  =====  ===================
+Sinks                     1.0    1.0 (ns)             1.1    1.1 (ns)
+========================  =====  ===================  =====  ===================
+Stream port registers       399  2.602 to 2.629         399  2.604 to 2.636
+Core registers            7,506  2.265 to 2.460       7,544  2.268 to 2.468
+Spare flops                  --  --                      41  2.121 to 2.637
+SRAM clock pins               8  1.003 to 1.115           8  1.004 to 1.115
+``hclk`` registers          664  0.743 to 0.856         678  0.704 to 0.899
+========================  =====  ===================  =====  ===================
 
-The latest ``clk`` sink, a stream port register, arrives at 2.629 ns, 0.071
-ns inside the cap. The neighbor's port registers at 2.7 ns arrive 0.071 to
-0.098 ns after the block's, 0.088 ns on average.
+The latest ``clk`` sink of 1.1, a spare flop at the tail port, arrives at
+2.637 ns, 0.063 ns inside the cap, and the latest stream port register at
+2.636 ns. The mean of the stream port registers is 2.615 ns (2.612 ns in
+1.0), so the neighbor's port registers at 2.7 ns arrive 0.064 to 0.096 ns
+after the block's, 0.085 ns on average. The ``hclk`` count holds the two
+``hclk`` spare flops.
 
 The block's SDC, and sign-off with it, counts the port budgets of section 4
 from a reference register near the mean of all the block's ``clk``
-registers (about 2.37 ns at the slow corner on ``route-9``), not from the
-neighbor's 2.7 ns. The stream port report of ``make reports`` therefore
-times every stream port again against a clock at the neighbor's arrival:
-2.70 ns at the slow corner and 1.17 ns at the fast corner, a figure that
-the Mahimahi-FKF Specification derives in section 8.4 (Clock tree) from the
-block's own tree. The table gives its worst slacks on ``route-9``
-(``signoff-7``'s extraction), in ns.
+registers (about 2.37 ns at the slow corner), not from the neighbor's 2.7
+ns. The stream port report therefore times every stream port again against
+a clock at the neighbor's arrival: 2.70 ns at the slow corner and 1.17 ns
+at the fast corner, a figure that the Mahimahi-FKF Specification derives
+in section 8.4 (Clock tree) from the block's own tree. The table gives its
+worst slacks on release 1.1 (``signoff-10``'s extraction), in ns.
 
 =================  =============  ============  =============  ============
 Interface          Setup (slow)   Hold (slow)   Setup (fast)   Hold (fast)
 =================  =============  ============  =============  ============
-Window in          1.812          1.273         3.336          0.452
-``win_ready``      2.076          1.508         3.457          0.521
-Tail in            1.545          1.205         2.984          0.438
-``tail_ready``     1.488          1.782         3.042          0.581
-``res_ready``      0.393          1.159         2.265          0.433
-Result out         1.998          0.307         2.972          0.067
+Window in          1.814          1.271         3.337          0.451
+``win_ready``      2.062          1.521         3.452          0.525
+Tail in            1.544          1.205         2.983          0.438
+``tail_ready``     1.475          1.794         3.038          0.584
+``res_ready``      0.375          1.166         2.259          0.435
+Result out         1.988          0.309         2.968          0.068
 =================  =============  ============  =============  ============
 
-The neighbor's arrival may therefore lie from 1.541 to 3.007 ns at the slow
-corner. At the fast corner it may be up to 0.067 ns later than 1.17 ns,
-where the hold of ``res_data`` at the neighbor binds, and up to 0.409 ns
-earlier. A neighbor whose fast-corner tree does not scale as the block's
-must check its own figure against this range.
+The neighbor's arrival may therefore lie from 1.534 to 3.009 ns at the slow
+corner. At the fast corner it may be up to 0.068 ns later than 1.17 ns,
+where the hold of ``res_data`` at the neighbor binds, and up to 0.435 ns
+earlier. Release 1.0 gave 0.067 and 0.409 ns there. A neighbor whose
+fast-corner tree does not scale as the block's must check its own figure
+against this range.
 
 3.2 Resets
 ----------

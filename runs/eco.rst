@@ -503,7 +503,7 @@ Chain lengths                       1,147, 1,134, 1,133, 1,140, 1,129, 1,129,
 ==================================  ==========================================
 
 12 Open items
-============
+=============
 
 The following were not run or are not met, each with its reason.
 

@@ -23,7 +23,56 @@ threads, the extra design rules at six.
 2 Setup paths before and after the ECO
 ======================================
 
-@SETUP@
+The ten worst setup paths of each mode at the slow corner, one path to each
+endpoint, recovery checks left out, from ``make report-setup`` on sign-off's
+own extraction: ``signoff-7`` for release 1.0 (``route-9``) and
+``signoff-10`` for release 1.1 (``eco-7``). The excerpts are in
+``runs/reports/setup_paths_signoff-7.txt`` and
+``runs/reports/setup_paths_signoff-10.txt``.
+
+=====================================================  ========  ========
+``func`` path, slow corner                             1.0 (ns)  1.1 (ns)
+=====================================================  ========  ========
+read_addr[6] to stored_word[37]                        +0.076    +0.077
+read_addr[6] to bin_point[1][5]                        +0.110    +0.110
+issue_bottom[1] to operand_bottom[7]                   +0.235    +0.223
+issue_top[4] to operand_top[27]                        +0.263    +0.244
+``haddr[4]`` to ``hrdata[2]``                          +1.664    +0.271
+``haddr[4]`` to ``hrdata[6]``                                    +0.275
+``haddr[3]`` to ``hrdata[7]``                                    +0.326
+``haddr[6]`` to ``hrdata[3]``                                    +0.414
+scaled_odd to clipped_pair[0] (new)                    --        +0.418
+``haddr[3]`` to ``hrdata[11]``                                   +0.429
+=====================================================  ========  ========
+
+The 1.0 figure of ``haddr[4]`` to ``hrdata[2]`` is that of the worst
+AHB-Lite read path of 1.0, ``haddr[3]`` to ``hrdata[19]``, taken from its
+``shift`` slack (+25.664 ns at 40 ns with 10 ns of input delay, so +1.664
+ns at 10 ns with 4 ns). In ``shift`` the worst path of 1.1 is ``haddr[4]``
+to ``hrdata[2]`` at +24.271 ns, against +25.664 ns in 1.0.
+
+Three kinds of path changed.
+
+- The AHB-Lite read paths into ``hrdata[0]`` to ``[11]``, and the address
+  decode into ``hreadyout``, ``hresp`` and ``data_index``, are new cones:
+  the ECO copied the read multiplexer and decode of the 1.1 netlist in
+  place of the 1.0 cones that it removed. The copy lies in free sites
+  around the control unit's registers rather than where the 1.0 repairs
+  had packed and sized the old cone, and the ECO's repair may only size new
+  cells and buffer new nets, which it did where a path missed. The worst
+  read path lost 1.39 ns and still meets with +0.271 ns. The same cones set
+  the model's larger AHB-Lite setup arcs (Mahimahi-FKF Integration Notes,
+  section 7).
+- ``scaled_odd`` to ``clipped_pair[0]`` is a new path of the saturation
+  count in the egress.
+- Two 1.0 paths into the lane's operand registers lost 12 and 19 ps. Both
+  were timed again on the two layouts. On ``operand_bottom[7]`` the launch
+  clock arrives 5 ps later (the net of ``clk_core_logic_buffer`` carries 4
+  fF more, from the new and rerouted wires of the register file region)
+  and the data path takes 10 ps longer, with the same cells, from 1 to 2
+  fF more on its nets. No cell or wire of these paths was changed by the
+  ECO. The two register-file read paths at the top of the list are within
+  1 ps of 1.0.
 
 3 Setup from route-7 to route-9
 ===============================

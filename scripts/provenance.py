@@ -52,13 +52,16 @@ def signoff_lines(folder, hashes):
              + (f", not run: {', '.join(report['not_run'])}" if report.get("not_run") else ""),
              f"{shown(path)}, written {written:%Y-%m-%d %H:%M} UTC"]
 
-    # The run lists the sha256 of each project file it read. A database
-    # file of the same name tells whether the run judged this layout.
-    read = {os.path.basename(name): digest for name, digest in report.get("inputs", {}).items()}
+    # The run lists the sha256 of each project file it read, by its path from
+    # the project's root. The same path tells whether the run judged this
+    # layout. The path counts, not the file name: an ECO's run also reads the
+    # earlier layout's 6_final.def as its frozen start.
+    read = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()}
     outcomes = {}
-    for name, digest in hashes.items():
-        outcome = ("not among the files it read" if name not in read else
-                   "the same as it read" if read[name] == digest else "DIFFERENT from what it read")
+    for path, digest in hashes.items():
+        name = os.path.basename(path)
+        outcome = ("not among the files it read" if path not in read else
+                   "the same as it read" if read[path] == digest else "DIFFERENT from what it read")
         outcomes.setdefault(outcome, []).append(name)
     lines += [f"{', '.join(names)}: {outcome}" for outcome, names in outcomes.items()]
     return lines
@@ -81,7 +84,7 @@ def main():
     for path in args.files:
         sha1, _ = digests(path)
         rows.append((shown(path), sha1[:10]))
-    compared = {os.path.basename(path): digests(path)[1] for path in args.compare}
+    compared = {os.path.normpath(os.path.relpath(path)): digests(path)[1] for path in args.compare}
 
     commit = git("rev-parse", "--short=10", "HEAD")
     dirty = git("status", "--porcelain", "--untracked-files=no")
