@@ -39,7 +39,10 @@ Record                          Subject
                                 equivalence chain, the views check, the
                                 abstract's pin access and release 1.0
 ``eco.rst``                     Release 1.1 by functional ECO on the routed
-                                1.0 layout
+                                1.0 layout: stages, spares, failed rounds
+``release_1_1.rst``             Sign-off of release 1.1, setup paths before
+                                and after the ECO, the setup lost from
+                                route-7 to route-9
 ==============================  ============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded with ``--record``.
