@@ -517,7 +517,7 @@ equivalence: $(FLOW_DIR)/global.def
 # Sign-off's own equivalence check holds the final netlist to the
 # synthesized one, so this proof of the synthesized netlist against the RTL
 # closes the chain from the RTL to the final netlist.
-equivalence-synth: EQ_DIR = $(realpath $(BUILD))/eqcheck-synth
+equivalence-synth: EQ_DIR = $(realpath $(BUILD))/equivalence-synth
 equivalence-synth: $(NETLIST)
 	$(call equivalence,$(NETLIST))
 

@@ -51,7 +51,7 @@ $(ECO_NETLIST): $(ECO_DESIGN) constraints/fkf_func.sdc tools/synth.tcl
 	$(call synthesize,$(ECO_SYNTH),$(LANES))
 
 # The synthesized 1.1 netlist against the 1.1 RTL, as for 1.0
-eco-equivalence-synth: EQ_DIR = $(realpath $(BUILD))/eqcheck-eco-synth
+eco-equivalence-synth: EQ_DIR = $(realpath $(BUILD))/equivalence-eco-synth
 eco-equivalence-synth: SYNTH_DIR = $(ECO_SYNTH)
 eco-equivalence-synth: RTL_FILES = $(ECO_RTL_FILES)
 eco-equivalence-synth: $(ECO_NETLIST)
