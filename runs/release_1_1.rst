@@ -18,7 +18,44 @@ unchecked.
 The runs that decided the release are listed below. Each ran at eight
 threads, the extra design rules at six.
 
-@RUNS@
+==============  ================  ========  ==================================================
+Run             Layout            Commit    Result
+==============  ================  ========  ==================================================
+``signoff-10``  ``eco-7``         0cbad37   ``make signoff`` with ``--record`` in the working
+                                            build: SIGNOFF PASS, 31 checks, frozen judged
+                                            against the 1.0 DEF. Every own step passed but the
+                                            register file report, which found no regions in
+                                            the ECO's flow folder; its ECO form (regions of
+                                            the 1.0 placed DEF, overflow from ``make
+                                            eco-congestion``) passed afterwards on the same
+                                            extraction
+@MORE_RUNS@
+==============  ================  ========  ==================================================
+
+The sign-off figures of ``signoff-10`` are given below, with those of
+release 1.0 (``signoff-7``).
+
+=================================  =================  =================
+Figure                             1.0                1.1
+=================================  =================  =================
+Setup, worst, both modes           +0.077 ns          +0.078 ns
+Hold, worst, both modes            +0.115 ns          +0.115 ns
+Clock slew, worst (typical)        105.72 ps of 150   148.27 ps of 150
+Power, workload                    63.48 mW           64.08 mW
+Static drop, VSS and VDD           0.17%, 0.13%       0.17%, 0.13%
+Standard-cell area                 1,126,290 um2      1,144,810 um2
+Wire length                        5.793 m            5.932 m
+Synthesized cells                  48,514             48,903
+Timed endpoints                    45,113             45,389
+Coverage, lines and branches       99.36%, 98.55%     99.37%, 98.56%
+Mutants caught, all and control    90%, 90%           86.7%, 90%
+=================================  =================  =================
+
+The worst setup and hold are 1.0 paths in both releases (section 2). The
+clock slew limit is met by 1.73 ps at ``u_control.last_sat_count[7]``, on a
+``clk_regfile_lane`` leaf that took new flops. Sign-off's ``rtl`` check
+proves every point of the 1.1 layout against the 1.1 RTL, where 1.0 left
+three on random runs.
 
 2 Setup paths before and after the ECO
 ======================================
@@ -112,4 +149,15 @@ changed, and not logic or clock.
 4 Not checked
 =============
 
-@UNCHECKED@
+- The proof of the patched netlist against the 1.1 RTL in one step is not
+  decided. The two proofs that pass (patched netlist against the 1.1
+  netlist, that netlist against the 1.1 RTL) stand in for it, beside
+  sign-off's ``equiv`` and ``rtl`` checks.
+- The clean-checkout run's lock check is not applicable outside the
+  project's folder, as for 1.0.
+- The density rules were not run, since the flow draws no metal fill.
+- The clock slew at the typical corner is within 1.73 ps of its limit, and
+  was not improved, since that would have meant another ECO round.
+- The new AHB-Lite cones were repaired only where a path missed. Their
+  setup arcs grew by up to 2.05 ns, inside the input budget, and were not
+  brought back to those of 1.0.

@@ -47,3 +47,4 @@ eco-4,2026-12-23,acf9c4b,sign-off,0.08,0.00,0.115,,0,,"release 1.1 ECO with 657 
 eco-5,2026-12-23,acf9c4b,route,-0.27,,-0.003,,0,,"uncommitted trial: spare flops on leaves without clock gates only: register file spares 200 to 560 um from their leaves; the repair stage read 1.0 setup at -0.273 ns on the flow's extraction; withdrawn"
 eco-6,2026-12-23,381d930,sign-off,0.08,0.00,0.115,,0,,"layout equal to eco-4; full sign-off failed parasitics (206 nets) and stopped power and ir on new register names with bare brackets"
 eco-7,2026-12-23,0cbad37,sign-off,0.08,0.00,0.115,,0,,"new register names escaped; parasitics, power (64.08 mW) and IR drop (0.17%) pass; views equal to eco-4's; the layout of release 1.1"
+signoff-10,2026-12-23,0cbad37,sign-off,0.08,0.00,0.115,0,0,,"release 1.1 (eco-7), make signoff --record: SIGNOFF PASS, 31 checks, frozen judged against the 1.0 DEF; every own step passes but the register file report, run again in its ECO form and passed"
