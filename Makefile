@@ -154,6 +154,10 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
+# The final report writes the database, the netlist, the SDC and the SPEF
+# beside the DEF, and the ECO of release 1.1 starts from them.
+$(addprefix $(RESULTS)/6_final.,odb v sdc spef): $(RESULTS)/6_final.def
+
 # ==========================================================================
 # Hand-off views
 # ==========================================================================
