@@ -550,7 +550,7 @@ cluster.
 
 A cluster is centred on the area-weighted centre of its unit's cells, which
 are found by the unit's instance name prefix. Its cells take the free sites
-nearest that centre, the two tie cells first and then the widest cells, and
+nearest that centre, the tie cells first and then the widest cells, and
 every one must lie within 150 um of the centre in x and in y. A site is free
 where only a fill cell stands. The fill cells under a spare are removed and
 all others keep their names and places.
