@@ -18,22 +18,34 @@ unchecked.
 The runs that decided the release are listed below. Each ran at eight
 threads, the extra design rules at six.
 
-==============  ================  ========  ==================================================
-Run             Layout            Commit    Result
-==============  ================  ========  ==================================================
-``signoff-10``  ``eco-7``         0cbad37   ``make signoff`` with ``--record`` in the working
-                                            build: SIGNOFF PASS, 31 checks, frozen judged
-                                            against the 1.0 DEF. Every own step passed but the
-                                            register file report, which found no regions in
-                                            the ECO's flow folder; its ECO form (regions of
-                                            the 1.0 placed DEF, overflow from ``make
-                                            eco-congestion``) passed afterwards on the same
-                                            extraction
-@MORE_RUNS@
-==============  ================  ========  ==================================================
+================  ================  ========  ==================================================
+Run               Layout            Commit    Result
+================  ================  ========  ==================================================
+``signoff-10``    ``eco-7``         0cbad37   ``make signoff`` with ``--record`` in the working
+                                              build: SIGNOFF PASS, 31 checks, frozen judged
+                                              against the 1.0 DEF. Every own step passed but the
+                                              register file report, which found no regions in
+                                              the ECO's flow folder; its ECO form (regions of
+                                              the 1.0 placed DEF, overflow from ``make
+                                              eco-congestion``) passed afterwards on the same
+                                              extraction
+``signoff-11``    ``eco-7``         33cdb7e   ``make signoff`` from a clean checkout with a new
+                                              build folder: the 1.0 layout rebuilt with the DEF
+                                              of ``route-9`` (29d0ce1a4f), the ECO with the DEF
+                                              of ``signoff-10`` (98ed1c4186), SIGNOFF PASS with
+                                              the same figures, the record check within 2%,
+                                              and all 25 own steps passed
+``drc-extra-10``  ``eco-7``         0cbad37   Sign-off's design rule check with the kit's extra
+                                              rules: 862 rules, no marker, 4,172 s on six
+                                              threads
+================  ================  ========  ==================================================
 
-The sign-off figures of ``signoff-10`` are given below, with those of
-release 1.0 (``signoff-7``).
+The excerpt of the frozen, goals, equivalence and timing checks of
+``signoff-10`` is ``runs/reports/frozen_equiv_timing_signoff-10.txt``,
+written by ``scripts/signoff_excerpt.py``, and the reports of the clock,
+register file, stream ports and setup paths are beside it. The sign-off
+figures of ``signoff-10`` are given below, with those of release 1.0
+(``signoff-7``).
 
 =================================  =================  =================
 Figure                             1.0                1.1
