@@ -35,6 +35,11 @@ Run               Layout            Commit    Result
                                               of ``signoff-10`` (98ed1c4186), SIGNOFF PASS with
                                               the same figures, the record check within 2%,
                                               and all 25 own steps passed
+``release-2``     ``eco-7``         1c69ef8   ``make release`` on the release commit, in the
+                                              build folder of ``signoff-11``: SIGNOFF PASS with
+                                              the release bars, 31 checks, nothing pending, the
+                                              lock check not applicable outside the project's
+                                              folder
 ``drc-extra-10``  ``eco-7``         0cbad37   Sign-off's design rule check with the kit's extra
                                               rules: 862 rules, no marker, 4,172 s on six
                                               threads
@@ -165,8 +170,10 @@ changed, and not logic or clock.
   decided. The two proofs that pass (patched netlist against the 1.1
   netlist, that netlist against the 1.1 RTL) stand in for it, beside
   sign-off's ``equiv`` and ``rtl`` checks.
-- The clean-checkout run's lock check is not applicable outside the
-  project's folder, as for 1.0.
+- The lock check of the clean-checkout and release runs is not applicable
+  outside the project's folder, as for 1.0. CI on a clean clone of
+  1c69ef8 passed (19 steps, 27 minutes beside the release run, over the
+  20 minutes that CI aims at, most of it the 1.1 mutant run).
 - The density rules were not run, since the flow draws no metal fill.
 - The clock slew at the typical corner is within 1.73 ps of its limit, and
   was not improved, since that would have meant another ECO round.

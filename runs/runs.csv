@@ -50,3 +50,4 @@ eco-7,2026-12-23,0cbad37,sign-off,0.08,0.00,0.115,,0,,"new register names escape
 signoff-10,2026-12-23,0cbad37,sign-off,0.08,0.00,0.115,0,0,,"release 1.1 (eco-7), make signoff --record: SIGNOFF PASS, 31 checks, frozen judged against the 1.0 DEF; every own step passes but the register file report, run again in its ECO form and passed"
 signoff-11,2026-12-23,33cdb7e,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout with a new build folder: 1.0 DEF as route-9 (29d0ce1a4f), ECO DEF as signoff-10 (98ed1c4186), SIGNOFF PASS with the same figures, all 25 own steps pass"
 drc-extra-10,2026-12-23,0cbad37,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on eco-7: 862 rules, no marker, 4,172 s on six threads"
+release-2,2026-12-23,1c69ef8,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release of fkf_eco.toml on the release 1.1 commit: SIGNOFF PASS, 31 checks, nothing pending"
