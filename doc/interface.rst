@@ -183,9 +183,9 @@ only after a commit (section 5).
 ========  ======================  ======  ==============  ============================
 Offset    Name                    Access  Reset           Fields
 ========  ======================  ======  ==============  ============================
-0x000     ``ID``                  RO      0x464B_0002     Design and version
+0x000     ``ID``                  RO      0x464B_0003     Design and version
 0x004     ``COMMIT``              RW      0               Bit 0, see section 3.3
-0x008     ``STATUS``              RO/W1C  see 3.3         Bits 5:0, see section 3.3
+0x008     ``STATUS``              RO/W1C  see 3.3         Bits 6:0, see section 3.3
 0x00C     ``BLOCK_COUNT``         RO      0               Bits 15:0, blocks completed
 0x010     ``VEL_LO``              RW      0x0000          Bits 15:0, lower fan bound
 0x014     ``VEL_HI``              RW      0xFFFF          Bits 15:0, upper fan bound
@@ -203,6 +203,8 @@ Offset    Name                    Access  Reset           Fields
 
 Unused bits read as 0 and are ignored on write. Release 1.0 reads ``ID`` as
 0x464B_0001 and has no ``SAT_COUNT``, so its offset 0x064 answers ERROR.
+Release 1.1 reads ``ID`` as 0x464B_0002 and has no ``STATUS.BLOCK_DONE``, so
+its bit 6 of ``STATUS`` reads 0.
 
 3.3 COMMIT and STATUS
 ---------------------
@@ -222,11 +224,22 @@ Bit    Name                 Meaning
 3      ``TAIL_FRAMING``     A tail had a framing error (W1C)
 4      ``XFORM_SAT``        A value saturated inside a transform (W1C)
 5      ``OUTPUT_SAT``       An output sample saturated (W1C)
+6      ``BLOCK_DONE``       ``BLOCK_COUNT`` has stepped (W1C)
 =====  ===================  ==================================================
 
 The W1C bits are set by events in the compute domain and are seen in
 ``STATUS`` within 32 ``hclk`` cycles of the event. Writing 1 to a W1C bit
-clears it. When a clear and a new report meet in one cycle, the bit stays set.
+clears it, and writing 0 leaves it. When a clear and a new report meet in one
+cycle, the bit stays set.
+
+``BLOCK_DONE`` lets software wait for a block without comparing
+``BLOCK_COUNT`` values. It is set when a status report changes bit 0 of
+``BLOCK_COUNT``, and it reads 1 from the first cycle in which
+``BLOCK_COUNT`` reads the new value, one cycle before the event bits of that
+report. In operation a report moves ``BLOCK_COUNT`` by at most one, because a
+block takes far longer than a report (section 5), so every step changes bit
+0 and sets ``BLOCK_DONE``. The resets are the exceptions, as section 4
+gives.
 
 3.4 Fan and notch settings
 --------------------------
@@ -288,7 +301,9 @@ but not yet applied is discarded, and events reported in the last 16 ``hclk``
 cycles before ``rst_n`` can be lost. While the compute domain is in reset,
 ``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn`` and ``NOTCH_ACTIVE`` keep their values, and
 they read the compute domain's reset values within 32 ``hclk`` cycles of the
-release. The DMA neighbor must reset its own stream state with ``rst_n``.
+release. The report that brings ``BLOCK_COUNT`` back to 0 sets
+``STATUS.BLOCK_DONE`` when the count was odd. The DMA neighbor must reset its
+own stream state with ``rst_n``.
 
 ``hresetn`` resets the fabric domain. It is asserted asynchronously and
 released in step with ``hclk`` by the system, and is used without a
@@ -299,7 +314,10 @@ the release ``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn`` and
 ``NOTCH_ACTIVE`` read 0 until the next status report, which comes within
 32 ``hclk`` cycles. A block that completed while ``hresetn`` was low can be
 missing from the first report, which then still describes the block before
-it, and the report after it catches up. The
+it, and the report after it catches up. ``STATUS.BLOCK_DONE`` reads 0 after
+the release, and the first report sets it when ``BLOCK_COUNT`` is odd.
+Software that waits for blocks therefore writes 1 to ``BLOCK_DONE`` once
+``STATUS.COMPUTE_RESET`` reads 0 after a fabric reset. The
 first transfer after ``hresetn`` rises, in its first ``hclk`` cycle, is served
 normally.
 
@@ -326,6 +344,12 @@ clocks running. The write then copies its set and marks the commit as
 pending, so no commit is lost or torn. A commit that completes at least 2 us
 before a block's channel pass starts is applied in that block.
 
+A result takes 518 beats, so two blocks complete at least 518 ``clk`` cycles
+(3.9 us) apart, while a report follows the previous one within 32 ``hclk``
+cycles (0.32 us) with both clocks running. A report therefore moves
+``BLOCK_COUNT`` by 0 or 1 outside the resets of section 4, and
+``STATUS.BLOCK_DONE`` rests on that.
+
 6 Outcomes Where Requests Meet
 ==============================
 
@@ -342,8 +366,8 @@ handshake                             completes with no wait state
 Two commits before a handshake        The later set is taken, and both writes complete
 Read after write, same register,      Returns the new value
 next cycle
-W1C write and a new report in one     The reported bit stays set
-cycle
+W1C write and a new report in one     The reported bit stays set, ``BLOCK_DONE``
+cycle                                 included
 Window stalled while a tail or        The other streams continue; the block waits only
 result runs                           for data that it needs
 Tail stalled                          The block waits at its channel pass for the
