@@ -533,6 +533,9 @@ clean-flow:
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/metal.mk
+include eco/metal_bench.mk
+include eco/metal_masks.mk
 
 # ==========================================================================
 # Testbench on two lanes
@@ -650,7 +653,7 @@ ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_eco.toml SIGNOFF_LAYOUT=$(ECO_RESU
                    VIEWS_COMMITTED=views/1.1 VIEWS_REFERENCE=views/1.0/fkf.lef REPORTS_DIR=$(ECO_DIR)/reports \
                    ACCESS_DIR=$(ECO_DIR)/abstract_access REGION_SOURCE_DEF=$(FLOW_DIR)/placed.def \
                    VIEWS_GRT_LOG=$(ECO_CONGESTION)/global_route.log VIEWS_CONGESTION=$(ECO_CONGESTION)/congestion.rpt
-SIGNOFF_STEPS_ECO := base-layout views views-compare signoff-command eco-equivalence-synth eco-scan-shift eco-xcheck \
+SIGNOFF_STEPS_ECO := base-layout views views-compare-eco signoff-command eco-equivalence-synth eco-scan-shift eco-xcheck \
                      eco-vectors eco-unit eco-mutants report-clock eco-congestion report-regfile report-ports report-setup \
                      abstract-access eco-spares-trial test-base-layout test-own-checks test-views-check \
                      test-views-compare test-abstract-access test-eco-vectors test-eco-mutants test-eco-spares
@@ -680,7 +683,7 @@ test-base-layout: $(RESULTS)/6_final.gds
 	! $(MAKE) --no-print-directory base-layout BASE_DEF_SHA1=0000000000000000000000000000000000000000
 	@echo "the 1.0 layout check rejects another sum"
 
-signoff: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+signoff-eco: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	$(call signoff_steps,$(BUILD)/signoff/eco-steps,$(SIGNOFF_STEPS_ECO),$(ECO_SIGNOFF_VARS))
 
 views-eco: $(ECO_RESULTS)/6_final.gds
@@ -700,20 +703,20 @@ eco-xcheck: $(ECO_NETLIST)
 	$(call xcheck,$(ECO_DIR)/checks/xcheck_synth,$(ECO_NETLIST)) || status=1; \
 	exit $$status
 
-drc-extra: $(ECO_RESULTS)/6_final.gds
+drc-extra-eco: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_DIR)/drc-extra
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf_eco.toml > $(ECO_DIR)/drc-extra/fkf_eco.toml
 	grep -q '^extra_rules = true$$' $(ECO_DIR)/drc-extra/fkf_eco.toml
-	signoff run $(ECO_DIR)/drc-extra/fkf_eco.toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
+	signoff run $(ECO_DIR)/drc-extra/fkf_eco.toml --only drc --out $(DRC_EXTRA_OUT)-eco -j $(THREADS)
 
-release: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/fkf_eco.toml --release --out $(RELEASE_OUT) -j $(THREADS)
+release-eco: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/fkf_eco.toml --release --out $(RELEASE_OUT)-eco -j $(THREADS)
 
 # The arcs of the 1.1 models against those of 1.0, a corner at a time, for
 # the integration notes. The comparison must fail on a model that lost the
 # tables of a port.
-.PHONY: views-compare test-views-compare
-views-compare:
+.PHONY: views-compare-eco test-views-compare
+views-compare-eco:
 	$(call need,$(addprefix $(ECO_DIR)/views/,fkf_slow.lib fkf_fast.lib))
 	status=0; \
 	for corner in slow fast; do \
@@ -728,3 +731,90 @@ test-views-compare:
 	    --after $(ECO_DIR)/bad_views/fkf_fast.lib > $(ECO_DIR)/bad_views/compare.txt
 	grep -q '^COMPARE FAIL: [0-9]* tables only before, first (.hsel.' $(ECO_DIR)/bad_views/compare.txt
 	@echo "model comparison rejects a model without hsel"
+
+# ==========================================================================
+# Release 1.2 sign-off
+# ==========================================================================
+
+# Release 1.2 is the metal-only ECO of eco/metal.mk on the routed 1.1
+# layout. Its steps are those of 1.1 pointed at the 1.2 layout, sources and
+# folders, with checks that 1.0 and 1.1 rebuild exactly and that the change
+# stays in the metal and via masks.
+ECO_DEF_SHA1 := 98ed1c41868d75dad62b3c0c258c5e8e64276acc
+
+METAL_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_metal.toml SIGNOFF_LAYOUT=$(METAL_RESULTS)/6_final.gds \
+                     SIGNOFF_OUT=$(BUILD)/signoff/metal VIEWS_FLOW=$(METAL_FLOW) HANDOFF_DIR=$(METAL_DIR)/views \
+                     VIEWS_COMMITTED=views/1.2 VIEWS_REFERENCE=views/1.1/fkf.lef REPORTS_DIR=$(METAL_DIR)/reports \
+                     ACCESS_DIR=$(METAL_DIR)/abstract_access REGION_SOURCE_DEF=$(FLOW_DIR)/placed.def \
+                     VIEWS_GRT_LOG=$(METAL_CONGESTION)/global_route.log VIEWS_CONGESTION=$(METAL_CONGESTION)/congestion.rpt
+SIGNOFF_STEPS_METAL := base-layout eco-layout views views-compare signoff-command metal-equivalence-synth \
+                       metal-scan-shift metal-xcheck metal-vectors metal-unit metal-mutants metal-masks report-clock \
+                       metal-congestion report-regfile report-ports report-setup abstract-access test-base-layout \
+                       test-eco-layout test-own-checks test-views-check test-views-compare test-abstract-access \
+                       test-metal-vectors test-metal-mutants test-metal-step test-metal-masks
+
+.PHONY: signoff release drc-extra eco-layout test-eco-layout metal-scan-shift metal-xcheck metal-congestion \
+        views-metal views-commit-metal reports-metal views-compare
+
+# The 1.1 layout as released: its DEF, rebuilt from this checkout, must
+# equal eco-7's byte for byte.
+eco-layout: $(ECO_RESULTS)/6_final.gds
+	@echo "1.1 DEF $(ECO_RESULTS)/6_final.def: sha1 $$(sha1sum < $(ECO_RESULTS)/6_final.def | cut -c 1-40)"
+	test "$$(sha1sum < $(ECO_RESULTS)/6_final.def | cut -c 1-40)" = $(ECO_DEF_SHA1)
+
+test-eco-layout: $(ECO_RESULTS)/6_final.gds
+	! $(MAKE) --no-print-directory eco-layout ECO_DEF_SHA1=0000000000000000000000000000000000000000
+	@echo "the 1.1 layout check rejects another sum"
+
+signoff: $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	$(call signoff_steps,$(BUILD)/signoff/metal-steps,$(SIGNOFF_STEPS_METAL),$(METAL_SIGNOFF_VARS))
+
+release: $(METAL_RESULTS)/6_final.gds
+	signoff run signoff/fkf_metal.toml --release --out $(RELEASE_OUT) -j $(THREADS)
+
+drc-extra: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(METAL_DIR)/drc-extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf_metal.toml > $(METAL_DIR)/drc-extra/fkf_metal.toml
+	grep -q '^extra_rules = true$$' $(METAL_DIR)/drc-extra/fkf_metal.toml
+	signoff run $(METAL_DIR)/drc-extra/fkf_metal.toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
+
+metal-scan-shift: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_RESULTS)/6_final.v \
+	    SCAN_CHAIN_LOG=$(METAL_LOGS)/metal_4_scan.log CHECKS_DIR=$(METAL_DIR)/checks
+
+metal-xcheck: $(METAL_NETLIST)
+	status=0; \
+	$(call xcheck,$(METAL_DIR)/checks/xcheck_rtl,$(METAL_RTL_FILES)) || status=1; \
+	$(call xcheck,$(METAL_DIR)/checks/xcheck_synth,$(METAL_NETLIST)) || status=1; \
+	exit $$status
+
+# The finished layout routed globally once more, in a session that saves
+# nothing, for the register file report
+METAL_CONGESTION := $(METAL_DIR)/congestion
+
+metal-congestion: $(METAL_RESULTS)/6_final.gds $(FLOW_DIR)/placed.def
+	mkdir -p $(METAL_CONGESTION)
+	$(call layout_script,scripts/global_congestion.tcl,$(METAL_CONGESTION)/global_route.log,\
+	    STAGE_ODB=$(METAL_RESULTS)/6_final.odb CONGESTION_REPORT=$(METAL_CONGESTION)/congestion.rpt $(ACCESS_ROUTING))
+	grep -q '^GLOBAL CONGESTION DONE' $(METAL_CONGESTION)/global_route.log
+	grep '^Total ' $(METAL_CONGESTION)/global_route.log | tail -1
+
+views-metal: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views $(METAL_SIGNOFF_VARS)
+
+views-commit-metal:
+	$(MAKE) --no-print-directory views-commit $(METAL_SIGNOFF_VARS)
+
+reports-metal: metal-congestion
+	$(MAKE) --no-print-directory reports $(METAL_SIGNOFF_VARS)
+
+# The 1.2 abstract must equal 1.1's byte for byte, and the arcs of the 1.2
+# models are compared with those of 1.1, a corner at a time.
+views-compare:
+	$(call need,$(addprefix $(METAL_DIR)/views/,fkf.lef fkf_slow.lib fkf_fast.lib))
+	status=0; \
+	cmp views/1.1/fkf.lef $(METAL_DIR)/views/fkf.lef && echo "LEF equal to views/1.1/fkf.lef" || status=1; \
+	for corner in slow fast; do \
+	    python3 scripts/compare_liberty.py --before views/1.1/fkf_$$corner.lib \
+	        --after $(METAL_DIR)/views/fkf_$$corner.lib || status=1; \
+	done; exit $$status
