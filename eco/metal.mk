@@ -135,3 +135,29 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
 	$(METAL_ORFS) do-gds
 
 metal: $(METAL_RESULTS)/6_final.gds
+
+# ==========================================================================
+# Timing of the change
+# ==========================================================================
+
+# The used spare flops and the read data bits that the change feeds, one
+# corner a session, on the extraction of the 1.2 sign-off run
+METAL_FLOPS := spare_control_flop_hclk_0 spare_control_flop_hclk_1
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/metal
+
+.PHONY: metal-paths
+metal-paths:
+	$(call need,$(METAL_RESULTS)/6_final.odb $(METAL_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    $(METAL_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
+	mkdir -p $(METAL_DIR)/reports
+	status=0; \
+	for corner in slow fast; do \
+	    spef=$(METAL_SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    libs="$$( [ $$corner = slow ] && echo '$(SLOW_CELLS) $(SLOW_SRAM)' || echo '$(FAST_CELLS) $(FAST_SRAM)' )"; \
+	    $(call layout_script,scripts/metal_paths.tcl,$(METAL_DIR)/reports/metal_paths_$$corner.log,\
+	        STAGE_ODB=$(METAL_RESULTS)/6_final.odb STAGE_SPEF=$$spef STAGE_SDC=constraints/fkf_func.sdc \
+	        CORNER=$$corner CORNER_LIB_FILES="$$libs" METAL_FLOPS="$(METAL_FLOPS)") || status=1; \
+	done; \
+	for corner in slow fast; do sed -n '/^Wires: /,$$p' $(METAL_DIR)/reports/metal_paths_$$corner.log | grep -v '^\['; done \
+	    > $(METAL_DIR)/reports/metal_paths.txt; \
+	cat $(METAL_DIR)/reports/metal_paths.txt; exit $$status

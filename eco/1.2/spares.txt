@@ -10,29 +10,27 @@
 # kind    instance                    pin      net                             function
 # ----    --------                    ---      ---                             --------
 
-# Address decode of the read: haddr[6:2] is 0 (ID) or 2 (STATUS)
-spare     spare_control_nor2_0        A        net23852                        haddr[4] and haddr[2] low
+# Address decode of the read: haddr[4:2] is 0 (ID, with haddr[6:5] low in
+# the hrdata[0] gate) or haddr[6:2] is 2 (STATUS)
+spare     spare_control_nor2_0        A        net9242                         haddr[4] and haddr[2] low
 spare     spare_control_nor2_0        B        eco_net_472
 spare     spare_control_nor2_0        Y        spare_control_low_bits_zero
+spare     spare_control_inv_1         A        eco_fanout_net_3                haddr[3] inverted
+spare     spare_control_inv_1         Y        spare_control_address_3_n
 spare     spare_control_nand2_5       A        spare_control_low_bits_zero     not a control word with bits 4 and 2 low
 spare     spare_control_nand2_5       B        eco_net_402
 spare     spare_control_nand2_5       Y        spare_control_word_0_2_n
-spare     spare_control_inv_1         A        eco_fanout_net_3                haddr[3] inverted
-spare     spare_control_inv_1         Y        spare_control_address_3_n
-spare     spare_control_nor2x2_1      A        spare_control_word_0_2_n        read of ID
-spare     spare_control_nor2x2_1      B        eco_fanout_net_3
-spare     spare_control_nor2x2_1      Y        spare_control_read_id
 spare     spare_control_nor2x2_0      A        spare_control_word_0_2_n        read of STATUS
 spare     spare_control_nor2x2_0      B        spare_control_address_3_n
 spare     spare_control_nor2x2_0      Y        spare_control_read_status
 
-# ID bit 0 reads 1: the read-data term of hrdata[0] is forced low on an ID read
-spare     spare_control_inv_5         A        eco_net_500                     hrdata[0] term inverted
-spare     spare_control_inv_5         Y        spare_control_id_term_n
-spare     spare_control_nor2_5        A        spare_control_id_term_n         hrdata[0] term, low on an ID read
-spare     spare_control_nor2_5        B        spare_control_read_id
-spare     spare_control_nor2_5        Y        spare_control_id_term
-moved     eco_control_139             A1       spare_control_id_term
+# ID bit 0 reads 1: the control-group term of hrdata[0] is forced high in
+# word 0, and the gate that takes it also takes the control-group decode
+spare     spare_control_a21o_3        A1       spare_control_low_bits_zero     control-group term of hrdata[0], high in word 0
+spare     spare_control_a21o_3        A2       spare_control_address_3_n
+spare     spare_control_a21o_3        B1       eco_net_487
+spare     spare_control_a21o_3        X        spare_control_id_term
+moved     eco_control_140             A1       spare_control_id_term
 
 # STATUS bit 6 reads BLOCK_DONE: one input of the hrdata[6] NAND is forced low
 spare     spare_control_nand2_1       A        spare_control_read_status       BLOCK_DONE read, active low
