@@ -371,6 +371,17 @@ registers and one holds the ``hclk`` registers, so no chain crosses a clock
 domain and no lockup latch is needed. No chain ends on a synchronizer's first
 stage. In ``func``, ``scan_en`` and ``test_mode`` are 0 by case analysis.
 
+``STATUS.BLOCK_DONE`` (release 1.2) is made in the fabric domain from the
+captured copy of ``BLOCK_COUNT``, so it adds no crossing. A flop
+(``block_count_seen``) holds bit 0 of the copy from the cycle before, and the
+flag is set in any cycle in which the two differ. This rests on a report
+moving ``BLOCK_COUNT`` by at most one outside the resets, because a result
+takes 518 ``clk`` cycles and a report follows the last within 32 ``hclk``
+cycles (interface, section 5). The testbench asserts it at every capture of
+every run. A reset that returns the count to 0 sets the flag when the count
+was odd, and the first report after ``hresetn`` sets it when the count is
+odd, as the interface gives.
+
 Clock gating uses ``fkf_clock_gate`` around sg13g2_slgcp_1, with its test
 enable driven by ``scan_en``. Each register-file entry has its own gate, and
 each unit has a gate for its idle state.
@@ -639,6 +650,42 @@ chain of its clock in metal (its SCD from the previous flop's output, its
 output to the next flop's SCD and its SCE from ``scan_en``) or list it as
 unscanned.
 
+Release 1.2 takes 14 spare cells of the control cluster (section 8.9).
+The cells left in each cluster after release 1.2 are given below. Only the
+control cluster changed, and its two ``hclk`` flops are both used.
+
+==========  ===========  ===============  ===========
+Cluster     Spare cells  Used by 1.2      Left
+==========  ===========  ===============  ===========
+lane        107          0                107
+regfile     242          0                242
+sequencer   76           0                76
+mask        61           0                61
+control     61           14               47
+egress      31           0                31
+ingress     31           0                31
+win_port    16           0                16
+tail_port   16           0                16
+res_port    16           0                16
+Total       657          14               643
+==========  ===========  ===============  ===========
+
+The control cluster keeps its 13 ties and the following logic cells.
+
+=============  ====  ====  ====
+Kind           Kit   Used  Left
+=============  ====  ====  ====
+Inverter       8     2     6
+Inverter x2    4     1     3
+NAND           8     4     4
+NAND x2        4     0     4
+NOR            8     1     7
+NOR x2         4     1     3
+Multiplexer    4     1     3
+AND-OR         4     2     2
+Scan flop      4     2     2 (``clk``)
+=============  ====  ====  ====
+
 8.8 Engineering change
 ----------------------
 
@@ -695,6 +742,50 @@ LANES = 1 is kept. Its cell area is within 2% of the plan's estimate of
 809,000 um2, so the outline of section 8.1 follows from the measured area
 without change to the plan.
 
+8.9 Metal-only change
+---------------------
+
+Release 1.2 is made on the routed layout of release 1.1 (``eco-7``) in the
+metal and via layers alone. No cell is added, removed, moved or resized, so
+the base-layer masks of 1.1 serve unchanged. The change is mapped by hand
+onto named spare cells of the control cluster, in the table
+``eco/1.2/spares.txt`` that the ECO reads, and the table below sums it up.
+The read path of the AHB-Lite slave is the tightest path of the fabric
+domain, so each new term joins the read multiplexer at an input that had
+slack to spare in release 1.1 (1.62 ns for ``ID`` bit 0, 1.05 ns for bit 6).
+
+===============================  ==================================================
+Spare cells                      Function
+===============================  ==================================================
+nor2_0, inv_1                    ``haddr[4]`` and ``haddr[2]`` low, ``haddr[3]`` low
+nand2_5, nor2x2_0                Read of ``STATUS`` (``haddr[6:2]`` = 2)
+a21o_3                           ``ID`` bit 0: the control-group term of
+                                 ``hrdata[0]`` is forced high in word 0
+nand2_1, nand2_2, inv_2          ``STATUS`` bit 6: the term of ``hrdata[6]`` reads
+                                 ``BLOCK_DONE`` on a read of ``STATUS``
+flop_hclk_0, invx2_1, mux2_2     ``block_count_seen`` and the step of bit 0
+nand2_0                          Clear: ``write_status`` and ``hwdata[6]``
+a21o_1, flop_hclk_1              Next value of the flag, set over clear, and the flag
+===============================  ==================================================
+
+The ECO runs as scripted stages on the routed 1.1 database, each saving its
+own: the used inputs are cut from their ties, the table is wired, each used
+flop is spliced into the ``hclk`` chain behind its nearest chain flop (its
+``SCE`` and ``RESET_B`` from the nearest buffered nets of ``scan_en`` and
+``hresetn`` with room), the touched nets are routed, and the antenna rules
+are checked. A diode would be a base-layer cell, so none is added. The
+``hclk`` chain then holds 678 flops.
+
+The router also moves the wires of neighbouring nets. For the route, every
+net that the ECO did not touch is therefore made special, so that the
+router reads its wire as fixed and cannot rewrite it, and the stage checks
+afterwards that each such wire is unchanged. Nets that only gained pins
+keep their wires and get branches. Nets that lost a pin are routed again,
+as are the held nets that pass within a track of a spare's output pin,
+which would otherwise leave the router no access point. The mask layers
+that changed are listed by ``make metal-masks``, which compares the 1.1
+and 1.2 GDS layer by layer and fails on any base layer.
+
 10 Sign-off Names
 =================
 
@@ -703,7 +794,10 @@ that name, which includes the specification's locked limits. Release 1.1
 is signed off by the configuration ``fkf_eco`` (run name ``fkf-eco``), with
 the same limits and settings, the patched sources, a frozen table that
 holds its layout to that of release 1.0, and goals of its own for the
-cells that the ECO adds, removes, resizes and moves. The modes are
+cells that the ECO adds, removes, resizes and moves. Release 1.2 is signed
+off by ``fkf_metal`` (run name ``fkf-metal``), whose frozen table holds its
+layout to that of release 1.1 with the base layers kept and no cell added,
+removed, resized or moved. The modes are
 ``func`` and ``shift``, the clocks ``clk`` and ``hclk``, and the resets
 ``rst_n`` and ``hresetn``. The testbench's sustained-workload run prints
 ``FIGURE cycles_per_block N``, the steady-state count between successive
