@@ -161,3 +161,20 @@ metal-paths:
 	for corner in slow fast; do sed -n '/^Wires: /,$$p' $(METAL_DIR)/reports/metal_paths_$$corner.log | grep -v '^\['; done \
 	    > $(METAL_DIR)/reports/metal_paths.txt; \
 	cat $(METAL_DIR)/reports/metal_paths.txt; exit $$status
+
+# ==========================================================================
+# Layout picture
+# ==========================================================================
+
+# The 1.2 placement with the used spares in green, whole and around the
+# control cluster
+METAL_FINAL_DEF := $(METAL_RESULTS)/6_final.def
+CONTROL_BOX     ?= 700 20 1060 260
+
+.PHONY: metal-picture
+metal-picture:
+	$(call need,$(METAL_FINAL_DEF))
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py $(METAL_FINAL_DEF) doc/images/fkf_metal_placed.png 1000 \
+	    --used $(METAL_TABLE)
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py $(METAL_FINAL_DEF) doc/images/fkf_metal_control.png 800 \
+	    --used $(METAL_TABLE) --box $(CONTROL_BOX)

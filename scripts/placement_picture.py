@@ -1,9 +1,12 @@
 # ==========================================================================
 # placement_picture.py: PNG of the placement, cells coloured by unit
 # ==========================================================================
-# Usage: python3 placement_picture.py DEF PNG WIDTH [--eco]
+# Usage: python3 placement_picture.py DEF PNG WIDTH [--eco] [--used TABLE]
+#        [--box X0 Y0 X1 Y1]
 # Run with a Python that has the klayout module. With --eco the ECO's new
-# cells and the spare cells are drawn over the 1.0 cells, which fade.
+# cells and the spare cells are drawn over the 1.0 cells, which fade. With
+# --used the spares that a mapping table names are drawn over those, and
+# --box shows only that part of the die (um).
 
 import argparse
 import os
@@ -37,6 +40,7 @@ ECO_CLASSES = [
     ("eco_",   "ECO cells (eco_)",     0xff0000),
     ("spare_", "spare cells (spare_)", 0x0000ff),
 ]
+USED = ("spare cells used by 1.2", 0x00a000)
 FADE = 0.6
 MARKER = 0.004
 
@@ -143,7 +147,9 @@ def path_elements(name):
 # Classes
 # ==========================================================================
 
-def cell_class(name, source, eco):
+def cell_class(name, source, eco, used):
+    if name in used:
+        return USED[0]
     if eco:
         for prefix, label, colour in ECO_CLASSES:
             if name.startswith(prefix):
@@ -169,8 +175,8 @@ def faded(colour):
 
 # A new cell is a few microns wide, under a pixel of the die, so its marker
 # is drawn at least this share of the die's width.
-def marker(box, die):
-    side = round(MARKER * die.width())
+def marker(box, die, scale=1):
+    side = round(MARKER * scale * die.width())
     centre = box.center()
     return box + db.Box(centre.x - side // 2, centre.y - side // 2, centre.x + side // 2, centre.y + side // 2)
 
@@ -214,7 +220,26 @@ parser.add_argument("png")
 parser.add_argument("width", type=int)
 parser.add_argument("--eco", action="store_true",
                     help="draw the cells named eco_* and spare_* over the faded 1.0 cells")
+parser.add_argument("--used", help="mapping table whose spare rows name the used spares")
+parser.add_argument("--box", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="part of the die to show, in um")
 arguments = parser.parse_args()
+if arguments.used:
+    arguments.eco = True
+
+
+def used_spares(path):
+    names = set()
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 4 and words[0] == "spare":
+            names.add(words[1])
+    if not names:
+        sys.exit(f"placement_picture: no spare rows in {path}")
+    return names
+
+
+used = used_spares(arguments.used) if arguments.used else set()
 def_path, png, width = arguments.def_path, arguments.png, arguments.width
 
 sizes, classes, site = read_lef()
@@ -238,9 +263,12 @@ for name, master, source, place in design["components"]:
         elements = path_elements(name)
         srams.append((elements[-2] if len(elements) > 1 else elements[0], box))
     else:
-        cells.setdefault(cell_class(name, source, arguments.eco), []).append(box)
+        cells.setdefault(cell_class(name, source, arguments.eco, used), []).append(box)
 if unknown:
     sys.exit(f"placement_picture: no size for {' '.join(sorted(unknown))}")
+missing = used - {name for name, master, source, place in design["components"]}
+if missing:
+    sys.exit(f"placement_picture: used spares not in the DEF: {' '.join(sorted(missing))}")
 
 # Core from the rows
 core = db.Box()
@@ -251,6 +279,8 @@ for row in design["rows"]:
 
 # Legend entries, known units first, the ECO's classes last
 eco_labels = [(label, colour) for prefix, label, colour in ECO_CLASSES] if arguments.eco else []
+if used:
+    eco_labels.append(USED)
 legend = [(unit, colour) for unit, colour in UNITS if unit in cells]
 spare = iter(SPARE_COLOURS)
 for unit in sorted(set(cells) - set(dict(UNITS)) - {TOP_LEVEL[0], ADDED[0]} - set(dict(eco_labels))):
@@ -283,11 +313,18 @@ region_layer = add_layer(view, layout, 4, REGION_COLOUR, False)
 backing = add_layer(view, layout, 5, 0xffffff, True, 0)
 text_layer = add_layer(view, layout, 6, 0x000000, False, 0)
 
-# Cells, macros and outlines
+# Cells, macros and outlines, within the part of the die shown
+frame = die
+if arguments.box:
+    frame = db.Box(*[round(value * units) for value in arguments.box])
 for unit, boxes in cells.items():
     for box in boxes:
-        if unit in dict(eco_labels):
-            box = marker(box, die)
+        if arguments.box and not box.inside(frame):
+            continue
+        if unit == USED[0]:
+            box = marker(box, die, 1 if arguments.box else 2)
+        elif unit in dict(eco_labels):
+            box = marker(box, die, 0.25 if arguments.box else 1)
         top.shapes(unit_layers[unit]).insert(box)
 for role, box in srams:
     top.shapes(sram_layer).insert(box)
@@ -295,8 +332,8 @@ for role, box in srams:
 top.shapes(outline).insert(die)
 top.shapes(outline).insert(core)
 
-# Region and macro names
-text_height = int(TEXT_HEIGHT * die.width())
+# Region and macro names, scaled to the part of the die shown
+text_height = int(TEXT_HEIGHT * frame.width())
 for name, boxes in design["regions"]:
     for box in boxes:
         top.shapes(region_layer).insert(db.Box(*box))
@@ -310,8 +347,8 @@ for role, box in srams:
 
 # Legend beside the die
 step = int(text_height * 1.6)
-x = die.right + step
-y = die.top - step
+x = frame.right + step
+y = frame.top - step
 entries = legend + [("SRAM macro", SRAM_COLOUR)]
 for unit, colour in entries:
     key = db.Box(x, y, x + step, y + int(step * 0.7))
@@ -323,7 +360,7 @@ for unit, colour in entries:
     label(top.shapes(text_layer), unit, x + step * 1.4, y, text_height)
     y -= step
 longest = max(len(unit) for unit, colour in entries)
-extent = die + db.Box(x, y, int(x + step * 1.6 + longest * text_height), die.top)
+extent = frame + db.Box(x, y, int(x + step * 1.6 + longest * text_height), frame.top)
 extent = extent.enlarged(step // 2, step // 2)
 
 view.max_hier()
