@@ -185,3 +185,72 @@ mutant run of the new logic.
      - Minor
      - Stated in the Mahimahi-FKF Interface, section 4. The registers follow within 32 ``hclk`` cycles as before
      - Bench run ``hresetn``
+
+4 Release 1.2
+=============
+
+The change of release 1.2 (``STATUS.BLOCK_DONE`` and ``ID`` version 3,
+made in metal from the spare cells of release 1.1) was worked through in
+the same way before its RTL and scripts were written, and again after the
+first metal-only layout. Its findings are listed below. ``make
+metal-mutants`` is the project's own mutant run of the new logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - M1
+     - A flag set by a change of bit 0 of ``BLOCK_COUNT`` misses a report that moves the count by two
+     - Serious
+     - A result takes 518 ``clk`` cycles and a report follows the last within 32 ``hclk`` cycles, so a report moves the count by at most one outside the resets (Mahimahi-FKF Interface, section 5)
+     - Testbench assertion at every capture of every run; ``make test-metal-step`` shows it fail on a forced double step
+   * - M2
+     - After ``hresetn`` the flag and the count read 0, and the first report sets the flag when the count is odd, though no block completed
+     - Minor
+     - The control cluster holds only two ``hclk`` spare flops, both used. Stated in the Mahimahi-FKF Interface, section 4, with the clear that software writes once ``COMPUTE_RESET`` reads 0
+     - Bench run ``hresetn``, model checks of ``check_model.py``
+   * - M3
+     - A compute reset returns ``BLOCK_COUNT`` to 0, which sets the flag when the count was odd
+     - Minor
+     - Stated in the Mahimahi-FKF Interface, section 4
+     - Bench run ``rstn``
+   * - M4
+     - A clear and a set in the same cycle lose the set if the clear wins
+     - Serious
+     - The set is ORed after the clear, as for the other W1C bits
+     - Bench runs ``ahb`` and ``stalls`` (the clear placed on the step, counted, the run fails if it never lands), unit bench, ``make metal-mutants``
+   * - M5
+     - Software cannot tell 1.2 from 1.1, whose bit 6 reads 0
+     - Minor
+     - ``ID`` steps to 0x464B_0003
+     - Every bench run reads ``ID`` after every block
+   * - M6
+     - The router moves the wires of neighbouring nets in an incremental route, which changes more masks and the timing of untouched paths
+     - Serious
+     - Every untouched net is held as fixed wiring during the route, and the stage checks that each held wire is unchanged
+     - Route stage report of ``metal-2`` (0 held wires changed), ``make metal-masks``
+   * - M7
+     - With its neighbours held, a spare's output pin can have no access point (the first route stopped on ``spare_control_inv_1/Y`` and ``spare_control_flop_hclk_1/Q``)
+     - Serious
+     - Held nets within a track of a spare output are released and keep their wires, so the router moves only what blocks the pin
+     - Route stage report of ``metal-2`` (18 nets released)
+   * - M8
+     - Gating the whole read term of ``hrdata[0]`` for the ``ID`` bit left the read path 0.003 ns of setup (run ``metal-1``)
+     - Serious
+     - One AND-OR on the control-group term of that bit, which had 1.62 ns of slack
+     - Sign-off's ``slack`` check on ``metal-2``, ``make metal-paths``
+   * - M9
+     - A used spare flop outside the chains leaves the block without full scan, and a spare flop still tied in reset never leaves it
+     - Serious
+     - Each used flop is spliced into the ``hclk`` chain behind its nearest chain flop, with ``SCE`` and ``RESET_B`` from the nearest buffered ``scan_en`` and ``hresetn`` nets with room
+     - Scan stage checks, ``make metal-scan-shift``
+   * - M10
+     - An antenna diode on a long new net would be a base-layer cell
+     - Serious
+     - No diode is added; the antenna stage stops on any violation
+     - Antenna stage of ``metal-2`` (0 violations), sign-off's ``antenna`` check, ``[frozen]`` with ``base_layers``
