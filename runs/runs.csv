@@ -51,3 +51,7 @@ signoff-10,2026-12-23,0cbad37,sign-off,0.08,0.00,0.115,0,0,,"release 1.1 (eco-7)
 signoff-11,2026-12-23,33cdb7e,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout with a new build folder: 1.0 DEF as route-9 (29d0ce1a4f), ECO DEF as signoff-10 (98ed1c4186), SIGNOFF PASS with the same figures, all 25 own steps pass"
 drc-extra-10,2026-12-23,0cbad37,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on eco-7: 862 rules, no marker, 4,172 s on six threads"
 release-2,2026-12-23,1c69ef8,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release of fkf_eco.toml on the release 1.1 commit: SIGNOFF PASS, 31 checks, nothing pending"
+metal-1,2026-12-23,d42f755,sign-off,0.00,0.00,0.115,,0,,"release 1.2 metal-only ECO, first mapping: frozen 7 of 7 with base_layers, equiv 6 of 6, route 0 violations, but the hrdata[0] read path at +0.003 ns (--only runs)"
+metal-2,2026-12-23,d24c6ea,sign-off,0.08,0.00,0.115,,0,,"ID bit 0 on the control-group term of hrdata[0]: setup +0.077 ns (hrdata[6]), 14 spares, 9 mask layers changed (Metal1-5, Via1-4), no base layer; the layout of release 1.2 (DEF 66272572ad)"
+signoff-12,2026-12-23,75515ad,sign-off,0.08,0.00,0.115,0,0,,"make signoff --record on metal-2: SIGNOFF FAIL, the 1.2 bench reached inside the design (design: bench/inside, 5 places), so gatesim, mutants, power and ir could not build it; 26 checks and every own step pass"
+drc-extra-11,2026-12-23,1f3e1e5,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on metal-2: 862 rules, no marker, 5,412 s on six threads"
