@@ -32,8 +32,9 @@ reason = "release 1.2 is a metal-only ECO on the routed 1.1 layout, which chip i
 # ECO goals
 # ==========================================================================
 
-# No cell is added, removed, moved or resized. The route touches the 16 new
-# nets, the 24 nets whose pins changed and 19 neighbours of spare outputs.
+# No cell is added, removed, moved or resized. The route touches the 14 new
+# nets, the 24 nets whose pins changed and 18 neighbours of spare outputs,
+# and 41 nets end with wires other than those of 1.1 (metal-2).
 [[goal]]
 figure = "cells_added"
 max = 0
