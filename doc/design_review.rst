@@ -208,7 +208,7 @@ metal-mutants`` is the project's own mutant run of the new logic.
      - A flag set by a change of bit 0 of ``BLOCK_COUNT`` misses a report that moves the count by two
      - Serious
      - A result takes 518 ``clk`` cycles and a report follows the last within 32 ``hclk`` cycles, so a report moves the count by at most one outside the resets (Mahimahi-FKF Interface, section 5)
-     - Testbench assertion at every capture of every run; ``make test-metal-step`` shows it fail on a forced double step
+     - Testbench assertion at the result port in every run (blocks complete more than 40 ``hclk`` periods apart; the register reads 40 cycles after each block end check the report side); ``make test-metal-step`` shows it fail with ``hclk`` slowed to 6 us
    * - M2
      - After ``hresetn`` the flag and the count read 0, and the first report sets the flag when the count is odd, though no block completed
      - Minor
@@ -223,7 +223,7 @@ metal-mutants`` is the project's own mutant run of the new logic.
      - A clear and a set in the same cycle lose the set if the clear wins
      - Serious
      - The set is ORed after the clear, as for the other W1C bits
-     - Bench runs ``ahb`` and ``stalls`` (the clear placed on the step, counted, the run fails if it never lands), unit bench, ``make metal-mutants``
+     - Bench runs ``ahb`` and ``stalls`` (alternating clears and reads of ``STATUS`` across each block end, meets counted, the run fails if none lands), unit bench, ``make metal-mutants``
    * - M5
      - Software cannot tell 1.2 from 1.1, whose bit 6 reads 0
      - Minor

@@ -377,8 +377,9 @@ captured copy of ``BLOCK_COUNT``, so it adds no crossing. A flop
 flag is set in any cycle in which the two differ. This rests on a report
 moving ``BLOCK_COUNT`` by at most one outside the resets, because a result
 takes 518 ``clk`` cycles and a report follows the last within 32 ``hclk``
-cycles (interface, section 5). The testbench asserts it at every capture of
-every run. A reset that returns the count to 0 sets the flag when the count
+cycles (interface, section 5). The testbench asserts in every run that
+blocks complete more than 40 ``hclk`` periods apart, and its register reads
+40 ``hclk`` cycles after each block end check the report side. A reset that returns the count to 0 sets the flag when the count
 was odd, and the first report after ``hresetn`` sets it when the count is
 odd, as the interface gives.
 

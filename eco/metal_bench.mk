@@ -68,11 +68,11 @@ metal-unit: $(METAL_DESIGN)
 	done
 
 # ==========================================================================
-# Bad input of the step check
+# Bad input of the block end spacing check
 # ==========================================================================
 
-# The workload run with the fabric copy of BLOCK_COUNT forced two ahead
-# once must stop on the step check
+# The workload run with an hclk of 6 us, so slow that 40 of its periods
+# exceed the block period, must stop on the spacing check
 test-metal-step: $(METAL_DESIGN)
 	rm -rf $(METAL_STEP) && mkdir -p $(METAL_STEP)
 	cd $(METAL_SRC) && verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
@@ -80,8 +80,9 @@ test-metal-step: $(METAL_DESIGN)
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(BENCH_MODELS) \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	    tb/fkf_stream_source.sv tb/fkf_ahb_master.sv tb/fkf_tb.sv > $(METAL_STEP)/build.log 2>&1
-	(cd $(METAL_SRC) && $(METAL_STEP)/obj/Vfkf_tb +test=workload +double_step +period_ns=7.52) \
+	(cd $(METAL_SRC) && $(METAL_STEP)/obj/Vfkf_tb +test=workload +hclk_period_ns=6000 +period_ns=7.52) \
 	    > $(METAL_STEP)/run.log 2>&1; test $$? -ne 0
-	grep -q '^BENCH FAIL workload: BLOCK_COUNT copy stepped from [0-9]* to [0-9]*' $(METAL_STEP)/run.log
+	grep '^BENCH FAIL workload: block [0-9]* completed [0-9.]* hclk periods after block [0-9]*, more than 40 required' \
+	    $(METAL_STEP)/run.log
 	! grep -q '^BENCH PASS' $(METAL_STEP)/run.log
-	@echo "step check rejects a double step of BLOCK_COUNT"
+	@echo "spacing check rejects block ends 40 hclk periods apart or less"
