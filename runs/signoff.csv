@@ -27,3 +27,17 @@ fkf-eco,setup_slack_ns,0.077844
 fkf-eco,synth_cells,48903
 fkf-eco,timed_endpoints,45389
 fkf-eco,wire_length_um,5.93166e+06
+fkf-metal,bench_cycles_per_block,26174
+fkf-metal,cell_area_um2,1.14481e+06
+fkf-metal,core_area_um2,3.20874e+06
+fkf-metal,die_area_um2,3.37078e+06
+fkf-metal,excepted_endpoints,1878
+fkf-metal,exceptions,14
+fkf-metal,hold_slack_ns,0.114525
+fkf-metal,max_delays_ns,47.52
+fkf-metal,period_ns,7.52
+fkf-metal,power_mw,64.0796
+fkf-metal,setup_slack_ns,0.077224
+fkf-metal,synth_cells,48642
+fkf-metal,timed_endpoints,45401
+fkf-metal,wire_length_um,5.93314e+06
