@@ -41,7 +41,11 @@ Run               Layout            Commit    Result
                                               the same build folder: SIGNOFF
                                               PASS with the same figures, 31 checks, the
                                               record check 16 of 16 within its tolerance
-``release-3``     ``metal-2``       (below)   ``make release`` on the release commit
+``release-3``     ``metal-2``       46973e8   ``make release`` on the release commit, in the
+                                              build folder of ``signoff-14``: SIGNOFF PASS with
+                                              the release bars, 31 checks, nothing pending, the
+                                              lock check not applicable outside the project's
+                                              folder
 ``drc-extra-11``  ``metal-2``       1f3e1e5   Sign-off's design rule check with the kit's extra
                                               rules: 862 rules, no marker, 5,412 s on six
                                               threads
@@ -116,5 +120,6 @@ the new RTL chose other gates; the layout's cells are those of 1.1.
   cycles (``u_ingress.product_part3[10]`` and ``[12]``) and says so;
   sign-off's ``equiv`` check and ``make metal-equivalence-synth`` prove
   the chain from the 1.2 RTL to the layout with every point proven.
-- CI on a clean clone of ed56b6b passed (25 steps, 35 minutes beside two
-  sign-off runs, over the 20 minutes that CI aims at).
+- CI on clean clones of ed56b6b and of the release commit 46973e8 passed
+  (25 steps, 35 and 25 minutes beside sign-off runs, over the 20 minutes
+  that CI aims at).

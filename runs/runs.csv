@@ -57,3 +57,4 @@ signoff-12,2026-12-23,75515ad,sign-off,0.08,0.00,0.115,0,0,,"make signoff --reco
 drc-extra-11,2026-12-23,1f3e1e5,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on metal-2: 862 rules, no marker, 5,412 s on six threads"
 signoff-13,2026-12-23,ed56b6b,sign-off,0.08,0.00,0.115,0,0,,"release 1.2 (metal-2), make signoff --record after the bench saw only the ports: SIGNOFF PASS, 31 checks, frozen with base_layers judged against the 1.1 DEF (0 added, removed, moved, resized; 41 nets rerouted); all 28 own steps pass"
 signoff-14,2026-12-23,b00eab1,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout of ed56b6b with a new build folder: DEFs of 1.0, 1.1 and 1.2 rebuilt as 29d0ce1a4f, 98ed1c4186 and 66272572ad, all own steps pass; its sign-off run failed only record (no committed row); after b00eab1 make signoff-command in that folder: SIGNOFF PASS, 31 checks, record 16 of 16"
+release-3,2026-12-23,46973e8,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release of fkf_metal.toml on the release 1.2 commit: SIGNOFF PASS, 31 checks, nothing pending"
