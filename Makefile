@@ -5,8 +5,11 @@
 LANES ?= 1
 BUILD := build
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
-                || cat rtl/files.f)
+# The sources of each release; the main flow below builds release 1.0 from
+# its written copy.
+include eco/sources.mk
+
+RTL_FILES = $(BASE_RTL_FILES)
 
 SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
 NETLIST   := $(SYNTH_DIR)/fkf.v
@@ -29,7 +32,7 @@ export LANES
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) constraints/fkf_func.sdc tools/synth.tcl
+$(NETLIST): $(BASE_DESIGN) constraints/fkf_func.sdc tools/synth.tcl
 	$(call synthesize,$(SYNTH_DIR),$(LANES))
 
 # Both sizes of the lane count, for the cell count of each.
@@ -765,6 +768,20 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 test-eco-layout: $(ECO_RESULTS)/6_final.gds
 	! $(MAKE) --no-print-directory eco-layout ECO_DEF_SHA1=0000000000000000000000000000000000000000
 	@echo "the 1.1 layout check rejects another sum"
+
+.PHONY: metal-layout test-metal-layout
+
+# The 1.2 layout as released: its DEF, rebuilt from this checkout, must
+# equal metal-2's byte for byte.
+METAL_DEF_SHA1 := 66272572add0db544dd85e060e6cdca3f2ebe283
+
+metal-layout: $(METAL_RESULTS)/6_final.gds
+	@echo "1.2 DEF $(METAL_RESULTS)/6_final.def: sha1 $$(sha1sum < $(METAL_RESULTS)/6_final.def | cut -c 1-40)"
+	test "$$(sha1sum < $(METAL_RESULTS)/6_final.def | cut -c 1-40)" = $(METAL_DEF_SHA1)
+
+test-metal-layout: $(METAL_RESULTS)/6_final.gds
+	! $(MAKE) --no-print-directory metal-layout METAL_DEF_SHA1=0000000000000000000000000000000000000000
+	@echo "the 1.2 layout check rejects another sum"
 
 signoff: $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	$(call signoff_steps,$(BUILD)/signoff/metal-steps,$(SIGNOFF_STEPS_METAL),$(METAL_SIGNOFF_VARS))

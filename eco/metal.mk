@@ -2,49 +2,13 @@
 # metal.mk: release 1.2 by metal-only ECO on the routed 1.1 layout
 # ==========================================================================
 
-# The 1.2 sources are the 1.1 copy with the patches of eco/1.2 applied on
-# top, and the 1.2 layout starts from the routed 1.1 database. Every target
-# of release 1.2 is named metal-*.
-METAL_DIR     := $(BUILD)/metal
-METAL_SRC     := $(METAL_DIR)/src
-METAL_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
-METAL_DESIGN  := $(METAL_DIR)/design.json
+# The 1.2 sources are a copy written by eco/sources.mk, and the 1.2 layout
+# starts from the routed 1.1 database. Every target of release 1.2 is named
+# metal-*.
 METAL_SYNTH   := $(METAL_DIR)/synth
 METAL_NETLIST := $(METAL_SYNTH)/fkf.v
 
-.PHONY: metal-source metal-synth metal-equivalence-synth sources
-
-# ==========================================================================
-# Sources of 1.2
-# ==========================================================================
-
-metal-source: $(METAL_DESIGN)
-
-$(METAL_DESIGN): $(ECO_DESIGN) $(METAL_PATCHES) eco/metal.mk scripts/eco_design.py
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_DIR)
-	cp -r $(ECO_SRC) $(METAL_SRC)
-	for patch in $(METAL_PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -d $(METAL_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(METAL_SRC) $@
-
-METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))' 2>/dev/null)
-
-# The RTL, model, testbench and test cases of each release as plain files,
-# one folder a release
-SOURCES := $(BUILD)/sources
-
-sources: $(ECO_DESIGN) $(METAL_DESIGN)
-	rm -rf $(SOURCES)
-	mkdir -p $(SOURCES)/1.0
-	cp -r $(ECO_COPIED) $(SOURCES)/1.0/
-	cp -r $(ECO_SRC) $(SOURCES)/1.1
-	cp -r $(METAL_SRC) $(SOURCES)/1.2
-	for release in 1.0 1.1 1.2; do \
-	    echo "$(SOURCES)/$$release: $$(find $(SOURCES)/$$release -type f | wc -l) files"; \
-	done
+.PHONY: metal-synth metal-equivalence-synth
 
 # ==========================================================================
 # Synthesis of 1.2

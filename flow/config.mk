@@ -16,7 +16,8 @@ export PLATFORM        = ihp-sg13g2
 
 LANES ?= 1
 
-export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# Release 1.0, from its copy that eco/sources.mk writes
+export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/build/base/src/rtl/*.sv))
 export VERILOG_TOP_PARAMS  = LANES $(LANES)
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/lanes$(LANES)/fkf.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/fkf_func.sdc

@@ -16,6 +16,8 @@ L1_LIMIT = 16384
 POWER_LSB_LOG2 = 19
 NO_UPPER_BOUND = 0xFFFF
 MASK64 = (1 << 64) - 1
+ID_VALUE = 0x464B0003
+BLOCK_DONE_BIT = 6
 
 
 # --------------------------------------------------------------------------
@@ -106,7 +108,8 @@ def twiddle64(m, inverse):
 class Counters:
     def __init__(self):
         self.xform_saturations = 0
-        self.output_saturations = 0
+        self.hop_saturations = 0
+        self.tail_saturations = 0
 
 
 def complex_product(point, twiddle):
@@ -290,6 +293,8 @@ class Result:
         self.tail = [[0] * HOP for _ in range(CHANNELS)]
         self.active = 0
         self.xform_saturations = 0
+        self.hop_saturations = 0
+        self.tail_saturations = 0
         self.output_saturations = 0
         self.exponents = {}
 
@@ -382,12 +387,12 @@ def run_block(window, state, config):
             if n < HOP:
                 value += state.tail[c][n]
             sample, clipped = saturate(value)
-            if clipped:
-                counters.output_saturations += 1
             if n < HOP:
                 result.hop[c][n] = sample
+                counters.hop_saturations += clipped
             else:
                 result.tail[c][n - HOP] = sample
+                counters.tail_saturations += clipped
 
     for s in range(SLOTS):
         if slots[s][0]:
@@ -395,7 +400,9 @@ def run_block(window, state, config):
             result.tags[s] = tags[s]
     result.active = sum(1 << s for s in range(SLOTS) if active[s] and slots[s][0])
     result.xform_saturations = counters.xform_saturations
-    result.output_saturations = counters.output_saturations
+    result.hop_saturations = counters.hop_saturations
+    result.tail_saturations = counters.tail_saturations
+    result.output_saturations = counters.hop_saturations + counters.tail_saturations
     result.exponents = {
         "time": time_exponents,
         "time_max": time_exponent,
@@ -482,3 +489,42 @@ def result_beats(result):
         for i in range(8):
             beats.append(pack(result.tail[c][4 * i:4 * i + 4]))
     return beats
+
+
+# --------------------------------------------------------------------------
+# Fabric registers
+# --------------------------------------------------------------------------
+
+class Fabric:
+    """BLOCK_COUNT as the fabric domain holds it, and STATUS.BLOCK_DONE."""
+
+    def __init__(self):
+        self.fabric_reset()
+
+    def fabric_reset(self):
+        self.block_count = 0
+        self.block_done = 0
+
+    def report(self, block_count, clear=False):
+        """A status report. With clear set, a W1C write of BLOCK_DONE meets
+        it in the same cycle, and the set wins."""
+        block_count &= 0xFFFF
+        step = (block_count ^ self.block_count) & 1
+        self.block_count = block_count
+        if step:
+            self.block_done = 1
+        elif clear:
+            self.block_done = 0
+
+    def write_status(self, value):
+        if (value >> BLOCK_DONE_BIT) & 1:
+            self.block_done = 0
+
+    def read(self, offset):
+        if offset == 0x000:
+            return ID_VALUE
+        if offset == 0x008:
+            return self.block_done << BLOCK_DONE_BIT
+        if offset == 0x00C:
+            return self.block_count
+        raise ValueError("offset 0x%03x is not modelled" % offset)

@@ -20,6 +20,14 @@ FLAG_TAIL_EARLY = 1 << 3
 FLAG_TAIL_LATE = 1 << 4
 FLAG_DISCARD = 1 << 5
 
+# Expected word: STATUS.BLOCK_DONE in each case that the testbench makes
+DONE_STEP = 10
+DONE_FABRIC_ONE = 11
+DONE_FABRIC_TWO = 12
+DONE_MEET = 13
+DONE_FABRIC_BEFORE = 14
+DONE_BURST = 15
+
 
 # --------------------------------------------------------------------------
 # Signals
@@ -57,6 +65,87 @@ def constant_window(value):
     return [[value] * model.SAMPLES for _ in range(model.CHANNELS)]
 
 
+def loud_tail(rng):
+    return model.State(tail=[[rng.choice([32767, -32768]) for _ in range(model.HOP)]
+                             for _ in range(model.CHANNELS)])
+
+
+# --------------------------------------------------------------------------
+# Output saturation
+# --------------------------------------------------------------------------
+
+def overshoot_window():
+    """Full-scale checkerboard with time samples 32 to 41 inverted.
+
+    With the Nyquist bin (32, 16) notched, output sample n of every channel
+    is (-1)^(n+c) (v(n) w(n) - N), where v is the sign pattern and N the
+    pattern's mean Nyquist content, about 0.21 of full scale. Samples 32 to
+    41 then reach w(n) + N > 1 and saturate, 320 new tail samples in all.
+    """
+    return [[32767 if ((t + c) % 2 == 0) != (32 <= t <= 41) else -32768
+             for t in range(model.SAMPLES)] for c in range(model.CHANNELS)]
+
+
+def nyquist_notch():
+    return model.Config(threshold=0, bins=[model.notch_register(32, 16)])
+
+
+def matched_tail(window, config, count):
+    """A tail that saturates the first count hop samples that are not 0 on
+    their own, with full scale of the output's sign, and 0 elsewhere."""
+    alone = model.run_block(window, model.State(), config)
+    tail = [[0] * model.HOP for _ in range(model.CHANNELS)]
+    for c in range(model.CHANNELS):
+        for n in range(model.HOP):
+            value = alone.hop[c][n]
+            if count and value:
+                tail[c][n] = 32767 if value > 0 else -32768
+                count -= 1
+    assert count == 0, "%d hop samples short" % count
+    return model.State(tail=tail)
+
+
+# --------------------------------------------------------------------------
+# Block done
+# --------------------------------------------------------------------------
+
+def fabric_after(reports, start=None, clear=False, meet=False, clear_last=False):
+    """The fabric registers after a W1C clear of BLOCK_DONE with BLOCK_COUNT
+    at start, or after hresetn when start is None, and the given reports.
+    With meet set, the clear comes in the cycle of the last report, and
+    with clear_last set, one more clear follows it."""
+    fabric = model.Fabric()
+    if start is not None:
+        fabric.report(start)
+        if clear:
+            fabric.write_status(1 << model.BLOCK_DONE_BIT)
+    for n, count in enumerate(reports):
+        fabric.report(count, clear=meet and n == len(reports) - 1)
+    if clear_last:
+        fabric.write_status(1 << model.BLOCK_DONE_BIT)
+    return fabric
+
+
+def expected_word(result, before, after):
+    """Event and count fields of the block, BLOCK_DONE in each case of the
+    testbench, BLOCK_COUNT going from before to after, and ID."""
+    word = (result.active
+            | ((1 if result.xform_saturations else 0) << 8)
+            | ((1 if result.output_saturations else 0) << 9)
+            | (result.output_saturations << 16))
+    cases = {
+        DONE_STEP: fabric_after([after], start=before, clear=True),
+        DONE_FABRIC_ONE: fabric_after([after]),
+        DONE_FABRIC_TWO: fabric_after([before, after]),
+        DONE_MEET: fabric_after([after], start=before, clear=True, meet=True),
+        DONE_FABRIC_BEFORE: fabric_after([before]),
+        DONE_BURST: fabric_after([after], start=before, clear=True, meet=True, clear_last=True),
+    }
+    for position, fabric in cases.items():
+        word |= fabric.block_done << position
+    return word | (model.Fabric().read(0x000) << 32)
+
+
 # --------------------------------------------------------------------------
 # Records
 # --------------------------------------------------------------------------
@@ -79,6 +168,7 @@ def run_case(blocks, quiet=False):
     states = {}
     records = []
     results = []
+    block_count = 0
     for block in blocks:
         state = block.tail_state or states.get(block.section, model.State())
         sent_tail = model.tail_beats(state)
@@ -100,9 +190,11 @@ def run_case(blocks, quiet=False):
             registers["NOTCH_THRESHOLD"],
         ]
         words += registers["NOTCH_BIN"]
-        words.append(result.active
-                     | ((1 if result.xform_saturations else 0) << 8)
-                     | ((1 if result.output_saturations else 0) << 9))
+        # A discarded block ends in a compute reset, whose first report
+        # brings BLOCK_COUNT back to 0.
+        before = block_count
+        block_count = 0 if block.flags & FLAG_DISCARD else (block_count + 1) & 0xFFFF
+        words.append(expected_word(result, before, block_count))
         sent_window = block.sent_window if block.sent_window is not None else block.window
         words += model.window_beats(sent_window)
         words += sent_tail
@@ -145,8 +237,11 @@ def case_workload(rng):
 def case_stalls(rng):
     config = model.Config(vel_lo=200, vel_hi=3000, smooth_shift=1, threshold=1 << 24,
                           bins=[model.notch_register(5, 2), model.notch_register(40, 30)])
-    return [Block(random_window(rng, -12000, 12000), config, flags=FLAG_COMMIT if b == 0 else 0)
-            for b in range(3)]
+    blocks = [Block(random_window(rng, -12000, 12000), config, flags=FLAG_COMMIT if b == 0 else 0)
+              for b in range(3)]
+    # Saturated sample pairs of the middle block wait on the stalls
+    blocks[1].tail_state = loud_tail(rng)
+    return blocks
 
 
 def case_extremes(rng):
@@ -158,9 +253,20 @@ def case_extremes(rng):
     blocks.append(Block(square, config, section=1))
     blocks.append(Block(constant_window(0), config, section=2))
     full = random_window(rng)
-    loud_tail = model.State(tail=[[rng.choice([32767, -32768]) for _ in range(model.HOP)]
-                                  for _ in range(model.CHANNELS)])
-    blocks.append(Block(full, config, section=3, tail_state=loud_tail))
+    loud = loud_tail(rng)
+    blocks.append(Block(full, config, section=3, tail_state=loud))
+
+    # The largest SAT_COUNT found, 1,024 hop and 320 new tail samples, then
+    # 1,023 hop samples alone, so that every count bit below 11 is read as
+    # 1 and as 0.
+    overshoot = overshoot_window()
+    notch = nyquist_notch()
+    blocks.append(Block(overshoot, notch, section=4, flags=FLAG_COMMIT,
+                        tail_state=matched_tail(overshoot, notch, 1024)))
+    fan = fan_config()
+    moderate = random_window(rng, -12000, 12000)
+    blocks.append(Block(moderate, fan, section=5, flags=FLAG_COMMIT,
+                        tail_state=matched_tail(moderate, fan, 1023)))
     return blocks
 
 
@@ -225,18 +331,21 @@ def case_commit(rng):
 def case_rstn(rng):
     signal = plane_waves(model.HOP * 4, [(7000, 0.09, 0.05, 0.0)], 600, rng)
     config = fan_config()
-    # After the second reset no commit is made, so the last block runs on
-    # the reset values of the configuration.
-    return [Block(window_at(signal, 0), config, flags=FLAG_COMMIT),
+    # The first block's loud tail leaves SAT_COUNT above 0 before the
+    # resets, and the third reset comes in the result of a block whose loud
+    # tail has saturated samples by then. After the second reset no commit
+    # is made, so the last two blocks run on the reset values.
+    return [Block(window_at(signal, 0), config, flags=FLAG_COMMIT, tail_state=loud_tail(rng)),
             Block(window_at(signal, 1), config, flags=FLAG_DISCARD),
             Block(window_at(signal, 1), config, flags=FLAG_DISCARD | FLAG_COMMIT),
+            Block(window_at(signal, 1), model.Config(), flags=FLAG_DISCARD, tail_state=loud_tail(rng)),
             Block(window_at(signal, 1), model.Config())]
 
 
 def case_hresetn(rng):
     signal = plane_waves(model.HOP * 3, [(7000, 0.09, 0.05, 0.0), bin_tone(9, 3, 3000)], 600, rng)
     config = fan_config(bins=[model.notch_register(9, 3)])
-    return [Block(window_at(signal, 0), config, flags=FLAG_COMMIT),
+    return [Block(window_at(signal, 0), config, flags=FLAG_COMMIT, tail_state=loud_tail(rng)),
             Block(window_at(signal, 1), config)]
 
 
@@ -259,15 +368,17 @@ def case_taildelay(rng):
 
 CASES = [
     ("workload", case_workload, "sustained workload with a fan and one notch"),
-    ("stalls", case_stalls, "random data for random stalls on every stream"),
-    ("extremes", case_extremes, "full-scale tone, square wave, zero block, full scale with a loud tail"),
+    ("stalls", case_stalls, "random data for random stalls on every stream, a loud tail in the middle block"),
+    ("extremes", case_extremes, "full-scale tone, square wave, zero block, full scale with a loud tail, "
+                                "largest saturation count, 1,023 hop saturations"),
     ("fan", case_fan, "fan with edge gain, then all eight notch slots with the fan open"),
     ("sections", case_sections, "two interleaved sections, one with a tone"),
     ("notchmove", case_notchmove, "notch slot moved to another bin"),
     ("ahb", case_ahb, "register traffic without commit across block starts"),
     ("commit", case_commit, "commits, the second while the first is taken"),
-    ("rstn", case_rstn, "compute reset in mid-window and in mid-block, then reset values"),
-    ("hresetn", case_hresetn, "fabric reset in mid-traffic"),
+    ("rstn", case_rstn, "saturating block, compute reset in mid-window, in mid-block and in a result, "
+                        "then reset values"),
+    ("hresetn", case_hresetn, "fabric reset in mid-traffic after a saturating block"),
     ("framing", case_framing, "early and late window and tail last"),
     ("taildelay", case_taildelay, "tail held behind the window stream, pass-through"),
 ]
@@ -280,7 +391,8 @@ def main():
     for name, builder, note in CASES:
         rng = random.Random(name)
         results = write_case(directory, name, builder(rng), note)
-        summary = ", ".join("active %02x sat %d/%d" % (r.active, r.xform_saturations, r.output_saturations)
+        summary = ", ".join("active %02x sat %d/%d+%d" % (r.active, r.xform_saturations, r.hop_saturations,
+                                                           r.tail_saturations)
                             for r in results)
         print("%-10s %d blocks: %s" % (name, len(results), summary))
 

@@ -70,6 +70,7 @@ module fkf #(
   logic         event_xform_sat;
   logic         event_output_sat;
   logic         block_done;
+  logic [11:0]  sat_count;
 
   // Port buffers
   logic         window_valid;
@@ -218,6 +219,7 @@ module fkf #(
     .event_xform_sat    (event_xform_sat),
     .event_output_sat   (event_output_sat),
     .block_done         (block_done),
+    .sat_count          (sat_count),
     .notch_power        (new_power),
     .notch_active       (notch_active)
   );
@@ -308,7 +310,8 @@ module fkf #(
     .sample_scale       (sample_scale),
     .block_done         (block_done),
     .event_tail_framing (event_tail_framing),
-    .event_output_sat   (event_output_sat)
+    .event_output_sat   (event_output_sat),
+    .sat_count          (sat_count)
   );
 
   // --------------------------------------------------------------------------

@@ -31,6 +31,7 @@ module fkf_control (
   input  logic         event_xform_sat,
   input  logic         event_output_sat,
   input  logic         block_done,
+  input  logic [11:0]  sat_count,
   input  logic [255:0] notch_power,
   input  logic [7:0]   notch_active
 );
@@ -52,7 +53,7 @@ module fkf_control (
   localparam logic [1:0]  GROUP_ACTIVE      = 2'd3;
 
   // Constants
-  localparam logic [31:0] ID_VALUE          = 32'h464B_0001;
+  localparam logic [31:0] ID_VALUE          = 32'h464B_0003;
   localparam logic [2:0]  SIZE_WORD         = 3'b010;
 
   // --------------------------------------------------------------------------
@@ -107,9 +108,15 @@ module fkf_control (
   logic [3:0]   status_sticky;
   logic [3:0]   status_sticky_next;
   logic [3:0]   status_clear;
+  logic         block_count_seen;
+  logic         block_step;
+  logic         block_done_clear;
+  logic         block_done_flag;
+  logic         block_done_next;
   logic         report_fresh;
   logic [3:0]   fabric_events;
   logic [15:0]  fabric_block_count;
+  logic [11:0]  fabric_sat_count;
   logic [255:0] fabric_notch_power;
   logic [7:0]   fabric_notch_active;
 
@@ -144,10 +151,12 @@ module fkf_control (
   logic [3:0]   event_accum;
   logic [3:0]   event_gathered;
   logic [15:0]  block_count;
+  logic [11:0]  last_sat_count;
   logic [255:0] last_notch_power;
   logic [7:0]   last_notch_active;
   logic [3:0]   report_events;
   logic [15:0]  report_block_count;
+  logic [11:0]  report_sat_count;
   logic [255:0] report_notch_power;
   logic [7:0]   report_notch_active;
 
@@ -171,7 +180,7 @@ module fkf_control (
   assign address_index = haddr[6:2];
 
   // Map decode
-  assign address_mapped = (haddr[11:7] == 5'd0) & ((address_index[4:3] != GROUP_ACTIVE) | (address_index[2:0] == 3'd0));
+  assign address_mapped = (haddr[11:7] == 5'd0) & ((address_index[4:3] != GROUP_ACTIVE) | (address_index[2:1] == 2'd0));
   assign address_read_only = (address_index == INDEX_ID) | (address_index == INDEX_BLOCK_COUNT) | (address_index[4:3] == GROUP_POWER) | (address_index[4:3] == GROUP_ACTIVE);
   assign transfer_error = (hsize != SIZE_WORD) | (haddr[1:0] != 2'b00) | ~address_mapped | (hwrite & address_read_only);
 
@@ -331,11 +340,13 @@ module fkf_control (
     if (!hresetn) begin
       fabric_events       <= 4'd0;
       fabric_block_count  <= 16'd0;
+      fabric_sat_count    <= 12'd0;
       fabric_notch_power  <= 256'd0;
       fabric_notch_active <= 8'd0;
     end else if (handshake_start) begin
       fabric_events       <= report_events;
       fabric_block_count  <= report_block_count;
+      fabric_sat_count    <= report_sat_count;
       fabric_notch_power  <= report_notch_power;
       fabric_notch_active <= report_notch_active;
     end
@@ -355,6 +366,23 @@ module fkf_control (
     end
   end
 
+  // Block done, set one cycle after a capture that steps BLOCK_COUNT. A
+  // status report moves the count by at most one between two captures, so
+  // a step always changes bit 0.
+  assign block_step = fabric_block_count[0] ^ block_count_seen;
+  assign block_done_clear = write_status & hwdata[6];
+  assign block_done_next = block_step | (block_done_flag & ~block_done_clear);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      block_count_seen <= 1'b0;
+      block_done_flag  <= 1'b0;
+    end else begin
+      block_count_seen <= fabric_block_count[0];
+      block_done_flag  <= block_done_next;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
@@ -365,7 +393,7 @@ module fkf_control (
     case (read_slot)
       3'd0: read_control = ID_VALUE;
       3'd1: read_control = {31'd0, commit_waiting};
-      3'd2: read_control = {26'd0, status_sticky_next, commit_waiting, ~compute_alive_seen};
+      3'd2: read_control = {25'd0, block_done_next, status_sticky_next, commit_waiting, ~compute_alive_seen};
       3'd3: read_control = {16'd0, fabric_block_count};
       3'd4: read_control = {16'd0, vel_lo_next};
       3'd5: read_control = {16'd0, vel_hi_next};
@@ -376,13 +404,13 @@ module fkf_control (
 
   assign read_bin = {notch_enable_next[read_slot], 18'd0, notch_k_next[5*read_slot +: 5], 2'd0, notch_f_next[6*read_slot +: 6]};
 
-  // Offsets past NOTCH_ACTIVE end in ERROR, so their data is free
+  // Offsets past SAT_COUNT end in ERROR, so their data is free
   always_comb begin
     case (address_index[4:3])
       GROUP_CONTROL: read_value = read_control;
       GROUP_BIN:     read_value = read_bin;
       GROUP_POWER:   read_value = fabric_notch_power[32*read_slot +: 32];
-      GROUP_ACTIVE:  read_value = {24'd0, fabric_notch_active};
+      GROUP_ACTIVE:  read_value = read_slot[0] ? {20'd0, fabric_sat_count} : {24'd0, fabric_notch_active};
     endcase
   end
 
@@ -519,10 +547,12 @@ module fkf_control (
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       block_count       <= 16'd0;
+      last_sat_count    <= 12'd0;
       last_notch_power  <= 256'd0;
       last_notch_active <= 8'd0;
     end else if (block_done) begin
       block_count       <= block_count + 16'd1;
+      last_sat_count    <= sat_count;
       last_notch_power  <= notch_power;
       last_notch_active <= notch_active;
     end
@@ -539,6 +569,7 @@ module fkf_control (
   always_ff @(posedge clk_report) begin
     report_events       <= event_gathered;
     report_block_count  <= block_count;
+    report_sat_count    <= last_sat_count;
     report_notch_power  <= last_notch_power;
     report_notch_active <= last_notch_active;
   end

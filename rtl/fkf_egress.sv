@@ -30,7 +30,8 @@ module fkf_egress (
   input  logic signed [4:0]  sample_scale,
   output logic               block_done,
   output logic               event_tail_framing,
-  output logic               event_output_sat
+  output logic               event_output_sat,
+  output logic [11:0]        sat_count
 );
 
   localparam int          HEADER_BEATS = 6;
@@ -93,6 +94,8 @@ module fkf_egress (
   logic signed [17:0]        sum_value [2];
   logic [15:0]               sum_sample [2];
   logic [1:0]                sum_clipped;
+  logic [1:0]                clipped_pair;
+  logic [11:0]               sat_running;
   logic                      half_clk;
   logic                      half_load;
   logic [31:0]               half_beat;
@@ -308,6 +311,22 @@ module fkf_egress (
     end
   end
 
+  // Saturated samples of the block on the output. The clipped flags of the
+  // last pair are still held when the last beat is taken, so sat_count adds
+  // them. No pair fires in that cycle, because the next block's header must
+  // go first, so clearing on block_done loses none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped_pair <= 2'b00;
+      sat_running  <= 12'd0;
+    end else begin
+      clipped_pair <= {2{sum_fire}} & sum_clipped;
+      sat_running  <= block_done ? 12'd0 : sat_count;
+    end
+  end
+
+  assign sat_count = sat_running + 12'(clipped_pair[0]) + 12'(clipped_pair[1]);
+
   // --------------------------------------------------------------------------
   // Result stream
   // --------------------------------------------------------------------------
@@ -393,6 +412,10 @@ module fkf_egress (
     if (rst_n & result_start) begin
       assert (!header_request)
         else $error("fkf_egress: result_start while a result header is waiting");
+    end
+    if (rst_n & block_done) begin
+      assert (!sum_fire)
+        else $error("fkf_egress: a sample pair fired as the last beat was taken");
     end
   end
 

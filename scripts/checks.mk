@@ -131,9 +131,9 @@ test-own-checks:
 	grep 'SCAN SHIFT FAIL: u_ib_a0 was enabled during shift' $(BAD_DIR)/scan_enable.txt
 
 	@echo "Four-state reset: skid buffer output valid without reset"
-	sed -f tests/cases/xcheck_no_valid_reset.sed rtl/fkf_skid.sv > $(BAD_DIR)/fkf_skid.sv
-	! cmp -s rtl/fkf_skid.sv $(BAD_DIR)/fkf_skid.sv
-	! { $(call xcheck,$(BAD_DIR)/xcheck,$(patsubst rtl/fkf_skid.sv,$(BAD_DIR)/fkf_skid.sv,$(RTL_FILES))); }
+	sed -f tests/cases/xcheck_no_valid_reset.sed $(BASE_SRC)/rtl/fkf_skid.sv > $(BAD_DIR)/fkf_skid.sv
+	! cmp -s $(BASE_SRC)/rtl/fkf_skid.sv $(BAD_DIR)/fkf_skid.sv
+	! { $(call xcheck,$(BAD_DIR)/xcheck,$(patsubst $(BASE_SRC)/rtl/fkf_skid.sv,$(BAD_DIR)/fkf_skid.sv,$(RTL_FILES))); }
 	grep -m 1 'res_valid is unknown' $(BAD_DIR)/xcheck/run.log
 
 	@echo "Clock report: limit below the highest arrival"

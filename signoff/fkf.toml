@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include = "signoff/fkf.limits.toml"
-design  = "design.json"
+design  = "build/base/design.json"
 
 [files]
 synth = "build/synth/lanes1/fkf.v"

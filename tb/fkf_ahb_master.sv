@@ -31,7 +31,7 @@ module fkf_ahb_master (
     localparam logic [1:0] NonSeq    = 2'b10;
     localparam logic [1:0] Seq       = 2'b11;
     localparam logic [2:0] Word      = 3'b010;
-    localparam int         MaxList   = 64;
+    localparam int         MaxList   = 128;
     localparam int         WaitLimit = 64;
 
     // A transfer with select low goes to another slave on the bus, which

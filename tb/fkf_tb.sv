@@ -59,12 +59,32 @@ module fkf_tb;
     localparam logic [11:0] BinAddr        = 12'h020;
     localparam logic [11:0] PowerAddr      = 12'h040;
     localparam logic [11:0] ActiveAddr     = 12'h060;
+    localparam logic [11:0] SatCountAddr   = 12'h064;
+    localparam logic [11:0] FirstUnmapped  = 12'h068;
 
-    localparam logic [31:0] IdValue        = 32'h464B_0001;
     localparam logic [31:0] BinMask        = 32'h8000_1F3F;
 
     localparam int StatusComputeReset = 0;
     localparam int StatusCommitPending = 1;
+    localparam int StatusBlockDone = 6;
+
+    // Model's BLOCK_DONE in the expected word, a bit for each case
+    localparam int DoneStep         = 10;
+    localparam int DoneFabricOne    = 11;
+    localparam int DoneFabricTwo    = 12;
+    localparam int DoneMeet         = 13;
+    localparam int DoneFabricBefore = 14;
+    localparam int DoneBurst        = 15;
+
+    // Two block ends must be more than CompletionGap hclk periods apart: a
+    // report follows the previous one within 32 cycles, and 8 more cover
+    // the crossing of the request and its capture. hresetn stays
+    // ResetClearance cycles from every block end, so that the first report
+    // after its release brings the count of the blocks completed before it.
+    localparam int CompletionGap  = 40;
+    localparam int ResetClearance = 64;
+    localparam int BurstCycles    = 80;
+    localparam int PlanSize       = 128;
 
     // ======================================================================
     // Ports
@@ -200,6 +220,8 @@ module fkf_tb;
     bit    run_hresetn;
     bit    run_tail_behind;
     bit    run_framing;
+    bit    run_count_poll;
+    bit    run_meet;
     int    stall_percent;
 
     task automatic fail(input string message);
@@ -223,6 +245,8 @@ module fkf_tb;
     // The fabric clock starts at an odd phase so that its edges drift
     // against clk through the run.
     initial begin
+        if ($value$plusargs("hclk_period_ns=%f", hclk_period))
+            $display("hclk period %0.3f ns", hclk_period);
         hclk = 1'b0;
         #(hclk_phase);
         forever #(hclk_period / 2.0) hclk = ~hclk;
@@ -251,6 +275,7 @@ module fkf_tb;
     bit          commits [MaxRecords];
     bit          discards[MaxRecords];
     logic [3:0]  events  [MaxRecords];
+    logic [31:0] model_id;
 
     function automatic logic [63:0] record_word(input int record, input int offset);
         return vectors[1 + record * RecordWords + offset];
@@ -268,6 +293,19 @@ module fkf_tb;
             3:       return record_word(record, LimitWord);
             default: return record_word(record, BinWord + index - 4) & BinMask;
         endcase
+    endfunction
+
+    function automatic logic record_done(input int record, input int field);
+        logic [63:0] outcome;
+        outcome = record_word(record, ExpectWord);
+        return outcome[field];
+    endfunction
+
+    // Saturated hop and new tail samples of a record's block, 0 to 2,048
+    function automatic logic [31:0] record_sat_count(input int record);
+        logic [63:0] outcome;
+        outcome = record_word(record, ExpectWord);
+        return {20'h0, outcome[27:16]};
     endfunction
 
     function automatic logic [11:0] config_addr(input int index);
@@ -297,6 +335,19 @@ module fkf_tb;
         while (r < records && discards[r]) r++;
         return r;
     endfunction
+
+    // The cases are read from the tree that holds this file, so that a
+    // patched copy of the sources reads its own when run from the root.
+    task automatic find_vectors();
+        string path;
+        int    cut;
+        if ($value$plusargs("vectors=%s", vector_file)) return;
+        path = `__FILE__;
+        cut  = path.len() - 12;
+        if (cut < 0 || path.substr(cut, path.len() - 1) != "tb/fkf_tb.sv")
+            fail($sformatf("cannot place tests/cases beside %s", path));
+        vector_file = {path.substr(0, cut - 1), "tests/cases/", test_name, ".mem"};
+    endtask
 
     task automatic load_vectors();
         logic [63:0] word;
@@ -336,6 +387,11 @@ module fkf_tb;
             outcome     = record_word(r, ExpectWord);
             events[r]   = {outcome[9:8], word[FlagTailEarly] | word[FlagTailLate],
                            word[FlagWinEarly] | word[FlagWinLate]};
+            if (outcome[27:16] > 2048 || outcome[9] != (outcome[27:16] != 0))
+                fail($sformatf("block %0d has a bad saturation count in 0x%016h", r, outcome));
+            if (r == 0) model_id = outcome[63:32];
+            if (outcome[63:32] !== model_id || outcome[31:28] !== 4'h0)
+                fail($sformatf("block %0d has a bad ID or BLOCK_DONE field in 0x%016h", r, outcome));
         end
         if (next_block(0) == records) fail("every block is discarded");
         $display("%s: %0d blocks from %s", test_name, records, vector_file);
@@ -363,9 +419,14 @@ module fkf_tb;
     int      blocks_completed     = 0;
     int      mismatches           = 0;
     longint  done_cycle [MaxRecords];
+    realtime done_time  [MaxRecords];
+    int      last_done_record     = -1;
+    realtime last_done_time       = 0;
+    realtime closest_gap          = 0;
     longint  last_progress        = 0;
     bit      running              = 0;
     realtime hresetn_release_time = 0;
+    realtime rst_n_release_time   = 0;
 
     // ======================================================================
     // Protocol monitors
@@ -405,6 +466,30 @@ module fkf_tb;
             fail("hreadyout low or hresp high while hresetn is asserted");
         if (running && hresetn && $isunknown({hreadyout, hresp}))
             fail("hreadyout or hresp unknown");
+    end
+
+    // ======================================================================
+    // BLOCK_DONE clears
+    // ======================================================================
+
+    bit          status_write_phase = 0;
+    bit          reset_since_clear  = 0;
+    logic [15:0] fabric_reset_count = '0;
+    int          done_clears        = 0;
+
+    // A W1C write of BLOCK_DONE, seen in its data phase
+    always @(posedge hclk) begin
+        if (!hresetn) begin
+            status_write_phase = 0;
+            reset_since_clear  = 1;
+        end else begin
+            if (status_write_phase && hreadyout === 1'b1 && hwdata[StatusBlockDone] === 1'b1) begin
+                done_clears++;
+                reset_since_clear = 0;
+            end
+            status_write_phase = hready === 1'b1 && hsel && htrans[1] && hwrite && hsize == 3'b010
+                                 && haddr == StatusAddr;
+        end
     end
 
     // ======================================================================
@@ -460,12 +545,26 @@ module fkf_tb;
         if (result_beat == HeaderBeats - 1) result_header[record] = 1'b1;
         if (result_beat == ResultBeats - 1) begin
             if (mismatches > 0) fail($sformatf("block %0d result mismatches", record));
+
+            // Block end spacing
+            if (last_done_record >= 0) begin
+                if ($realtime - last_done_time <= CompletionGap * hclk_period)
+                    fail($sformatf("block %0d completed %0.1f hclk periods after block %0d, more than %0d required",
+                                   record, ($realtime - last_done_time) / hclk_period, last_done_record,
+                                   CompletionGap));
+                if (closest_gap == 0 || $realtime - last_done_time < closest_gap)
+                    closest_gap = $realtime - last_done_time;
+            end
+            last_done_record = record;
+            last_done_time   = $realtime;
+
             done_cycle[record] = cycle;
+            done_time[record]  = $realtime;
             blocks_since_reset++;
             blocks_completed++;
             result_done[record] = 1'b1;
-            $display("block %0d (section %0d) done at cycle %0d", record,
-                     flags[record][63:48], cycle);
+            $display("block %0d (section %0d) done at cycle %0d, SAT_COUNT %0d expected", record,
+                     flags[record][63:48], cycle, record_sat_count(record));
             result_record = next_block(record + 1);
             result_beat   = 0;
         end else begin
@@ -501,17 +600,17 @@ module fkf_tb;
     // ======================================================================
 
     // Expected outcome of each listed transfer, by list index
-    bit          plan_error [64];
-    bit          plan_check [64];
-    bit          plan_nowait[64];
-    logic [31:0] plan_value [64];
-    logic [31:0] plan_mask  [64];
+    bit          plan_error [PlanSize];
+    bit          plan_check [PlanSize];
+    bit          plan_nowait[PlanSize];
+    logic [31:0] plan_value [PlanSize];
+    logic [31:0] plan_mask  [PlanSize];
 
     logic [31:0] fabric_config [12];
 
     task automatic plan_clear();
         u_ahb.clear();
-        for (int i = 0; i < 64; i++) begin
+        for (int i = 0; i < PlanSize; i++) begin
             plan_error[i]  = 0;
             plan_check[i]  = 0;
             plan_nowait[i] = 0;
@@ -673,6 +772,7 @@ module fkf_tb;
     // ======================================================================
 
     logic [3:0] seen_early [MaxRecords] = '{default: '0};
+    bit         burst_run  [MaxRecords] = '{default: 0};
     logic [3:0] carried_events          = '0;
     int         relax_below             = 0;
 
@@ -688,10 +788,30 @@ module fkf_tb;
         return mask & 4'b0111;
     endfunction
 
+    // BLOCK_DONE as the model gives it for the count of a record's block.
+    // After a hresetn release with no clear since, the count at the release
+    // tells whether the new count came alone or after the old one.
+    task automatic expected_done(input int record, input string name, output logic value);
+        logic [15:0] count;
+        count = 16'(blocks_since_reset % 65536);
+        if (!reset_since_clear)
+            value = record_done(record, burst_run[record] ? DoneBurst : DoneStep);
+        else if (fabric_reset_count == count)
+            value = record_done(record, DoneFabricOne);
+        else if (fabric_reset_count == count - 16'd1)
+            value = record_done(record, DoneFabricTwo);
+        else
+            fail($sformatf("%s: hresetn rose at BLOCK_COUNT %0d, BLOCK_COUNT is %0d", name,
+                           fabric_reset_count, count));
+    endtask
+
     // The sticky bits are read once per block, 40 hclk cycles after its
     // last result beat. Early events of later blocks are allowed but not
-    // required.
+    // required. BLOCK_DONE is then left by a write of 0 and cleared by a
+    // write of 1.
     task automatic check_block_registers(input int record);
+        logic        done;
+        int          completed;
         logic [63:0] header;
         logic [31:0] status;
         logic [3:0]  sticky;
@@ -707,17 +827,25 @@ module fkf_tb;
         end
         plan_read(ActiveAddr, 32'(record_word(record, ExpectWord) & 64'hFF), 32'hFFFF_FFFF);
         plan_read(BlockCountAddr, 32'(blocks_since_reset % 65536), 32'hFFFF_FFFF);
+        plan_read(SatCountAddr, record_sat_count(record), 32'hFFFF_FFFF);
         u_ahb.push_read(StatusAddr);
         base = u_ahb.list_count - 1;
+        plan_error_transfer(1'b1, 3'b010, SatCountAddr, ~record_sat_count(record));
+        plan_read(SatCountAddr, record_sat_count(record), 32'hFFFF_FFFF);
+        plan_read(BlockCountAddr, 32'(blocks_since_reset % 65536), 32'hFFFF_FFFF);
+        plan_read(IdAddr, 32'(record_word(record, ExpectWord) >> 32), 32'hFFFF_FFFF);
         plan_run($sformatf("registers after block %0d", record));
 
+        expected_done(record, $sformatf("BLOCK_DONE after block %0d", record), done);
         status   = u_ahb.read_data[base];
         sticky   = status[5:2];
         upcoming = later_events(record);
         required = (record < relax_below) ? 4'b0 : events[record] & ~seen_early[record];
         allowed  = events[record] | upcoming | carried_events;
-        if (status[31:6] !== 0 || status[StatusComputeReset] !== 1'b0)
+        if (status[31:7] !== 0 || status[StatusComputeReset] !== 1'b0)
             fail($sformatf("STATUS 0x%08h after block %0d", status, record));
+        if (status[StatusBlockDone] !== done)
+            fail($sformatf("STATUS 0x%08h after block %0d, BLOCK_DONE %0d expected", status, record, done));
         if ((required & ~sticky) != 0)
             fail($sformatf("STATUS 0x%08h after block %0d misses event bits 0x%0h", status,
                            record, {required & ~sticky, 2'b00}));
@@ -728,21 +856,27 @@ module fkf_tb;
             seen_early[r] |= sticky & events[r];
         carried_events = '0;
 
-        if (sticky != 0) begin
-            plan_clear();
-            plan_write(StatusAddr, {26'h0, sticky, 2'b00});
-            plan_read_next(StatusAddr, 32'h0, 32'h0);
-            base = u_ahb.list_count - 1;
-            plan_run("STATUS clear");
-            if ((u_ahb.read_data[base][5:2] & sticky & ~upcoming) != 0)
-                fail($sformatf("STATUS 0x%08h in the cycle after clearing 0x%0h",
-                               u_ahb.read_data[base], {sticky, 2'b00}));
-        end
+        completed = blocks_completed;
+        plan_clear();
+        plan_write(StatusAddr, 32'h0);
+        plan_read_next(StatusAddr, 32'(done) << StatusBlockDone, 32'h0000_0040);
+        plan_write(StatusAddr, {25'h0, 1'b1, sticky, 2'b00});
+        plan_read_next(StatusAddr, 32'h0, 32'h0);
+        base = u_ahb.list_count - 1;
+        plan_run("STATUS clear");
+        if ((u_ahb.read_data[base][5:2] & sticky & ~upcoming) != 0)
+            fail($sformatf("STATUS 0x%08h in the cycle after clearing 0x%0h",
+                           u_ahb.read_data[base], {1'b1, sticky, 2'b00}));
+        if (blocks_completed != completed)
+            fail($sformatf("a block completed in the register check of block %0d", record));
+        if (u_ahb.read_data[base][StatusBlockDone] !== 1'b0)
+            fail($sformatf("STATUS 0x%08h in the cycle after clearing BLOCK_DONE", u_ahb.read_data[base]));
     endtask
 
     task automatic check_process();
         for (int r = next_block(0); r < records; r = next_block(r + 1)) begin
             wait (result_done[r]);
+            if (run_meet) wait (burst_run[r]);
             repeat (40) @(posedge hclk);
             #(skew);
             u_ahb.lock();
@@ -761,6 +895,146 @@ module fkf_tb;
         for (int r = 0; r <= record; r++) if (!discards[r]) count++;
         return count;
     endfunction
+
+    // ======================================================================
+    // Count pairing
+    // ======================================================================
+
+    // In the extremes run BLOCK_COUNT, SAT_COUNT and BLOCK_COUNT are read
+    // in three consecutive cycles, over and over, from 16 result beats
+    // before the end of each block until 40 cycles after it. Wherever both
+    // BLOCK_COUNT reads agree, SAT_COUNT must be the count of that block,
+    // and the old pair and then the new one must each be seen.
+    task automatic poll_counts(input int record);
+        logic [31:0] blocks_before;
+        logic [31:0] count;
+        logic [31:0] blocks_after;
+        logic [31:0] old_count;
+        int          old_blocks;
+        int          first;
+        int          previous;
+        int          old_pairs;
+        int          new_pairs;
+
+        old_blocks = completed_through(record) - 1;
+        previous   = -1;
+        for (int r = 0; r < record; r++) if (!discards[r]) previous = r;
+        old_count  = (previous < 0) ? 32'h0 : record_sat_count(previous);
+        old_pairs  = 0;
+        new_pairs  = 0;
+
+        while (!(result_done[record] && $realtime - done_time[record] > 40 * hclk_period)) begin
+            plan_clear();
+            plan_read(BlockCountAddr, 32'h0, 32'h0);
+            first = u_ahb.list_count - 1;
+            plan_read_next(SatCountAddr, 32'h0, 32'h0);
+            plan_read_next(BlockCountAddr, 32'h0, 32'h0);
+            plan_run($sformatf("count pairing of block %0d", record));
+            blocks_before = u_ahb.read_data[first];
+            count         = u_ahb.read_data[first + 1];
+            blocks_after  = u_ahb.read_data[first + 2];
+            if (blocks_before != blocks_after) continue;
+            if (blocks_before == 32'(old_blocks)) begin
+                if (count !== old_count)
+                    fail($sformatf("SAT_COUNT %0d with BLOCK_COUNT %0d before block %0d, expected %0d",
+                                   count, blocks_before, record, old_count));
+                if (new_pairs > 0)
+                    fail($sformatf("BLOCK_COUNT went back to %0d after block %0d", blocks_before, record));
+                old_pairs++;
+            end else if (blocks_before == 32'(old_blocks + 1)) begin
+                if (count !== record_sat_count(record))
+                    fail($sformatf("SAT_COUNT %0d with BLOCK_COUNT %0d after block %0d, expected %0d",
+                                   count, blocks_before, record, record_sat_count(record)));
+                new_pairs++;
+            end else begin
+                fail($sformatf("BLOCK_COUNT %0d around block %0d, expected %0d or %0d", blocks_before,
+                               record, old_blocks, old_blocks + 1));
+            end
+        end
+        if (old_pairs == 0 || new_pairs == 0)
+            fail($sformatf("count pairing of block %0d saw the old pair %0d times and the new pair %0d times",
+                           record, old_pairs, new_pairs));
+        $display("block %0d count pairing: %0d old and %0d new pairs, SAT_COUNT %0d", record, old_pairs,
+                 new_pairs, record_sat_count(record));
+    endtask
+
+    task automatic count_poll_process();
+        if (!run_count_poll) return;
+        for (int r = next_block(0); r < records; r = next_block(r + 1)) begin
+            wait (result_record > r || (result_record == r && result_beat >= ResultBeats - 16));
+            if (result_done[r]) fail($sformatf("count pairing of block %0d started too late", r));
+            align_hclk();
+            u_ahb.lock();
+            poll_counts(r);
+            u_ahb.unlock();
+        end
+    endtask
+
+    // ======================================================================
+    // Clear meets set
+    // ======================================================================
+
+    int bursts_run  = 0;
+    int burst_meets = 0;
+
+    // In the ahb and stalls runs each block end is followed by a burst that
+    // alternates a W1C write of BLOCK_DONE with a read of STATUS, from the
+    // last result beat for BurstCycles hclk cycles. The address phase of
+    // each read is the data phase of the write before it, so every read
+    // sees a clear in its own cycle and returns 1 only where the report
+    // sets BLOCK_DONE in that cycle. Every other burst, the first one
+    // included, starts one cycle later, so that a report in either parity
+    // of cycle can meet a clear. The parity of the report cycle cannot be
+    // seen at the ports, so a burst meets the set or not by the clock phases
+    // of its run, and a run needs at least one meet.
+    task automatic burst_block_done(input int record);
+        logic [31:0] status;
+        int          first;
+        int          phase;
+        int          ones;
+
+        phase = (bursts_run + 1) % 2;
+        plan_clear();
+        if (phase == 1) plan_quiet(2'b00, 1'b0, StatusAddr, 32'h0);
+        first = u_ahb.list_count;
+        for (int pair = 0; pair < BurstCycles / 2; pair++) begin
+            u_ahb.push(1'b1, 2'b10, 1'b1, 3'b010, StatusAddr, 32'h0000_0040, 0);
+            plan_read_next(StatusAddr, 32'h0, 32'h0);
+        end
+        plan_run($sformatf("BLOCK_DONE burst after block %0d", record));
+        bursts_run++;
+
+        ones = 0;
+        for (int i = first + 1; i < u_ahb.list_count; i += 2) begin
+            status = u_ahb.read_data[i];
+            if ($isunknown(status) || status[31:7] !== 0 || status[StatusComputeReset] !== 1'b0)
+                fail($sformatf("STATUS 0x%08h in the BLOCK_DONE burst after block %0d", status, record));
+            if (status[StatusBlockDone]) begin
+                ones++;
+                if (!record_done(record, DoneMeet))
+                    fail($sformatf("STATUS 0x%08h when a clear met the report of block %0d", status, record));
+            end
+        end
+        if (ones > 1)
+            fail($sformatf("BLOCK_DONE read 1 %0d times in the burst after block %0d", ones, record));
+        if (ones == 1) burst_meets++;
+        $display("block %0d: BLOCK_DONE burst in phase %0d, %0d reads of 1", record, phase, ones);
+    endtask
+
+    task automatic meet_process();
+        if (!run_meet) return;
+        for (int r = next_block(0); r < records; r = next_block(r + 1)) begin
+            wait (result_record > r || (result_record == r && result_beat >= ResultBeats - 16));
+            align_hclk();
+            u_ahb.lock();
+            if (result_done[r]) fail($sformatf("BLOCK_DONE burst of block %0d started too late", r));
+            wait (result_done[r]);
+            align_hclk();
+            burst_block_done(r);
+            burst_run[r] = 1;
+            u_ahb.unlock();
+        end
+    endtask
 
     // ======================================================================
     // Streams
@@ -949,9 +1223,10 @@ module fkf_tb;
 
     int discards_run = 0;
 
-    // A discarded block is reset either in mid-window, in the middle of a
-    // window beat handover just after a COMMIT write, or in its forward
-    // time pass. Every earlier block has been checked before it starts.
+    // A discarded block is reset in the middle of a window beat handover
+    // just after a COMMIT write, in its forward time pass, or in its result
+    // stream after 200 beats. Every earlier block has been checked before
+    // it starts.
     task automatic run_discard(input int record);
         int          kind;
         int          cut_beat;
@@ -959,8 +1234,9 @@ module fkf_tb;
         logic [31:0] values [12];
         bit          window_aborted;
         bit          tail_aborted;
+        logic        done;
 
-        kind = discards_run % 2;
+        kind = discards_run % 3;
         discards_run++;
         for (int r = 0; r < record; r++)
             if (!discards[r]) begin
@@ -971,7 +1247,11 @@ module fkf_tb;
         align_clk();
         cut_beat = 96 + $urandom_range(256);
         if (kind == 0) $display("compute reset in block %0d, on a window beat after COMMIT", record);
-        else $display("compute reset in block %0d, in the forward time pass", record);
+        else if (kind == 1) $display("compute reset in block %0d, in the forward time pass", record);
+        else $display("compute reset in block %0d, in its result stream", record);
+
+        // Its result beats are checked against its own record until the reset
+        if (kind == 2) result_record = record;
 
         fork
             begin
@@ -1004,14 +1284,26 @@ module fkf_tb;
                     end
                     do align_clk(); while (!(win_valid && win_ready));
                     #(clk_period * 0.47);
-                end else begin
+                end else if (kind == 1) begin
                     wait (window_done[record]);
                     repeat (3000) @(posedge clk);
                     #(clk_period * 0.61);
+                end else begin
+                    wait (result_record == record && result_beat >= 200);
+                    #(clk_period * 0.53);
                 end
+                if (last_done_record >= 0 && $realtime - last_done_time < ResetClearance * hclk_period)
+                    fail($sformatf("rst_n %0.1f hclk periods after the end of block %0d, %0d required",
+                                   ($realtime - last_done_time) / hclk_period, last_done_record,
+                                   ResetClearance));
                 rst_n = 1'b0;
             end
         join
+
+        if (kind == 2) begin
+            result_record = next_block(record + 1);
+            result_beat   = 0;
+        end
 
         if (kind != 0) begin
             align_hclk();
@@ -1027,8 +1319,13 @@ module fkf_tb;
         carried_events |= events[record];
         #(clk_period * 0.37);
         rst_n = 1'b1;
+        rst_n_release_time   = $realtime;
         discard_done[record] = 1'b1;
         commit_done[record]  = 1'b1;
+
+        // Read here, since record read in the branch below stops the
+        // simulator on the waits of the fork above
+        done = record_done(record, DoneStep);
 
         fork
             begin
@@ -1038,6 +1335,17 @@ module fkf_tb;
                     fail($sformatf("VEL_LO 0x%08h after compute reset", value));
                 await_compute_report("compute reset release");
                 await_commit_taken("commit across compute reset");
+                while ($realtime - rst_n_release_time < 40 * hclk_period) align_hclk();
+                plan_clear();
+                for (int slot = 0; slot < 8; slot++)
+                    plan_read(PowerAddr + 12'(4 * slot), 32'h0, 32'hFFFF_FFFF);
+                plan_read(ActiveAddr, 32'h0, 32'hFFFF_FFFF);
+                plan_read(BlockCountAddr, 32'h0, 32'hFFFF_FFFF);
+                plan_read(SatCountAddr, 32'h0, 32'hFFFF_FFFF);
+                plan_read(StatusAddr, 32'(done) << StatusBlockDone, 32'h0000_0040);
+                plan_write(StatusAddr, 32'h0000_0040);
+                plan_read_next(StatusAddr, 32'h0, 32'h0000_0040);
+                plan_run("result registers after compute reset");
                 u_ahb.unlock();
             end
         join_none
@@ -1049,13 +1357,38 @@ module fkf_tb;
 
     int pulses_run = 0;
 
-    task automatic hresetn_pulse(input bit in_transfer);
+    // Waits until the last block end lies ResetClearance hclk cycles back
+    // and the next one, at one result beat a clk cycle, at least
+    // ResetClearance cycles past a pulse of the given length
+    task automatic await_clearance(input int span);
+        realtime next_end;
+        for (int cycles = 0; cycles < 100000; cycles++) begin
+            next_end = $realtime + (ResultBeats - result_beat) * clk_period;
+            if ((last_done_record < 0 || $realtime - last_done_time >= ResetClearance * hclk_period)
+                    && next_end - $realtime > (ResetClearance + span) * hclk_period)
+                return;
+            align_hclk();
+        end
+        fail("no room for hresetn between block ends in 100,000 hclk cycles");
+    endtask
+
+    // Kind 0 asserts hresetn between transfers, kind 1 cuts a list of
+    // reads, and kind 2 holds it over more than one report interval after
+    // the end of the given block.
+    task automatic hresetn_pulse(input int kind, input int record);
         logic [31:0] value;
+        logic [31:0] count_now;
+        logic [31:0] blocks_now;
+        realtime     asserted;
+        int          completed;
         int          newest;
         int          last_block;
+        logic        done;
 
         u_ahb.lock();
-        if (in_transfer) begin
+        await_clearance(kind == 2 ? 50 : 16);
+        completed = blocks_completed;
+        if (kind == 1) begin
             fork
                 begin
                     u_ahb.clear();
@@ -1073,19 +1406,27 @@ module fkf_tb;
             #(hclk_period * ($urandom_range(90, 10) / 100.0));
             hresetn = 1'b0;
         end
+        asserted = $realtime;
 
         newest = 0;
         for (int r = 0; r < records; r++) if (window_started[r]) newest = r;
         relax_below = newest + 1;
-        repeat ($urandom_range(6, 2)) @(posedge hclk);
+        if (kind == 2) repeat (48) @(posedge hclk);
+        else repeat ($urandom_range(6, 2)) @(posedge hclk);
         #(skew);
         hresetn = 1'b1;
         hresetn_release_time = $realtime;
+        fabric_reset_count   = 16'(blocks_since_reset % 65536);
         pulses_run++;
 
-        // First cycle after the release
+        // First cycle after the release. SAT_COUNT and BLOCK_COUNT read
+        // their reset values until the next report.
+        last_block = -1;
+        for (int r = 0; r < records; r++) if (result_done[r]) last_block = r;
+        count_now  = (last_block < 0 || blocks_since_reset == 0) ? 32'h0 : record_sat_count(last_block);
+        blocks_now = 32'(blocks_since_reset % 65536);
         plan_clear();
-        if (in_transfer) begin
+        if (kind == 1) begin
             plan_read(StatusAddr, 32'h1, 32'hFFFF_FFFF);
             plan_write(ThresholdAddr, 32'h0BAD_F00D);
             plan_read(ThresholdAddr, 32'h0BAD_F00D, 32'hFFFF_FFFF);
@@ -1093,22 +1434,33 @@ module fkf_tb;
             plan_write(VelLoAddr, 32'h0000_1357);
             plan_read(VelLoAddr, 32'h0000_1357, 32'hFFFF_FFFF);
         end
+        plan_read_next(SatCountAddr, 32'h0, 32'h0);
+        plan_read_next(BlockCountAddr, 32'h0, 32'h0);
         plan_run("first transfers after hresetn");
+        value = u_ahb.read_data[u_ahb.list_count - 2];
+        if (value !== 32'h0 && value !== count_now)
+            fail($sformatf("SAT_COUNT 0x%08h just after hresetn, expected 0 or 0x%08h", value, count_now));
+        value = u_ahb.read_data[u_ahb.list_count - 1];
+        if (value !== 32'h0 && value !== blocks_now)
+            fail($sformatf("BLOCK_COUNT 0x%08h just after hresetn, expected 0 or 0x%08h", value, blocks_now));
 
         for (int i = 0; i < 12; i++) fabric_config[i] = config_reset(i);
-        if (in_transfer) fabric_config[3] = 32'h0BAD_F00D;
+        if (kind == 1) fabric_config[3] = 32'h0BAD_F00D;
         else fabric_config[0] = 32'h0000_1357;
         plan_clear();
-        plan_read(IdAddr, IdValue, 32'hFFFF_FFFF);
+        plan_read(IdAddr, model_id, 32'hFFFF_FFFF);
         plan_read(CommitAddr, 32'h0, 32'hFFFF_FFFF);
-        plan_read(StatusAddr, 32'h0, 32'hFFFF_FFC2);
+        plan_read(StatusAddr, 32'h0, 32'hFFFF_FF82);
         plan_run("registers after hresetn");
         check_config();
 
-        // The result registers follow the compute domain again
-        while ($realtime - hresetn_release_time < 40 * hclk_period) align_hclk();
-        last_block = -1;
-        for (int r = 0; r < records; r++) if (result_done[r]) last_block = r;
+        // The result registers follow the compute domain again. No block
+        // may have ended within ResetClearance cycles of the pulse.
+        while ($realtime - hresetn_release_time < ResetClearance * hclk_period) align_hclk();
+        if (blocks_completed != completed
+                || (last_done_record >= 0 && asserted - last_done_time < ResetClearance * hclk_period))
+            fail($sformatf("block %0d ended %0.1f hclk periods from a hresetn pulse, %0d required",
+                           last_done_record, (last_done_time - asserted) / hclk_period, ResetClearance));
         plan_clear();
         for (int slot = 0; slot < 8; slot++)
             plan_read(PowerAddr + 12'(4 * slot), (last_block < 0 || blocks_since_reset == 0) ? 32'h0
@@ -1117,7 +1469,11 @@ module fkf_tb;
         plan_read(ActiveAddr, (last_block < 0 || blocks_since_reset == 0) ? 32'h0
                   : 32'(record_word(last_block, ExpectWord) & 64'hFF), 32'hFFFF_FFFF);
         plan_read(BlockCountAddr, 32'(blocks_since_reset % 65536), 32'hFFFF_FFFF);
-        plan_read(StatusAddr, 32'h0, 32'h0000_0003);
+        plan_read(SatCountAddr, (last_block < 0 || blocks_since_reset == 0) ? 32'h0
+                  : record_sat_count(last_block), 32'hFFFF_FFFF);
+        if (last_block >= 0) expected_done(last_block, "BLOCK_DONE after hresetn", done);
+        else done = record_done(next_block(0), DoneFabricBefore);
+        plan_read(StatusAddr, 32'(done) << StatusBlockDone, 32'h0000_0043);
         plan_run("result registers after hresetn");
         u_ahb.unlock();
     endtask
@@ -1127,10 +1483,13 @@ module fkf_tb;
         for (int r = next_block(0); r < records; r = next_block(r + 1)) begin
             wait ((window_record == r && window_beat >= 200) || window_record > r || window_done[r]);
             align_hclk();
-            hresetn_pulse(0);
+            hresetn_pulse(0, r);
             wait (result_record > r || (result_record == r && result_beat >= 300));
             align_hclk();
-            hresetn_pulse(1);
+            hresetn_pulse(1, r);
+            wait (result_done[r]);
+            align_hclk();
+            hresetn_pulse(2, r);
         end
     endtask
 
@@ -1143,13 +1502,14 @@ module fkf_tb;
 
         // Reset values
         plan_clear();
-        plan_read(IdAddr, IdValue, 32'hFFFF_FFFF);
+        plan_read(IdAddr, model_id, 32'hFFFF_FFFF);
         plan_read(CommitAddr, 32'h0, 32'hFFFF_FFFF);
         plan_read(StatusAddr, 32'h0, 32'hFFFF_FFFF);
         plan_read(BlockCountAddr, 32'h0, 32'hFFFF_FFFF);
         for (int i = 0; i < 12; i++) plan_read(config_addr(i), config_reset(i), 32'hFFFF_FFFF);
         for (int slot = 0; slot < 8; slot++) plan_read(PowerAddr + 12'(4 * slot), 32'h0, 32'hFFFF_FFFF);
         plan_read(ActiveAddr, 32'h0, 32'hFFFF_FFFF);
+        plan_read(SatCountAddr, 32'h0, 32'hFFFF_FFFF);
         plan_run("reset values");
 
         // Write then read in the next cycle, unused bits read 0
@@ -1178,12 +1538,17 @@ module fkf_tb;
         plan_error_transfer(1'b1, 3'b100, ThresholdAddr, 32'h0000_3333);
         plan_error_transfer(1'b0, 3'b000, IdAddr, 32'h0);
         plan_read(ThresholdAddr, fabric_config[3], 32'hFFFF_FFFF);
+        plan_error_transfer(1'b0, 3'b000, SatCountAddr, 32'h0);
+        plan_error_transfer(1'b0, 3'b001, SatCountAddr, 32'h0);
+        plan_error_transfer(1'b1, 3'b000, SatCountAddr, 32'h0000_00FF);
+        plan_read(SatCountAddr, 32'h0, 32'hFFFF_FFFF);
         plan_run("bad size");
 
         plan_clear();
         for (int offset = 1; offset < 4; offset++) begin
             plan_error_transfer(1'b1, 3'b010, VelLoAddr + 12'(offset), 32'h0000_4444);
             plan_error_transfer(1'b0, 3'b010, IdAddr + 12'(offset), 32'h0);
+            plan_error_transfer(1'b0, 3'b010, SatCountAddr + 12'(offset), 32'h0);
         end
         plan_error_transfer(1'b1, 3'b010, CommitAddr + 12'd2, 32'h1);
         plan_read(VelLoAddr, fabric_config[0], 32'hFFFF_FFFF);
@@ -1191,8 +1556,9 @@ module fkf_tb;
         plan_run("unaligned");
 
         plan_clear();
-        plan_error_transfer(1'b0, 3'b010, 12'h064, 32'h0);
-        plan_error_transfer(1'b1, 3'b010, 12'h064, 32'h5555_5555);
+        plan_error_transfer(1'b0, 3'b010, FirstUnmapped, 32'h0);
+        plan_error_transfer(1'b1, 3'b010, FirstUnmapped, 32'h5555_5555);
+        plan_error_transfer(1'b0, 3'b010, FirstUnmapped + 12'h004, 32'h0);
         plan_error_transfer(1'b0, 3'b010, 12'h080, 32'h0);
         plan_error_transfer(1'b0, 3'b010, 12'h100, 32'h0);
         plan_error_transfer(1'b1, 3'b010, 12'h810, 32'h6666_6666);
@@ -1206,10 +1572,14 @@ module fkf_tb;
         for (int slot = 0; slot < 8; slot++)
             plan_error_transfer(1'b1, 3'b010, PowerAddr + 12'(4 * slot), 32'hFFFF_FFFF);
         plan_error_transfer(1'b1, 3'b010, ActiveAddr, 32'h0000_00FF);
-        plan_read(IdAddr, IdValue, 32'hFFFF_FFFF);
+        plan_error_transfer(1'b1, 3'b010, SatCountAddr, 32'h0000_0FFF);
+        plan_read_next(SatCountAddr, 32'h0, 32'hFFFF_FFFF);
+        plan_error_transfer(1'b1, 3'b010, SatCountAddr, 32'hFFFF_FFFF);
+        plan_read(IdAddr, model_id, 32'hFFFF_FFFF);
         plan_read(BlockCountAddr, 32'h0, 32'hFFFF_FFFF);
         for (int slot = 0; slot < 8; slot++) plan_read(PowerAddr + 12'(4 * slot), 32'h0, 32'hFFFF_FFFF);
         plan_read(ActiveAddr, 32'h0, 32'hFFFF_FFFF);
+        plan_read(SatCountAddr, 32'h0, 32'hFFFF_FFFF);
         plan_run("read-only writes");
 
         // Another slave holds hready low while this slave's transfer waits
@@ -1282,7 +1652,7 @@ module fkf_tb;
     // ======================================================================
 
     bit         blocks_start    = 0;
-    logic [4:0] blocks_finished = '0;
+    logic [6:0] blocks_finished = '0;
 
     initial begin
         wait (blocks_start);
@@ -1315,12 +1685,24 @@ module fkf_tb;
     end
 
     initial begin
+        wait (blocks_start);
+        count_poll_process();
+        blocks_finished[5] = 1'b1;
+    end
+
+    initial begin
+        wait (blocks_start);
+        meet_process();
+        blocks_finished[6] = 1'b1;
+    end
+
+    initial begin
         for (int i = 0; i < 12; i++) fabric_config[i] = config_reset(i);
 
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         void'($urandom(seed));
-        vector_file = {"tests/cases/", test_name, ".mem"};
+        find_vectors();
 
         run_workload    = (test_name == "workload");
         run_stalls      = (test_name == "stalls");
@@ -1330,6 +1712,8 @@ module fkf_tb;
         run_hresetn     = (test_name == "hresetn");
         run_tail_behind = (test_name == "taildelay");
         run_framing     = (test_name == "framing");
+        run_count_poll  = (test_name == "extremes");
+        run_meet        = run_ahb || run_stalls;
         case (test_name)
             "workload", "stalls", "extremes", "fan", "sections", "notchmove", "ahb", "commit",
             "rstn", "hresetn", "framing", "taildelay": ;
@@ -1359,6 +1743,14 @@ module fkf_tb;
         repeat (6) @(posedge hclk);
         #(skew);
         hresetn = 1'b1;
+        if (run_ahb) begin
+            // No report crosses while the compute domain is in reset
+            plan_clear();
+            plan_read(StatusAddr, 32'h1, 32'h0000_0001);
+            plan_read_next(SatCountAddr, 32'h0, 32'hFFFF_FFFF);
+            plan_read_next(BlockCountAddr, 32'h0, 32'hFFFF_FFFF);
+            plan_run("result registers before the compute reset release");
+        end
         repeat (12) @(posedge clk);
         #(clk_period * 0.29);
         rst_n = 1'b1;
@@ -1387,6 +1779,11 @@ module fkf_tb;
         if (run_rstn && discards_run == 0) fail("no block was discarded by a compute reset");
         if (run_hresetn && pulses_run == 0) fail("no hresetn pulse was applied");
         if (u_window.valid || u_tail.valid) fail("a stream beat is still offered at the end");
+        $display("BLOCK_DONE cleared by %0d writes, %0d of %0d bursts met a set", done_clears, burst_meets,
+                 bursts_run);
+        if (run_meet && burst_meets == 0) fail($sformatf("no BLOCK_DONE clear met a set in %0d bursts", bursts_run));
+        if (closest_gap > 0)
+            $display("closest block ends %0.1f hclk periods apart", closest_gap / hclk_period);
 
         if (run_workload) begin
             int     last_block;

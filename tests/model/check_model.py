@@ -142,6 +142,116 @@ check("notch_residual", ratio < 1e-4, "(residual energy ratio %.2e, limit 1e-4)"
 
 
 # --------------------------------------------------------------------------
+# Largest output saturation count
+# --------------------------------------------------------------------------
+
+# No mask gain exceeds 1, so a block's output holds no more energy than its
+# windowed input, which is at most 32 channels x 24 (the Hann window's sum
+# of squares) = 768 full-scale samples. A new tail sample has no tail added,
+# so at most 768 of the 1,024 can saturate, and SAT_COUNT stays below
+# 1,024 + 768 = 1,792. The sweep holds the model to that energy bound.
+
+def saturation_sweep():
+    rng = random.Random("saturation")
+    windows = [gen_vectors.overshoot_window(), gen_vectors.random_window(rng),
+               [[32767 if (t // 4) % 2 else -32768 for t in range(64)] for _ in range(32)],
+               [[32767 if (t + c) % 2 else -32768 for t in range(64)] for c in range(32)]]
+    configs = [model.Config(), gen_vectors.nyquist_notch(), gen_vectors.fan_config(),
+               model.Config(vel_lo=16), model.Config(vel_hi=256)]
+    worst_ratio = 0.0
+    most_tail = 0
+    for window in windows:
+        windowed = sum(((window[c][t] * model.HANN[t] + 32768) >> 16) ** 2
+                       for c in range(32) for t in range(64))
+        for config in configs:
+            result = model.run_block(window, model.State(), config)
+            energy = sum(v * v for rows in (result.hop, result.tail) for row in rows for v in row)
+            worst_ratio = max(worst_ratio, energy / windowed)
+            most_tail = max(most_tail, result.tail_saturations)
+    return worst_ratio, most_tail
+
+
+full_scale = 32 * sum(((-32768 * w + 32768) >> 16) ** 2 for w in model.HANN) / 32768 ** 2
+ratio, most_tail = saturation_sweep()
+check("output_energy", ratio <= 1.01 and full_scale < 769,
+      "(output over windowed energy %.4f, limit 1.01; full-scale windowed energy %.1f samples)"
+      % (ratio, full_scale))
+check("tail_saturations", most_tail == 320, "(%d new tail samples at most, 320 expected)" % most_tail)
+
+# The energy check must see an output scale one halving short, which
+# doubles every sample.
+original = model.transform
+
+
+def short_halving(points, inverse, form, first_halve, counters):
+    out, exponent, decisions = original(points, inverse, form, first_halve, counters)
+    return out, exponent + (1 if inverse and len(points) == 64 else 0), decisions
+
+
+model.transform = short_halving
+faulty_ratio, _ = saturation_sweep()
+model.transform = original
+check("output_energy_sees_fault", faulty_ratio > 1.01,
+      "(output over windowed energy %.4f with one halving short)" % faulty_ratio)
+
+
+# --------------------------------------------------------------------------
+# ID and BLOCK_DONE
+# --------------------------------------------------------------------------
+
+def block_done_rules(fabric_class):
+    """Outcome of each register rule of the interface, sections 3 to 6."""
+    rules = {}
+
+    def after(steps, start=None):
+        fabric = fabric_class()
+        for kind, value in steps:
+            if kind == "report":
+                fabric.report(value)
+            elif kind == "meet":
+                fabric.report(value, clear=True)
+            elif kind == "write":
+                fabric.write_status(value)
+            else:
+                fabric.fabric_reset()
+        return fabric
+
+    fresh = fabric_class()
+    rules["reset_values"] = (fresh.read(0x000), fresh.read(0x008), fresh.read(0x00C)) == (0x464B0003, 0, 0)
+    rules["every_step_sets"] = all(after([("report", n), ("write", 0x40), ("report", (n + 1) & 0xFFFF)]).block_done
+                                   for n in list(range(8)) + [0xFFFE, 0xFFFF])
+    rules["same_count_leaves"] = (after([("report", 3), ("report", 3)]).block_done == 1
+                                  and after([("report", 3), ("write", 0x40), ("report", 3)]).block_done == 0)
+    rules["write_1_clears"] = after([("report", 1), ("write", 0x40)]).read(0x008) == 0
+    rules["write_0_leaves"] = all(after([("report", 1), ("write", value)]).read(0x008) == 0x40
+                                  for value in (0x0, 0x3C, 0xFFFFFFBF))
+    rules["clear_meets_set"] = after([("report", 1), ("write", 0x40), ("meet", 2)]).block_done == 1
+    rules["clear_meets_no_step"] = after([("report", 1), ("meet", 1)]).block_done == 0
+    rules["clear_after_meet_clears"] = after([("report", 1), ("write", 0x40), ("meet", 2),
+                                              ("write", 0x40)]).read(0x008) == 0
+    rules["fabric_reset_clears"] = after([("report", 1), ("hresetn", 0)]).read(0x008) == 0
+    rules["fabric_reset_odd_sets"] = after([("hresetn", 0), ("report", 5)]).block_done == 1
+    rules["fabric_reset_even_leaves"] = after([("hresetn", 0), ("report", 6)]).block_done == 0
+    rules["compute_reset_odd_sets"] = after([("report", 5), ("write", 0x40), ("report", 0)]).block_done == 1
+    rules["compute_reset_even_leaves"] = after([("report", 6), ("write", 0x40), ("report", 0)]).block_done == 0
+    return rules
+
+
+class ClearWins(model.Fabric):
+    def report(self, block_count, clear=False):
+        super().report(block_count)
+        if clear:
+            self.block_done = 0
+
+
+for name, passed in block_done_rules(model.Fabric).items():
+    check("block_done_" + name, passed)
+faulty_rules = block_done_rules(ClearWins)
+check("block_done_sees_fault", not faulty_rules["clear_meets_set"] and faulty_rules["clear_meets_no_step"],
+      "(a model in which the clear wins)")
+
+
+# --------------------------------------------------------------------------
 # Committed vectors are current
 # --------------------------------------------------------------------------
 

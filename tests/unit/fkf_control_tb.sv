@@ -26,7 +26,8 @@ module fkf_control_tb;
   localparam logic [11:0] ADDR_NOTCH_BIN   = 12'h020;
   localparam logic [11:0] ADDR_NOTCH_POWER = 12'h040;
   localparam logic [11:0] ADDR_ACTIVE      = 12'h060;
-  localparam logic [31:0] ID_VALUE         = 32'h464B_0001;
+  localparam logic [11:0] ADDR_SAT_COUNT   = 12'h064;
+  localparam logic [31:0] ID_VALUE         = 32'h464B_0003;
 
   // --------------------------------------------------------------------------
   // Types
@@ -66,6 +67,7 @@ module fkf_control_tb;
     logic [15:0]  count;
     logic [255:0] power;
     logic [7:0]   active;
+    logic [11:0]  sat;
   } result_entry_t;
 
   localparam config_t RESET_CONFIG = '{
@@ -111,6 +113,7 @@ module fkf_control_tb;
   logic         block_done;
   logic [255:0] notch_power;
   logic [7:0]   notch_active;
+  logic [11:0]  sat_count;
   logic         other_wait;
 
   assign hready = hreadyout & ~other_wait;
@@ -152,7 +155,8 @@ module fkf_control_tb;
     .event_output_sat   (events[3]),
     .block_done         (block_done),
     .notch_power        (notch_power),
-    .notch_active       (notch_active)
+    .notch_active       (notch_active),
+    .sat_count          (sat_count)
   );
 
   // --------------------------------------------------------------------------
@@ -269,6 +273,7 @@ module fkf_control_tb;
     entry.count = 16'd0;
     entry.power = 256'd0;
     entry.active = 8'd0;
+    entry.sat = 12'd0;
     results.push_back(entry);
   end
 
@@ -311,7 +316,7 @@ module fkf_control_tb;
     index = int'(r.addr[11:2]);
     if (r.size != 3'd2) return 1'b1;
     if (r.addr[1:0] != 2'd0) return 1'b1;
-    if (index > 24) return 1'b1;
+    if (index > 25) return 1'b1;
     if (r.write && (index == 0 || index == 3 || index >= 16)) return 1'b1;
     return 1'b0;
   endfunction
@@ -376,17 +381,22 @@ module fkf_control_tb;
   function automatic logic [31:0] result_field(input result_entry_t entry, input int field);
     if (field == 0) return {16'd0, entry.count};
     if (field == 9) return {24'd0, entry.active};
+    if (field == 10) return {20'd0, entry.sat};
     return entry.power[32*(field-1) +: 32];
   endfunction
 
-  // Field 0 is BLOCK_COUNT, 1 to 8 are NOTCH_POWER0..7, 9 is NOTCH_ACTIVE
+  // Field 0 is BLOCK_COUNT, 1 to 8 are NOTCH_POWER0..7, 9 is NOTCH_ACTIVE,
+  // 10 is SAT_COUNT
   function automatic bit result_allowed(input int field, input logic [31:0] value, input real tr);
     real next_time;
     bit  fresh;
     bit  after_hreset;
+    bit  reported;
     after_hreset = tr < hreset_release_time + REPORT_LATENCY;
+    reported = 1'b0;
     for (int n = results.size() - 1; n >= 0; n--) begin
       if (results[n].time_ns > tr) continue;
+      reported = 1'b1;
       next_time = (n + 1 < results.size()) ? results[n+1].time_ns : 1.0e12;
       fresh = next_time > tr - REPORT_LATENCY;
       fresh |= after_hreset && next_time > hreset_assert_time - REPORT_LATENCY;
@@ -394,7 +404,8 @@ module fkf_control_tb;
       if (!fresh) break;
       if (result_field(results[n], field) == value) return 1'b1;
     end
-    return after_hreset && value == 32'd0;
+    // Until the compute domain first leaves reset, nothing is reported
+    return (after_hreset || !reported) && value == 32'd0;
   endfunction
 
   function automatic logic [31:0] model_read(input int index);
@@ -464,7 +475,9 @@ module fkf_control_tb;
         if (expected >= 0 && data[0] != expected[0]) fail($sformatf("COMMIT read %0d, expected %0d", data[0], expected));
       end
       2: begin
-        if (data[31:6] != 0) fail($sformatf("STATUS unused bits %h", data));
+        if (data[31:7] != 0) fail($sformatf("STATUS unused bits %h", data));
+        if (!done_at.exists(time_key(tr))) fail($sformatf("STATUS read at %0.3f ns has no BLOCK_DONE reference", tr));
+        else if (data[6] !== done_at[time_key(tr)]) fail($sformatf("BLOCK_DONE read %0d, expected %0d", data[6], done_at[time_key(tr)]));
         expected = expected_compute_reset(tr);
         if (expected >= 0 && data[0] != expected[0]) fail($sformatf("COMPUTE_RESET read %0d, expected %0d", data[0], expected));
         expected = expected_pending(tr);
@@ -478,6 +491,9 @@ module fkf_control_tb;
       end
       24: begin
         if (!result_allowed(9, data, tr)) fail($sformatf("NOTCH_ACTIVE read %h", data));
+      end
+      25: begin
+        if (!result_allowed(10, data, tr)) fail($sformatf("SAT_COUNT read %h", data));
       end
       default: begin
         if (index >= 16) begin
@@ -752,6 +768,7 @@ module fkf_control_tb;
     events = 4'd0;
     notch_power = 256'd0;
     notch_active = 8'd0;
+    sat_count = 12'd0;
     apply_left = 50;
     block_left = 80;
     forever begin
@@ -771,11 +788,13 @@ module fkf_control_tb;
           block_done = 1'b1;
           for (int w = 0; w < 8; w++) notch_power[32*w +: 32] = $urandom;
           notch_active = 8'($urandom);
+          sat_count = 12'($urandom_range(2048));
           model_block_count++;
           entry.time_ns = $realtime;
           entry.count = model_block_count;
           entry.power = notch_power;
           entry.active = notch_active;
+          entry.sat = sat_count;
           results.push_back(entry);
           block_left = $urandom_range(block_max, block_min);
         end
@@ -791,6 +810,7 @@ module fkf_control_tb;
       if (!block_done) begin
         for (int w = 0; w < 8; w++) notch_power[32*w +: 32] = $urandom;
         notch_active = 8'($urandom);
+        sat_count = 12'($urandom);
       end
     end
   end
@@ -848,6 +868,41 @@ module fkf_control_tb;
       end
       previous = now;
       apply_seen = (cfg_apply === 1'b1);
+    end
+  end
+
+  // BLOCK_DONE reference. The bit is set in the first cycle of a captured
+  // BLOCK_COUNT whose bit 0 has changed, and cleared by a STATUS write of
+  // bit 6, the set winning when both fall in one cycle. done_at holds, by
+  // the edge that ends each cycle, what a read with its address phase in
+  // that cycle returns.
+  logic done_at[longint];
+  logic done_ref;
+  logic done_count_bit;
+  bit   done_write_phase;
+  int   done_sets;
+  int   done_meets;
+
+  function automatic longint time_key(input real t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  always @(posedge hclk) begin
+    logic step;
+    logic clear;
+    if (!hresetn) begin
+      done_ref = 1'b0;
+      done_count_bit = 1'b0;
+      done_write_phase = 1'b0;
+    end else begin
+      step = (dut.fabric_block_count[0] !== done_count_bit);
+      clear = done_write_phase && hreadyout && hwdata[6];
+      if (step) done_sets++;
+      if (step && clear) done_meets++;
+      done_ref = step || (done_ref && !clear);
+      done_at[time_key($realtime)] = done_ref;
+      done_count_bit = dut.fabric_block_count[0];
+      done_write_phase = hready && hsel && htrans[1] && hwrite && hsize == 3'd2 && haddr == ADDR_STATUS;
     end
   end
 
@@ -910,7 +965,7 @@ module fkf_control_tb;
 
   task automatic random_read();
     int index;
-    index = $urandom_range(24);
+    index = $urandom_range(25);
     read(12'(4 * index));
   endtask
 
@@ -965,6 +1020,8 @@ module fkf_control_tb;
     next_id = 0;
     outstanding = 0;
     commit_serial = 0;
+    done_sets = 0;
+    done_meets = 0;
     commit_seen = 1'b0;
     commit_time = 0.0;
     model_block_count = 16'd0;
@@ -1002,7 +1059,7 @@ module fkf_control_tb;
 
     // Reset values with the compute domain in reset
     section("reset values");
-    for (int index = 0; index <= 24; index++) read(12'(4 * index));
+    for (int index = 0; index <= 25; index++) read(12'(4 * index));
     drain();
     read_now(ADDR_STATUS, data);
     checks++;
@@ -1058,7 +1115,7 @@ module fkf_control_tb;
     access(1'b1, ADDR_COMMIT, 3'd0, 32'h1);
     access(1'b1, ADDR_STATUS, 3'd1, 32'h3C);
     read(ADDR_COMMIT);
-    for (int index = 25; index < 32; index++) begin
+    for (int index = 26; index < 32; index++) begin
       access(1'b0, 12'(4 * index), 3'd2, 32'd0);
       access(1'b1, 12'(4 * index), 3'd2, $urandom);
     end
@@ -1070,6 +1127,10 @@ module fkf_control_tb;
     read(ADDR_ID);
     access(1'b1, ADDR_BLOCK_COUNT, 3'd2, $urandom);
     access(1'b1, ADDR_ACTIVE, 3'd2, $urandom);
+    access(1'b1, ADDR_SAT_COUNT, 3'd2, $urandom);
+    read(ADDR_SAT_COUNT);
+    access(1'b0, ADDR_SAT_COUNT, 3'd1, 32'd0);
+    access(1'b0, ADDR_SAT_COUNT + 12'd2, 3'd2, 32'd0);
     for (int slot = 0; slot < 8; slot++) begin
       access(1'b1, ADDR_NOTCH_POWER + 12'(4 * slot), 3'd2, $urandom);
       read(ADDR_NOTCH_POWER + 12'(4 * slot));
@@ -1125,6 +1186,7 @@ module fkf_control_tb;
       repeat (300) write(ADDR_COMMIT, 32'h1);
       read(ADDR_STATUS);
       read(ADDR_BLOCK_COUNT);
+      read(ADDR_SAT_COUNT);
       drain();
     end
     event_rate = 0;
@@ -1179,6 +1241,25 @@ module fkf_control_tb;
     checks++;
     if (data[5:2] !== 4'd0) fail($sformatf("STATUS %h after clear with no events", data));
 
+    // BLOCK_DONE clears against reports that step BLOCK_COUNT, each
+    // followed by a read in the next cycle, then writes of 0 that leave it
+    section("BLOCK_DONE clear and set collisions");
+    block_min = 60;
+    block_max = 90;
+    for (int n = 0; n < 1000; n++) begin
+      write(ADDR_STATUS, 32'h40);
+      read(ADDR_STATUS);
+      if (n % 50 == 0) drain();
+    end
+    for (int n = 0; n < 200; n++) begin
+      write(ADDR_STATUS, (n % 2 == 0) ? 32'h0 : 32'hFFFF_FFBF);
+      read(ADDR_STATUS);
+      if (n % 8 == 0) read(ADDR_BLOCK_COUNT);
+    end
+    drain();
+    block_min = 40;
+    block_max = 300;
+
     // hresetn alone, asserted during handshakes
     section("hresetn during handshakes");
     event_rate = 10;
@@ -1192,7 +1273,7 @@ module fkf_control_tb;
       fabric_reset(1 + $urandom_range(6));
       write(ADDR_VEL_HI, $urandom);
       read(ADDR_VEL_HI);
-      for (int index = 0; index <= 24; index++) read(12'(4 * index));
+      for (int index = 0; index <= 25; index++) read(12'(4 * index));
       drain();
       hclk_cycles($urandom_range(300));
     end
@@ -1257,6 +1338,7 @@ module fkf_control_tb;
       checks++;
       if (data[0] !== 1'b0) fail("commit pending at reset not taken after release");
       read(ADDR_BLOCK_COUNT);
+      read(ADDR_SAT_COUNT);
       read(ADDR_STATUS);
       drain();
       hclk_cycles($urandom_range(800, 300));
@@ -1315,10 +1397,13 @@ module fkf_control_tb;
     $display("fkf_control_tb: seed %0d, %0d checks, %0d errors", seed, checks, errors);
     $display("fkf_control_tb: %0d commits, %0d working-set changes, %0d stalled COMMIT writes (longest %0d cycles)", commit_sets.size(), applied_commits, commit_stalls, commit_wait_max);
     $display("fkf_control_tb: %0d clear and report collisions, %0d hresetn and %0d rst_n assertions during a handshake, %0d commits withdrawn", collisions, hreset_in_handshake, rst_in_handshake, cancelled_commits);
+    $display("fkf_control_tb: BLOCK_DONE set %0d times, %0d in the cycle of a clear", done_sets, done_meets);
     checks++;
     if (commit_stalls == 0) fail("no COMMIT write met a handshake");
     checks++;
     if (collisions == 0) fail("no W1C clear met a report");
+    checks++;
+    if (done_meets == 0) fail("no BLOCK_DONE clear met a set");
     checks++;
     if (hreset_in_handshake == 0 || rst_in_handshake == 0) fail("no reset met a handshake");
     checks++;

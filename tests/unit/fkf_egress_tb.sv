@@ -112,6 +112,7 @@ module fkf_egress_tb;
   logic               block_done;
   logic               event_tail_framing;
   logic               event_output_sat;
+  logic [11:0]        sat_count;
 
   fkf_skid #(
     .WIDTH (65)
@@ -154,7 +155,8 @@ module fkf_egress_tb;
     .sample_scale       (sample_scale),
     .block_done         (block_done),
     .event_tail_framing (event_tail_framing),
-    .event_output_sat   (event_output_sat)
+    .event_output_sat   (event_output_sat),
+    .sat_count          (sat_count)
   );
 
   fkf_skid #(
@@ -188,6 +190,10 @@ module fkf_egress_tb;
 
   function automatic int saturating_pairs(int record);
     return int'(vectors[record_start[record]][47:32]);
+  endfunction
+
+  function automatic int saturating_samples(int record);
+    return int'(vectors[record_start[record]][59:48]);
   endfunction
 
   function automatic bit record_bit(int record, int position);
@@ -353,6 +359,7 @@ module fkf_egress_tb;
   int results_done  = 0;
   int done_pulses   = 0;
   int sat_pulses    = 0;
+  int done_record   = 0;
   int tail_events   = 0;
   bit sink_stall    = 1'b0;
 
@@ -368,6 +375,13 @@ module fkf_egress_tb;
     if (rst_n) begin
       if (block_done) begin
         done_pulses <= done_pulses + 1;
+        done_record <= done_record + 1;
+        // The count of the block is held in its block_done cycle
+        if (sat_count !== 12'(saturating_samples(done_record))) begin
+          $display("fkf_egress_tb: block %0d ended with sat_count %0d, expected %0d", done_record, sat_count,
+                   saturating_samples(done_record));
+          errors++;
+        end
       end
       if (event_tail_framing) begin
         tail_events <= tail_events + 1;
@@ -432,6 +446,7 @@ module fkf_egress_tb;
       end
     end
     result_record = next_record;
+    done_record   = next_record;
     result_beat   = 0;
     sat_pulses    = 0;
     done_pulses   = results_done;

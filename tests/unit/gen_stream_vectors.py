@@ -198,6 +198,7 @@ def compute_result(raw, scales, state, powers, tags):
     result.powers = list(powers)
     result.tags = list(tags)
     clipped_pairs = 0
+    clipped_samples = 0
     for c in range(model.CHANNELS):
         shift = -scales[c]
         clips = []
@@ -212,7 +213,8 @@ def compute_result(raw, scales, state, powers, tags):
             else:
                 result.tail[c][n - model.HOP] = sample
         clipped_pairs += sum(1 for p in range(0, model.SAMPLES, 2) if clips[p] or clips[p + 1])
-    return result, clipped_pairs
+        clipped_samples += sum(clips)
+    return result, clipped_pairs, clipped_samples
 
 
 def egress_record(rng, raw, scales, state, kind="normal", count=0, pairs=1024, group_end=False):
@@ -233,7 +235,7 @@ def egress_record(rng, raw, scales, state, kind="normal", count=0, pairs=1024, g
     received = model.parse_tail(sent)
     powers = [rng.getrandbits(32) for _ in range(model.SLOTS)]
     tags = [rng.getrandbits(16) for _ in range(model.SLOTS)]
-    result, clipped_pairs = compute_result(raw, scales, received, powers, tags)
+    result, clipped_pairs, clipped_samples = compute_result(raw, scales, received, powers, tags)
     if kind == "abort":
         assert clipped_pairs == 0, "an aborted block must not saturate"
     control |= len(sent)
@@ -242,6 +244,7 @@ def egress_record(rng, raw, scales, state, kind="normal", count=0, pairs=1024, g
         control |= GROUP_END
     control |= pairs << 20
     control |= clipped_pairs << 32
+    control |= clipped_samples << 48
 
     raw_words = []
     for c in range(model.CHANNELS):
@@ -296,7 +299,8 @@ def egress_vectors():
         "samples (per channel 8 hop words then 8 new tail words), the 6 expected",
         "held header words and the 518 expected result beats.",
         "Control: [15:0] tail beats sent, [16] framing error, [17] abort,",
-        "[18] group end, [30:20] sample pairs sent, [47:32] pairs that saturate.",
+        "[18] group end, [30:20] sample pairs sent, [47:32] pairs that saturate,",
+        "[59:48] samples that saturate.",
     ]
     write_mem("unit_stream_egress.mem", words, notes)
 

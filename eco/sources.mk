@@ -1,0 +1,95 @@
+# ==========================================================================
+# sources.mk: the sources of each release, written as plain files
+# ==========================================================================
+
+# The checkout's rtl/, model/, tb/ and tests/ hold the current release's
+# sources as plain files. Each earlier release is written into the build
+# folder by taking the next release's patches off again, newest first:
+#
+#   checkout                       current release
+#   minus eco/2.0/*.patch          1.2   ($(METAL_SRC))
+#   minus eco/1.2/*.patch          1.1   ($(ECO_SRC))
+#   minus eco/*.patch              1.0   ($(BASE_SRC))
+#
+# The patches are the releases' changes as they were made, so applied
+# forward on the copy below they give the copy above again. Each copy has a
+# design description of its own whose paths name the copy; the rest of the
+# project (documents, constraints, flow) is read from the checkout. The
+# DEF checks of base-layout, eco-layout and metal-layout hold each rebuilt
+# layout to its release, which fails on any byte that a reversal got wrong.
+
+CHECKOUT_SOURCES := design.json rtl tb model tests
+CHECKOUT_INPUTS  := design.json $(shell find rtl tb model tests -type f 2>/dev/null)
+
+CURRENT_PATCHES := $(sort $(wildcard eco/2.0/*.patch))
+
+METAL_DIR     := $(BUILD)/metal
+METAL_SRC     := $(METAL_DIR)/src
+METAL_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
+METAL_DESIGN  := $(METAL_DIR)/design.json
+
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN   := $(ECO_DIR)/design.json
+
+BASE_DIR     := $(BUILD)/base
+BASE_SRC     := $(BASE_DIR)/src
+BASE_DESIGN  := $(BASE_DIR)/design.json
+
+# $(1) RTL files of a design description
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+
+BASE_RTL_FILES  = $(call design_files,$(BASE_DESIGN))
+ECO_RTL_FILES   = $(call design_files,$(ECO_DESIGN))
+METAL_RTL_FILES = $(call design_files,$(METAL_DESIGN))
+
+# $(1) folder, $(2) patches, taken off newest first
+define unpatch
+	for patch in $(shell echo $(2) | tr ' ' '\n' | sort -r); do \
+	    echo "taking off $$patch"; \
+	    patch -R -d $(1) -p1 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	! find $(1) -name '*.rej' | grep .
+endef
+
+.PHONY: base-source eco-source metal-source sources
+
+metal-source: $(METAL_DESIGN)
+eco-source: $(ECO_DESIGN)
+base-source: $(BASE_DESIGN)
+
+$(METAL_DESIGN): $(CHECKOUT_INPUTS) $(CURRENT_PATCHES) eco/sources.mk scripts/eco_design.py
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(CHECKOUT_SOURCES) $(METAL_SRC)/
+	$(call unpatch,$(METAL_SRC),$(CURRENT_PATCHES))
+	python3 scripts/eco_design.py $(METAL_SRC) $@
+
+$(ECO_DESIGN): $(METAL_DESIGN) $(METAL_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_DIR)
+	cp -r $(METAL_SRC) $(ECO_SRC)
+	$(call unpatch,$(ECO_SRC),$(METAL_PATCHES))
+	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+$(BASE_DESIGN): $(ECO_DESIGN) $(ECO_PATCHES)
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_DIR)
+	cp -r $(ECO_SRC) $(BASE_SRC)
+	$(call unpatch,$(BASE_SRC),$(ECO_PATCHES))
+	python3 scripts/eco_design.py $(BASE_SRC) $@
+
+# The RTL, model, testbench and test cases of each release as plain files,
+# one folder a release
+SOURCES := $(BUILD)/sources
+
+sources: $(BASE_DESIGN) $(ECO_DESIGN) $(METAL_DESIGN)
+	rm -rf $(SOURCES)
+	mkdir -p $(SOURCES)
+	cp -r $(BASE_SRC) $(SOURCES)/1.0
+	cp -r $(ECO_SRC) $(SOURCES)/1.1
+	cp -r $(METAL_SRC) $(SOURCES)/1.2
+	for release in 1.0 1.1 1.2; do \
+	    echo "$(SOURCES)/$$release: $$(find $(SOURCES)/$$release -type f | wc -l) files"; \
+	done
