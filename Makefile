@@ -835,3 +835,56 @@ views-compare:
 	    python3 scripts/compare_liberty.py --before views/1.1/fkf_$$corner.lib \
 	        --after $(METAL_DIR)/views/fkf_$$corner.lib || status=1; \
 	done; exit $$status
+
+# ==========================================================================
+# Power table
+# ==========================================================================
+
+# Sign-off's power check alone on a layout (POWER_CONFIG), then the table
+# of its result by group, unit and register group. The register clock pin
+# power comes from a second timing session with the registers' data pins
+# held still.
+POWER_CONFIG ?= signoff/fkf_metal.toml
+POWER_RUN    ?= $(BUILD)/signoff/power-metal
+POWER_TABLE  ?= $(BUILD)/reports/power_table.txt
+OPENROAD     ?= openroad
+TYP_CELLS    := $(VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+POWER_FLOW   ?= $(METAL_FLOW)
+
+.PHONY: power-run power-table
+
+power-table: SIGNOFF_OUT = $(POWER_RUN)
+power-table: VIEWS_FLOW = $(POWER_FLOW)
+
+power-run:
+	signoff run $(POWER_CONFIG) --only power --out $(POWER_RUN) -j $(THREADS)
+
+power-table:
+	$(call need,$(addprefix $(POWER_RUN)/,power/instances.tsv power/ports.sdc power/macro0.lib \
+	    activity/activity.tcl layout/final.odb layout/final.v parasitics/typ_1p20V_25C.spef))
+	mkdir -p $(dir $(POWER_TABLE))
+	POWER_LIBS="$(TYP_CELLS) $(POWER_RUN)/power/macro0.lib" POWER_ODB=$(POWER_RUN)/layout/final.odb \
+	    POWER_SPEF=$(POWER_RUN)/parasitics/typ_1p20V_25C.spef POWER_SDC=$(POWER_RUN)/power/ports.sdc \
+	    POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_OUT=$(POWER_RUN)/power_split.tsv \
+	    $(OPENROAD) -no_splash -exit -threads 2 scripts/power_split.tcl > $(POWER_RUN)/power_split.log 2>&1 \
+	    || (tail -20 $(POWER_RUN)/power_split.log; exit 1)
+	grep -q '^POWER SPLIT DONE' $(POWER_RUN)/power_split.log
+	$(PROVENANCE) --title "Power by group, unit and register group, typical corner" \
+	    $(addprefix $(POWER_RUN)/,power/instances.tsv activity/activity.tcl layout/final.v) > $(POWER_TABLE)
+	python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --split $(POWER_RUN)/power_split.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	    --netlist $(POWER_RUN)/layout/final.v --title "Sign-off power check of $(POWER_CONFIG)" >> $(POWER_TABLE)
+	grep -q '^POWER TABLE DONE' $(POWER_TABLE)
+	cat $(POWER_TABLE) | head -40
+
+# The table must refuse a register split that lacks a register.
+.PHONY: test-power-table
+test-power-table:
+	$(call need,$(POWER_RUN)/power_split.tsv)
+	sed '2d' $(POWER_RUN)/power_split.tsv > $(POWER_RUN)/power_split_bad.tsv
+	! python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --split $(POWER_RUN)/power_split_bad.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	    --netlist $(POWER_RUN)/layout/final.v --title bad > $(POWER_RUN)/power_table_bad.txt
+	grep -q '^POWER TABLE FAIL: register .* is not in ' $(POWER_RUN)/power_table_bad.txt
+	@echo "power table rejects a split without one register"

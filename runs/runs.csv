@@ -58,3 +58,5 @@ drc-extra-11,2026-12-23,1f3e1e5,sign-off,,,,,0,,"sign-off's design rule check wi
 signoff-13,2026-12-23,ed56b6b,sign-off,0.08,0.00,0.115,0,0,,"release 1.2 (metal-2), make signoff --record after the bench saw only the ports: SIGNOFF PASS, 31 checks, frozen with base_layers judged against the 1.1 DEF (0 added, removed, moved, resized; 41 nets rerouted); all 28 own steps pass"
 signoff-14,2026-12-23,b00eab1,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a clean checkout of ed56b6b with a new build folder: DEFs of 1.0, 1.1 and 1.2 rebuilt as 29d0ce1a4f, 98ed1c4186 and 66272572ad, all own steps pass; its sign-off run failed only record (no committed row); after b00eab1 make signoff-command in that folder: SIGNOFF PASS, 31 checks, record 16 of 16"
 release-3,2026-12-23,46973e8,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release of fkf_metal.toml on the release 1.2 commit: SIGNOFF PASS, 31 checks, nothing pending"
+rebuild-1,2026-12-23,63c7423,layout,,,,,,,"make base-layout eco-layout metal-layout after the sources moved to written copies (checkout = 1.2): DEFs 29d0ce1a4f, 98ed1c4186, 66272572ad, each equal to its release"
+power-1,2026-12-23,63c7423,power,,,,,,,"make power-run power-table on the 1.2 layout (metal-2): sign-off power 64.08 mW; clock tree 17.87, clock gates 6.65, register clock pins 18.75, register data 8.66, combinational 8.89, SRAMs 3.25; 2869 full-clock flops hold (14.8 mW)"
