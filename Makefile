@@ -539,6 +539,7 @@ include eco/eco.mk
 include eco/metal.mk
 include eco/metal_bench.mk
 include eco/metal_masks.mk
+include eco/bench_guards.mk
 
 # ==========================================================================
 # Testbench on two lanes
