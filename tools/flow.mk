@@ -31,8 +31,10 @@ endef
 
 # The stock flow runs each stage by its do- target, so this Makefile keeps
 # the dependencies and the flow never redoes a stage that is up to date.
+FLOW_CONFIG ?= flow/config.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
            WORK_HOME=$(abspath $(FLOW_DIR)) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
