@@ -9,7 +9,10 @@ BUILD := build
 # its written copy.
 include eco/sources.mk
 
-RTL_FILES = $(BASE_RTL_FILES)
+# FLOW_DESIGN names the design description that the flow below builds:
+# release 1.0's copy, unless a release's own targets name another.
+FLOW_DESIGN ?= $(BASE_DESIGN)
+RTL_FILES    = $(call design_files,$(FLOW_DESIGN))
 
 SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
 NETLIST   := $(SYNTH_DIR)/fkf.v
@@ -32,7 +35,7 @@ export LANES
 
 synth: $(NETLIST)
 
-$(NETLIST): $(BASE_DESIGN) constraints/fkf_func.sdc tools/synth.tcl
+$(NETLIST): $(FLOW_DESIGN) constraints/fkf_func.sdc tools/synth.tcl
 	$(call synthesize,$(SYNTH_DIR),$(LANES))
 
 # Both sizes of the lane count, for the cell count of each.
@@ -46,7 +49,7 @@ synth-lanes:
 
 floorplan: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/floorplan.def
 
-$(RESULTS)/1_synth.odb: $(NETLIST) constraints/fkf_func.sdc flow/config.mk
+$(RESULTS)/1_synth.odb: $(NETLIST) constraints/fkf_func.sdc flow/config.mk $(FLOW_CONFIG)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/fkf_func.sdc $(RESULTS)/1_2_yosys.sdc

@@ -14,7 +14,8 @@
 # The patches are the releases' changes as they were made, so applied
 # forward on the copy below they give the copy above again. Each copy has a
 # design description of its own whose paths name the copy; the rest of the
-# project (documents, constraints, flow) is read from the checkout. The
+# project (documents, constraints, flow) is read from the checkout. A copy
+# is only replaced when its content changes. The
 # DEF checks of base-layout, eco-layout and metal-layout hold each rebuilt
 # layout to its release, which fails on any byte that a reversal got wrong.
 
@@ -53,6 +54,17 @@ define unpatch
 	! find $(1) -name '*.rej' | grep .
 endef
 
+# A copy whose content is the same as before stays, with its design
+# description's date, so that nothing built from it is redone.
+# $(1) folder, $(2) design description
+define install_copy
+	if [ -f $(2) ] && diff -r -q $(1).new $(1) > /dev/null 2>&1; then \
+	    rm -rf $(1).new; echo "$(1): unchanged"; \
+	else \
+	    rm -rf $(1) && mv $(1).new $(1) && python3 scripts/eco_design.py $(1) $(2); \
+	fi
+endef
+
 .PHONY: base-source eco-source metal-source sources
 
 metal-source: $(METAL_DESIGN)
@@ -60,25 +72,25 @@ eco-source: $(ECO_DESIGN)
 base-source: $(BASE_DESIGN)
 
 $(METAL_DESIGN): $(CHECKOUT_INPUTS) $(CURRENT_PATCHES) eco/sources.mk scripts/eco_design.py
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r $(CHECKOUT_SOURCES) $(METAL_SRC)/
-	$(call unpatch,$(METAL_SRC),$(CURRENT_PATCHES))
-	python3 scripts/eco_design.py $(METAL_SRC) $@
+	rm -rf $(METAL_SRC).new
+	mkdir -p $(METAL_SRC).new
+	cp -r $(CHECKOUT_SOURCES) $(METAL_SRC).new/
+	$(call unpatch,$(METAL_SRC).new,$(CURRENT_PATCHES))
+	$(call install_copy,$(METAL_SRC),$@)
 
 $(ECO_DESIGN): $(METAL_DESIGN) $(METAL_PATCHES)
-	rm -rf $(ECO_SRC)
+	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_DIR)
-	cp -r $(METAL_SRC) $(ECO_SRC)
-	$(call unpatch,$(ECO_SRC),$(METAL_PATCHES))
-	python3 scripts/eco_design.py $(ECO_SRC) $@
+	cp -r $(METAL_SRC) $(ECO_SRC).new
+	$(call unpatch,$(ECO_SRC).new,$(METAL_PATCHES))
+	$(call install_copy,$(ECO_SRC),$@)
 
 $(BASE_DESIGN): $(ECO_DESIGN) $(ECO_PATCHES)
-	rm -rf $(BASE_SRC)
+	rm -rf $(BASE_SRC).new
 	mkdir -p $(BASE_DIR)
-	cp -r $(ECO_SRC) $(BASE_SRC)
-	$(call unpatch,$(BASE_SRC),$(ECO_PATCHES))
-	python3 scripts/eco_design.py $(BASE_SRC) $@
+	cp -r $(ECO_SRC) $(BASE_SRC).new
+	$(call unpatch,$(BASE_SRC).new,$(ECO_PATCHES))
+	$(call install_copy,$(BASE_SRC),$@)
 
 # The RTL, model, testbench and test cases of each release as plain files,
 # one folder a release
