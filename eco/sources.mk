@@ -3,10 +3,10 @@
 # ==========================================================================
 
 # The checkout's rtl/, model/, tb/ and tests/ hold the current release's
-# sources as plain files. Each earlier release is written into the build
+# sources (2.0) as plain files. Each earlier release is written into the build
 # folder by taking the next release's patches off again, newest first:
 #
-#   checkout                       current release
+#   checkout                       2.0
 #   minus eco/2.0/*.patch          1.2   ($(METAL_SRC))
 #   minus eco/1.2/*.patch          1.1   ($(ECO_SRC))
 #   minus eco/*.patch              1.0   ($(BASE_SRC))
@@ -102,6 +102,8 @@ sources: $(BASE_DESIGN) $(ECO_DESIGN) $(METAL_DESIGN)
 	cp -r $(BASE_SRC) $(SOURCES)/1.0
 	cp -r $(ECO_SRC) $(SOURCES)/1.1
 	cp -r $(METAL_SRC) $(SOURCES)/1.2
-	for release in 1.0 1.1 1.2; do \
+	mkdir -p $(SOURCES)/2.0
+	cp -r $(CHECKOUT_SOURCES) $(SOURCES)/2.0/
+	for release in 1.0 1.1 1.2 2.0; do \
 	    echo "$(SOURCES)/$$release: $$(find $(SOURCES)/$$release -type f | wc -l) files"; \
 	done

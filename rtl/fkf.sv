@@ -231,6 +231,7 @@ module fkf #(
   fkf_skid #(.WIDTH(65)) u_win_port (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (win_valid),
     .in_ready  (win_ready),
     .in_data   ({win_last, win_data}),
@@ -242,6 +243,7 @@ module fkf #(
   fkf_skid #(.WIDTH(65)) u_tail_port (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (tail_valid),
     .in_ready  (tail_ready),
     .in_data   ({tail_last, tail_data}),
@@ -250,9 +252,11 @@ module fkf #(
     .out_data  (tail_beat)
   );
 
-  fkf_skid #(.WIDTH(65)) u_res_port (
+  // res_ready arrives 3.8 ns into the cycle, so it stays off the gates
+  fkf_skid #(.WIDTH(65), .READY_LATE(1'b1)) u_res_port (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_data   ({result_last, result_data}),
@@ -320,6 +324,7 @@ module fkf #(
 
   fkf_input_buffer u_input_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .write_enable  (ib_write_enable),
     .write_buffer  (ib_write_buffer),
@@ -335,6 +340,7 @@ module fkf #(
 
   fkf_work_memory u_work_memory (
     .clk           (clk),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .read_enable   (wm_read_enable),
     .read_bank     (wm_read_bank),

@@ -83,9 +83,11 @@ module fkf_control (
   logic [15:0]  fabric_vel_hi;
   logic [3:0]   fabric_smooth_shift;
   logic [31:0]  fabric_threshold;
+  // verilator lint_off MULTIDRIVEN
   logic [7:0]   fabric_notch_enable;
   logic [47:0]  fabric_notch_f;
   logic [39:0]  fabric_notch_k;
+  // verilator lint_on MULTIDRIVEN
   logic [15:0]  vel_lo_next;
   logic [15:0]  vel_hi_next;
   logic [3:0]   smooth_shift_next;
@@ -119,6 +121,13 @@ module fkf_control (
   logic [11:0]  fabric_sat_count;
   logic [255:0] fabric_notch_power;
   logic [7:0]   fabric_notch_active;
+
+  logic         hclk_vel_lo;
+  logic         hclk_vel_hi;
+  logic         hclk_notch_ctrl;
+  logic         hclk_threshold;
+  logic         hclk_capture;
+  logic         hclk_read;
 
   logic [31:0]  read_control;
   logic [31:0]  read_bin;
@@ -162,6 +171,8 @@ module fkf_control (
 
   logic         clk_report;
   logic         clk_staged;
+  logic         clk_working;
+  logic         clk_result;
   logic [15:0]  staged_vel_lo;
   logic [15:0]  staged_vel_hi;
   logic [3:0]   staged_smooth_shift;
@@ -240,24 +251,91 @@ module fkf_control (
     assign notch_k_next[5*slot +: 5] = write_bin[slot] ? hwdata[12:8] : fabric_notch_k[5*slot +: 5];
   end
 
-  // Configuration registers
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Configuration registers, each clocked by its own write. The gate of a
+  // bank with a reset also opens while that reset is asserted, so that a
+  // reset held from power-up reaches the bank in simulation as it did on
+  // the free-running clock. The reset holds the bank, so the extra edges
+  // change nothing.
+  fkf_clock_gate u_vel_lo_gate (
+    .clk       (hclk),
+    .enable    (write_vel_lo | ~hresetn),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_vel_lo)
+  );
+
+  always_ff @(posedge hclk_vel_lo or negedge hresetn) begin
     if (!hresetn) begin
-      fabric_vel_lo       <= 16'h0000;
-      fabric_vel_hi       <= 16'hFFFF;
-      fabric_smooth_shift <= 4'd0;
-      fabric_threshold    <= 32'hFFFF_FFFF;
-      fabric_notch_enable <= 8'd0;
-      fabric_notch_f      <= 48'd0;
-      fabric_notch_k      <= 40'd0;
+      fabric_vel_lo <= 16'h0000;
     end else begin
-      fabric_vel_lo       <= vel_lo_next;
-      fabric_vel_hi       <= vel_hi_next;
-      fabric_smooth_shift <= smooth_shift_next;
-      fabric_threshold    <= threshold_next;
-      fabric_notch_enable <= notch_enable_next;
-      fabric_notch_f      <= notch_f_next;
-      fabric_notch_k      <= notch_k_next;
+      fabric_vel_lo <= hwdata[15:0];
+    end
+  end
+
+  fkf_clock_gate u_vel_hi_gate (
+    .clk       (hclk),
+    .enable    (write_vel_hi | ~hresetn),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_vel_hi)
+  );
+
+  always_ff @(posedge hclk_vel_hi or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_vel_hi <= 16'hFFFF;
+    end else begin
+      fabric_vel_hi <= hwdata[15:0];
+    end
+  end
+
+  fkf_clock_gate u_notch_ctrl_gate (
+    .clk       (hclk),
+    .enable    (write_notch_ctrl | ~hresetn),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_notch_ctrl)
+  );
+
+  always_ff @(posedge hclk_notch_ctrl or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_smooth_shift <= 4'd0;
+    end else begin
+      fabric_smooth_shift <= hwdata[3:0];
+    end
+  end
+
+  fkf_clock_gate u_threshold_gate (
+    .clk       (hclk),
+    .enable    (write_threshold | ~hresetn),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_threshold)
+  );
+
+  always_ff @(posedge hclk_threshold or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_threshold <= 32'hFFFF_FFFF;
+    end else begin
+      fabric_threshold <= hwdata;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic hclk_bin;
+
+    fkf_clock_gate u_bin_gate (
+      .clk       (hclk),
+      .enable    (write_bin[slot] | ~hresetn),
+      .scan_en   (scan_en),
+      .gated_clk (hclk_bin)
+    );
+
+    always_ff @(posedge hclk_bin or negedge hresetn) begin
+      if (!hresetn) begin
+        fabric_notch_enable[slot]   <= 1'b0;
+        fabric_notch_f[6*slot +: 6] <= 6'd0;
+        fabric_notch_k[5*slot +: 5] <= 5'd0;
+      end else begin
+        fabric_notch_enable[slot]   <= hwdata[31];
+        fabric_notch_f[6*slot +: 6] <= hwdata[5:0];
+        fabric_notch_k[5*slot +: 5] <= hwdata[12:8];
+      end
     end
   end
 
@@ -333,17 +411,22 @@ module fkf_control (
     .q     (compute_alive_seen)
   );
 
-  // Report capture. Banks with a reset stay on the free-running clock,
-  // because a gated clock would not apply a reset held from power-up in
-  // simulation.
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Report capture
+  fkf_clock_gate u_capture_gate (
+    .clk       (hclk),
+    .enable    (handshake_start | ~hresetn),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_capture)
+  );
+
+  always_ff @(posedge hclk_capture or negedge hresetn) begin
     if (!hresetn) begin
       fabric_events       <= 4'd0;
       fabric_block_count  <= 16'd0;
       fabric_sat_count    <= 12'd0;
       fabric_notch_power  <= 256'd0;
       fabric_notch_active <= 8'd0;
-    end else if (handshake_start) begin
+    end else begin
       fabric_events       <= report_events;
       fabric_block_count  <= report_block_count;
       fabric_sat_count    <= report_sat_count;
@@ -414,10 +497,17 @@ module fkf_control (
     endcase
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  fkf_clock_gate u_read_gate (
+    .clk       (hclk),
+    .enable    ((transfer & ~hwrite) | ~hresetn),
+    .scan_en   (scan_en),
+    .gated_clk (hclk_read)
+  );
+
+  always_ff @(posedge hclk_read or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= 32'd0;
-    end else if (transfer && !hwrite) begin
+    end else begin
       hrdata <= read_value;
     end
   end
@@ -509,7 +599,16 @@ module fkf_control (
     assign canonical_k[5*slot +: 5] = direct ? wavenumber : 5'd0 - wavenumber;
   end
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  // Gates of the compute banks with a reset stay open during rst_sync_n,
+  // as those of the fabric side do during hresetn
+  fkf_clock_gate u_working_gate (
+    .clk       (clk),
+    .enable    (working_load | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_working)
+  );
+
+  always_ff @(posedge clk_working or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       cfg_vel_lo       <= 16'h0000;
       cfg_vel_hi       <= 16'hFFFF;
@@ -518,7 +617,7 @@ module fkf_control (
       cfg_notch_enable <= 8'd0;
       cfg_notch_f      <= 48'd0;
       cfg_notch_k      <= 40'd0;
-    end else if (working_load) begin
+    end else begin
       cfg_vel_lo       <= staged_vel_lo;
       cfg_vel_hi       <= staged_vel_hi;
       cfg_smooth_shift <= staged_smooth_shift;
@@ -544,13 +643,20 @@ module fkf_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  fkf_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (block_done | ~rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       block_count       <= 16'd0;
       last_sat_count    <= 12'd0;
       last_notch_power  <= 256'd0;
       last_notch_active <= 8'd0;
-    end else if (block_done) begin
+    end else begin
       block_count       <= block_count + 16'd1;
       last_sat_count    <= sat_count;
       last_notch_power  <= notch_power;

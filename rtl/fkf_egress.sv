@@ -56,6 +56,7 @@ module fkf_egress (
   logic                      sample_take;
   logic                      tail_advance;
   logic                      tail_real;
+  logic                      position_clk;
   logic [HEADER_BEATS-1:0]   header_load;
   logic [64*HEADER_BEATS-1:0] header_words;
 
@@ -96,6 +97,8 @@ module fkf_egress (
   logic [1:0]                sum_clipped;
   logic [1:0]                clipped_pair;
   logic [11:0]               sat_running;
+  logic                      count_load;
+  logic                      count_clk;
   logic                      half_clk;
   logic                      half_load;
   logic [31:0]               half_beat;
@@ -129,17 +132,30 @@ module fkf_egress (
   assign tail_real      = tail_advance & ~tail_cut;
   assign tail_ready     = tail_drop | tail_real;
 
+  // Gates of banks with a reset stay open during reset, so that a reset
+  // held from power-up reaches them in simulation
+  fkf_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (tail_advance | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_position <= '0;
+    end else begin
+      tail_position <= tail_final ? 9'd0 : tail_position + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_position      <= '0;
       tail_cut           <= 1'b0;
       tail_drop          <= 1'b0;
       header_valid       <= 1'b0;
       event_tail_framing <= 1'b0;
     end else begin
-      if (tail_advance) begin
-        tail_position <= tail_final ? 9'd0 : tail_position + 9'd1;
-      end
       if (tail_advance & tail_final) begin
         tail_cut <= 1'b0;
       end else if (tail_real & tail_last) begin
@@ -197,6 +213,7 @@ module fkf_egress (
   ) u_sample_entry (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sample_valid),
     .in_ready  (sample_ready),
     .in_data   (entry_in),
@@ -318,9 +335,25 @@ module fkf_egress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clipped_pair <= 2'b00;
-      sat_running  <= 12'd0;
     end else begin
       clipped_pair <= {2{sum_fire}} & sum_clipped;
+    end
+  end
+
+  // The running count moves only on a clipped pair or at the block end
+  assign count_load = block_done | (|clipped_pair);
+
+  fkf_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat_running  <= 12'd0;
+    end else begin
       sat_running  <= block_done ? 12'd0 : sat_count;
     end
   end

@@ -18,7 +18,9 @@ module fkf_ingress (
   output logic [15:0] ib_write_sample,
   output logic [1:0]  window_full,
   output logic [1:0]  window_faulty,
+  // verilator lint_off MULTIDRIVEN
   output logic [63:0] window_flags,
+  // verilator lint_on MULTIDRIVEN
   input  logic [1:0]  window_release,
   output logic        event_win_framing
 );
@@ -41,6 +43,7 @@ module fkf_ingress (
   logic               frame_final;
   logic               window_end;
   logic               framing_error;
+  logic               beat_clk;
 
   // Pipeline
   logic               pipeline_clk;
@@ -67,6 +70,7 @@ module fkf_ingress (
   logic               write_faulty;
 
   // Write position
+  logic               position_clk;
   logic [10:0]        write_position;
   logic [4:0]         write_channel;
   logic signed [15:0] write_value;
@@ -95,7 +99,6 @@ module fkf_ingress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_count        <= '0;
       sample_index      <= '0;
       fill_buffer       <= 1'b0;
       dropping          <= 1'b0;
@@ -105,10 +108,7 @@ module fkf_ingress (
         sample_index <= sample_index + 2'd1;
       end
       if (window_end) begin
-        beat_count  <= '0;
         fill_buffer <= ~fill_buffer;
-      end else if (beat_done) begin
-        beat_count <= beat_count + 9'd1;
       end
       if (window_end) begin
         dropping <= ~win_last;
@@ -116,6 +116,26 @@ module fkf_ingress (
         dropping <= 1'b0;
       end
       event_win_framing <= framing_error;
+    end
+  end
+
+  // A window ends on a beat, so the beat count moves only with beat_done.
+  // Gates of banks with a reset stay open during reset, so that a reset
+  // held from power-up reaches them in simulation.
+  fkf_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_done | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (window_end) begin
+      beat_count <= '0;
+    end else begin
+      beat_count <= beat_count + 9'd1;
     end
   end
 
@@ -261,17 +281,22 @@ module fkf_ingress (
 
   // The writes of a window leave the pipeline in stream order, so a counter
   // of written samples gives the address of each one directly.
-  always_ff @(posedge clk or negedge rst_n) begin
+  fkf_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (ib_write_enable | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_position  <= '0;
       ib_write_buffer <= 1'b0;
-    end else if (ib_write_enable) begin
-      if (write_end) begin
-        write_position  <= '0;
-        ib_write_buffer <= ~ib_write_buffer;
-      end else begin
-        write_position <= write_position + 11'd1;
-      end
+    end else if (write_end) begin
+      write_position  <= '0;
+      ib_write_buffer <= ~ib_write_buffer;
+    end else begin
+      write_position <= write_position + 11'd1;
     end
   end
 
@@ -297,14 +322,36 @@ module fkf_ingress (
     if (!rst_n) begin
       window_full   <= '0;
       window_faulty <= '0;
-      window_flags  <= '0;
     end else begin
-      window_full  <= (window_full & ~window_release) | window_done;
-      window_flags <= (window_flags & ~flag_clear) | flag_set;
+      window_full <= (window_full & ~window_release) | window_done;
       for (int buffer = 0; buffer < 2; buffer++) begin
         if (window_done[buffer]) begin
           window_faulty[buffer] <= write_faulty;
         end
+      end
+    end
+  end
+
+  // The flags of a buffer change only on its release or on a large sample
+  // written to it
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_flags
+    logic flag_load;
+    logic flag_clk;
+
+    assign flag_load = window_release[buffer] | (ib_write_enable & write_large & (ib_write_buffer == 1'(buffer)));
+
+    fkf_clock_gate u_flag_gate (
+      .clk       (clk),
+      .enable    (flag_load | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_flags[32*buffer +: 32] <= '0;
+      end else begin
+        window_flags[32*buffer +: 32] <= (window_flags[32*buffer +: 32] & ~flag_clear[32*buffer +: 32]) | flag_set[32*buffer +: 32];
       end
     end
   end

@@ -4,6 +4,7 @@
 
 module fkf_input_buffer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic         write_enable,
   input  logic         write_buffer,
@@ -61,6 +62,7 @@ module fkf_input_buffer (
 
   fkf_sram #(.MASK_GROUPS(4)) u_ib_a0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (macro_enable[0]),
     .write      (write_select[0]),
@@ -72,6 +74,7 @@ module fkf_input_buffer (
 
   fkf_sram #(.MASK_GROUPS(4)) u_ib_a1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (macro_enable[1]),
     .write      (write_select[1]),
@@ -83,6 +86,7 @@ module fkf_input_buffer (
 
   fkf_sram #(.MASK_GROUPS(4)) u_ib_b0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (macro_enable[2]),
     .write      (write_select[2]),
@@ -94,6 +98,7 @@ module fkf_input_buffer (
 
   fkf_sram #(.MASK_GROUPS(4)) u_ib_b1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (macro_enable[3]),
     .write      (write_select[3]),

@@ -5,6 +5,7 @@
 module fkf_issue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       start,
   input  logic       size64,
   input  logic       dif,
@@ -29,6 +30,7 @@ module fkf_issue (
   // Declarations
   // --------------------------------------------------------------------------
 
+  logic       transform_clk;
   logic       transform_size64;
   logic       transform_dif;
   logic       transform_inverse;
@@ -57,25 +59,40 @@ module fkf_issue (
   // per cycle, so each first-stage butterfly waits for its pair.
   assign step = active && !(transform_size64 && stage == 3'd0 && written_count <= {1'b0, position});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The transform is taken at its start. The gate stays open during reset,
+  // so that a reset held from power-up reaches it in simulation.
+  fkf_clock_gate u_transform_gate (
+    .clk       (clk),
+    .enable    (start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (transform_clk)
+  );
+
+  always_ff @(posedge transform_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active            <= 1'b0;
       transform_size64  <= 1'b0;
       transform_dif     <= 1'b0;
       transform_inverse <= 1'b0;
       transform_base    <= 1'b0;
       transform_halve   <= 1'b0;
-      stage             <= 3'd0;
-      position          <= 5'd0;
-    end else if (start) begin
-      active            <= 1'b1;
+    end else begin
       transform_size64  <= size64;
       transform_dif     <= dif;
       transform_inverse <= inverse;
       transform_base    <= base;
       transform_halve   <= first_halve;
-      stage             <= 3'd0;
-      position          <= 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active   <= 1'b0;
+      stage    <= 3'd0;
+      position <= 5'd0;
+    end else if (start) begin
+      active   <= 1'b1;
+      stage    <= 3'd0;
+      position <= 5'd0;
     end else if (step) begin
       position <= position + 5'd1;
       if (position_last) begin

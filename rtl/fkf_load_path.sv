@@ -44,6 +44,7 @@ module fkf_load_path (
 
   // Job
   logic        active;
+  logic        job_clk;
   logic [1:0]  job_mode;
   logic [5:0]  job_index;
   logic        job_half;
@@ -122,23 +123,38 @@ module fkf_load_path (
 
   assign position_last = (job_mode == MODE_CHANNEL) ? (position == 5'd15) : (position == 5'd31);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The job is taken at its start. The gate stays open during reset, so
+  // that a reset held from power-up reaches the job in simulation.
+  fkf_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active     <= 1'b0;
       job_mode   <= MODE_TIME;
       job_index  <= 6'd0;
       job_half   <= 1'b0;
       job_buffer <= 1'b0;
       job_zero   <= 1'b0;
-      position   <= 5'd0;
-    end else if (start) begin
-      active     <= 1'b1;
+    end else begin
       job_mode   <= mode;
       job_index  <= index;
       job_half   <= half;
       job_buffer <= buffer;
       job_zero   <= zero;
-      position   <= 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active   <= 1'b0;
+      position <= 5'd0;
+    end else if (start) begin
+      active   <= 1'b1;
+      position <= 5'd0;
     end else if (active) begin
       position <= position + 5'd1;
       if (position_last) begin

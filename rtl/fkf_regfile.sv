@@ -31,12 +31,14 @@ module fkf_regfile (
     end
 
     // At most one port hits an entry, so the select is a plain encoder.
+    // Port 0 passes only on its own hit, so that an entry's data pins stay
+    // at 0 between its writes instead of following port 0.
     assign select      = {hit[3] | hit[2], hit[3] | hit[1]};
     assign entry_write = |hit;
 
     always_comb begin
       case (select)
-        2'd0:    entry_data = write_data[31:0];
+        2'd0:    entry_data = write_data[31:0] & {32{hit[0]}};
         2'd1:    entry_data = write_data[63:32];
         2'd2:    entry_data = write_data[95:64];
         default: entry_data = write_data[127:96];

@@ -17,6 +17,7 @@ module fkf_regfile_port (
   output logic [63:0] write_data
 );
 
+  logic read_clk;
   logic write_clk;
 
   // --------------------------------------------------------------------------
@@ -24,11 +25,20 @@ module fkf_regfile_port (
   // --------------------------------------------------------------------------
 
   // The address holds between requests, so the read data of the last
-  // request stays on the port while its owner stalls.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // request stays on the port while its owner stalls. The gate stays open
+  // during reset, so that a reset held from power-up reaches the address
+  // in simulation.
+  fkf_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_request | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_addr <= 12'd0;
-    end else if (read_request) begin
+    end else begin
       read_addr <= read_request_addr;
     end
   end

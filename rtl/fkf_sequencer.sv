@@ -634,6 +634,7 @@ module fkf_sequencer #(
     fkf_issue u_issue (
       .clk                   (clk),
       .rst_n                 (rst_n),
+      .scan_en               (scan_en),
       .start                 (lane_go[lane]),
       .size64                (pass != PASS_CHANNEL),
       .dif                   (lane_forward[lane]),

@@ -6,6 +6,7 @@ module fkf_sram #(
   parameter int MASK_GROUPS = 2
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   test_mode,
   input  logic                   enable,
   input  logic                   write,
@@ -19,9 +20,12 @@ module fkf_sram #(
 
   logic                   enable_register;
   logic                   write_register;
+  // verilator lint_off MULTIDRIVEN
   logic [7:0]             address_register;
   logic [63:0]            data_register;
+  // verilator lint_on MULTIDRIVEN
   logic [MASK_GROUPS-1:0] mask_register;
+  logic                   mask_clk;
   logic [63:0]            bit_mask;
   logic                   macro_enable;
   logic [63:0]            macro_output;
@@ -31,11 +35,52 @@ module fkf_sram #(
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    enable_register  <= enable;
-    write_register   <= write;
-    address_register <= address;
-    data_register    <= write_data;
-    mask_register    <= write_mask;
+    enable_register <= enable;
+    write_register  <= write;
+  end
+
+  // The other inputs are loaded in every cycle but rarely change. Each
+  // nibble is clocked only when its new value differs from the one held,
+  // so every register still follows its input cycle by cycle.
+  for (genvar nibble = 0; nibble < 2; nibble++) begin : g_address
+    logic nibble_clk;
+
+    fkf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (address[4*nibble +: 4] != address_register[4*nibble +: 4]),
+      .scan_en   (scan_en),
+      .gated_clk (nibble_clk)
+    );
+
+    always_ff @(posedge nibble_clk) begin
+      address_register[4*nibble +: 4] <= address[4*nibble +: 4];
+    end
+  end
+
+  fkf_clock_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (write_mask != mask_register),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_register <= write_mask;
+  end
+
+  for (genvar nibble = 0; nibble < 16; nibble++) begin : g_data
+    logic nibble_clk;
+
+    fkf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_data[4*nibble +: 4] != data_register[4*nibble +: 4]),
+      .scan_en   (scan_en),
+      .gated_clk (nibble_clk)
+    );
+
+    always_ff @(posedge nibble_clk) begin
+      data_register[4*nibble +: 4] <= write_data[4*nibble +: 4];
+    end
   end
 
   always_comb begin
@@ -75,6 +120,8 @@ module fkf_sram #(
   // Output register
   // --------------------------------------------------------------------------
 
+  // The macro's read data arrives late in the cycle, so the output register
+  // keeps the free-running clock.
   always_ff @(posedge clk) begin
     read_data <= macro_output;
   end

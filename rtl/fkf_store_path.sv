@@ -39,6 +39,7 @@ module fkf_store_path (
   // --------------------------------------------------------------------------
 
   logic        active;
+  logic        job_clk;
   logic [1:0]  job_mode;
   logic [5:0]  job_index;
   logic        job_half;
@@ -73,19 +74,34 @@ module fkf_store_path (
   assign output_free   = (job_mode != MODE_INVERSE) || !sample_valid || sample_ready;
   assign step          = active && allowed && output_free;
 
+  // The job is taken at its start. The gate stays open during reset, so
+  // that a reset held from power-up reaches the job in simulation.
+  fkf_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_mode  <= MODE_TIME;
+      job_index <= 6'd0;
+      job_half  <= 1'b0;
+    end else begin
+      job_mode  <= mode;
+      job_index <= index;
+      job_half  <= half;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active     <= 1'b0;
-      job_mode   <= MODE_TIME;
-      job_index  <= 6'd0;
-      job_half   <= 1'b0;
       position   <= 5'd0;
       read_count <= 6'd0;
     end else if (start) begin
       active     <= 1'b1;
-      job_mode   <= mode;
-      job_index  <= index;
-      job_half   <= half;
       position   <= 5'd0;
       read_count <= 6'd0;
     end else if (step) begin

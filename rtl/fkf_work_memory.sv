@@ -4,6 +4,7 @@
 
 module fkf_work_memory (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic [1:0]   read_enable,
   input  logic [3:0]   read_bank,
@@ -68,6 +69,7 @@ module fkf_work_memory (
 
   fkf_sram #(.MASK_GROUPS(2)) u_wm0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
@@ -79,6 +81,7 @@ module fkf_work_memory (
 
   fkf_sram #(.MASK_GROUPS(2)) u_wm1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
@@ -90,6 +93,7 @@ module fkf_work_memory (
 
   fkf_sram #(.MASK_GROUPS(2)) u_wm2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
@@ -101,6 +105,7 @@ module fkf_work_memory (
 
   fkf_sram #(.MASK_GROUPS(2)) u_wm3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),

@@ -119,6 +119,7 @@ module fkf_egress_tb;
   ) u_tail_port (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (tail_valid),
     .in_ready  (tail_ready),
     .in_data   ({tail_last, tail_data}),
@@ -164,6 +165,7 @@ module fkf_egress_tb;
   ) u_res_port (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (egress_valid),
     .in_ready  (egress_ready),
     .in_data   ({egress_last, egress_data}),

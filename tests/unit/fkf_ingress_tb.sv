@@ -104,6 +104,7 @@ module fkf_ingress_tb;
   ) u_win_port (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (win_valid),
     .in_ready  (win_ready),
     .in_data   ({win_last, win_data}),
