@@ -35,7 +35,7 @@ export LANES
 
 synth: $(NETLIST)
 
-$(NETLIST): $(FLOW_DESIGN) constraints/fkf_func.sdc tools/synth.tcl
+$(NETLIST): $(FLOW_DESIGN) $(call design_files,$(FLOW_DESIGN)) constraints/fkf_func.sdc tools/synth.tcl
 	$(call synthesize,$(SYNTH_DIR),$(LANES))
 
 # Both sizes of the lane count, for the cell count of each.
@@ -543,6 +543,7 @@ include eco/metal.mk
 include eco/metal_bench.mk
 include eco/metal_masks.mk
 include eco/bench_guards.mk
+include flow/v2.mk
 
 # ==========================================================================
 # Testbench on two lanes
