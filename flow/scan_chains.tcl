@@ -96,9 +96,10 @@ proc finish_chain {chain} {
     return $chain
 }
 
+# Spare flops stay out of the chains until an ECO uses them.
 set domains [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]

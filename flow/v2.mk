@@ -1,0 +1,119 @@
+# ==========================================================================
+# v2.mk: release 2.0, a new layout of the checkout's RTL
+# ==========================================================================
+
+# Release 2.0 runs the stages of the main flow with its own design
+# description, synthesis and flow folders and flow/config_2.mk. V2_DESIGN
+# may name another design description while the RTL is worked on.
+V2_DIR     := $(BUILD)/v2
+V2_FLOW    := $(V2_DIR)/flow
+V2_RESULTS := $(V2_FLOW)/results/ihp-sg13g2/fkf/base
+V2_LOGS    := $(V2_FLOW)/logs/ihp-sg13g2/fkf/base
+V2_REPORTS := $(V2_FLOW)/reports/ihp-sg13g2/fkf/base
+V2_DESIGN  ?= design.json
+V2_VARS     = FLOW_DESIGN=$(V2_DESIGN) SYNTH_DIR=$(V2_DIR)/synth FLOW_DIR=$(V2_FLOW) FLOW_CONFIG=flow/config_2.mk
+
+.PHONY: v2-synth v2-floorplan v2-place v2-cts v2-grt v2-route v2-final v2-timing
+
+v2-synth:
+	$(MAKE) --no-print-directory synth $(V2_VARS)
+
+v2-floorplan:
+	$(MAKE) --no-print-directory floorplan $(V2_VARS)
+
+v2-place:
+	$(MAKE) --no-print-directory place $(V2_VARS)
+
+v2-cts:
+	$(MAKE) --no-print-directory cts $(V2_VARS)
+
+v2-grt:
+	$(MAKE) --no-print-directory grt $(V2_VARS)
+
+v2-route:
+	$(MAKE) --no-print-directory route $(V2_VARS)
+
+v2-final:
+	$(MAKE) --no-print-directory final $(V2_VARS)
+
+v2-timing:
+	$(MAKE) --no-print-directory timing $(V2_VARS)
+
+# ==========================================================================
+# Release 2.0 sign-off
+# ==========================================================================
+
+# The steps of 1.2's sign-off pointed at the 2.0 layout, sources and
+# folders, with the checks that 1.0, 1.1 and 1.2 rebuild exactly, the proof
+# of the 2.0 RTL against the 1.2 RTL, the power table, and the bad inputs
+# of the project's own checks.
+V2_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_2.toml SIGNOFF_LAYOUT=$(V2_RESULTS)/6_final.gds \
+                  SIGNOFF_OUT=$(BUILD)/signoff/v2 VIEWS_FLOW=$(V2_FLOW) HANDOFF_DIR=$(V2_DIR)/views \
+                  VIEWS_COMMITTED=views/2.0 VIEWS_REFERENCE=views/1.2/fkf.lef REPORTS_DIR=$(V2_DIR)/reports \
+                  ACCESS_DIR=$(V2_DIR)/abstract_access REGION_SOURCE_DEF=$(V2_FLOW)/placed.def \
+                  POWER_CONFIG=signoff/fkf_2.toml POWER_RUN=$(BUILD)/signoff/v2 POWER_FLOW=$(V2_FLOW) \
+                  POWER_TABLE=$(V2_DIR)/reports/power_table.txt
+SIGNOFF_STEPS_V2 := base-layout eco-layout metal-layout views views-compare-2 signoff-command v2-equivalence-synth \
+                    equivalence-2-rtl v2-scan-shift v2-xcheck v2-unit power-table report-clock report-regfile \
+                    report-ports report-setup abstract-access test-base-layout test-eco-layout test-metal-layout \
+                    test-own-checks test-views-check test-views-compare test-abstract-access test-power-table \
+                    test-bench-guards test-equivalence-2-rtl
+
+.PHONY: signoff-2 release-2 drc-extra-2 views-2 views-commit-2 reports-2 views-compare-2 v2-equivalence-synth \
+        v2-scan-shift v2-xcheck v2-unit
+
+signoff-2: $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	$(call signoff_steps,$(BUILD)/signoff/v2-steps,$(SIGNOFF_STEPS_V2),$(V2_SIGNOFF_VARS))
+
+release-2: $(V2_RESULTS)/6_final.gds
+	signoff run signoff/fkf_2.toml --release --out $(RELEASE_OUT)-2 -j $(THREADS)
+
+drc-extra-2: $(V2_RESULTS)/6_final.gds
+	mkdir -p $(V2_DIR)/drc-extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf_2.toml > $(V2_DIR)/drc-extra/fkf_2.toml
+	grep -q '^extra_rules = true$$' $(V2_DIR)/drc-extra/fkf_2.toml
+	signoff run $(V2_DIR)/drc-extra/fkf_2.toml --only drc --out $(DRC_EXTRA_OUT)-2 -j $(THREADS)
+
+views-2:
+	$(MAKE) --no-print-directory views $(V2_SIGNOFF_VARS)
+
+views-commit-2:
+	$(MAKE) --no-print-directory views-commit $(V2_SIGNOFF_VARS)
+
+reports-2:
+	$(MAKE) --no-print-directory reports $(V2_SIGNOFF_VARS)
+
+# The synthesized 2.0 netlist against the 2.0 RTL
+v2-equivalence-synth: EQ_DIR = $(realpath $(BUILD))/equivalence-v2-synth
+v2-equivalence-synth: SYNTH_DIR = $(V2_DIR)/synth
+v2-equivalence-synth: RTL_FILES = $(call design_files,$(V2_DESIGN))
+v2-equivalence-synth:
+	$(call need,$(V2_DIR)/synth/fkf.v)
+	$(call equivalence,$(V2_DIR)/synth/fkf.v)
+
+v2-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(V2_RESULTS)/6_final.v \
+	    SCAN_CHAIN_LOG=$(V2_LOGS)/3_6_place_repair_setup.log CHECKS_DIR=$(V2_DIR)/checks
+
+v2-xcheck:
+	$(call need,$(V2_DIR)/synth/fkf.v)
+	status=0; \
+	$(call xcheck,$(V2_DIR)/checks/xcheck_rtl,$(call design_files,$(V2_DESIGN))) || status=1; \
+	$(call xcheck,$(V2_DIR)/checks/xcheck_synth,$(V2_DIR)/synth/fkf.v) || status=1; \
+	exit $$status
+
+# The 2.0 LEF against 1.2's, and the arcs of the 2.0 models against those
+# of 1.2, a corner at a time
+views-compare-2:
+	$(call need,$(addprefix $(V2_DIR)/views/,fkf.lef fkf_slow.lib fkf_fast.lib))
+	status=0; \
+	cmp views/1.2/fkf.lef $(V2_DIR)/views/fkf.lef && echo "LEF equal to views/1.2/fkf.lef" \
+	    || { diff views/1.2/fkf.lef $(V2_DIR)/views/fkf.lef | head -40; status=1; }; \
+	for corner in slow fast; do \
+	    python3 scripts/compare_liberty.py --before views/1.2/fkf_$$corner.lib \
+	        --after $(V2_DIR)/views/fkf_$$corner.lib || status=1; \
+	done; exit $$status
+
+# Every unit testbench on the 2.0 sources
+v2-unit:
+	bash scripts/unit_benches.sh . $(V2_DIR)/unit $(ECO_JOBS)

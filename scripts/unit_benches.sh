@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# unit_benches.sh: every unit testbench on one release's sources
+# ==========================================================================
+
+# Usage: unit_benches.sh SOURCES OUT THREADS
+set -u
+sources=$1
+out=$(realpath -m "$2")
+threads=${3:-4}
+views=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells="$views/sg13g2_stdcell/verilog/sg13g2_udp.v $views/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+srams="$views/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $views/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+
+rm -rf "$out" && mkdir -p "$out"
+cd "$sources" || exit 1
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+build() {
+    local name=$1
+    shift
+    verilator --binary --timing -j "$threads" -Wno-SPECIFYIGN "$@" -Mdir "$out/$name" > "$out/${name}_build.log" 2>&1 \
+        || { echo "FAIL $name: build, see $out/${name}_build.log"; return 1; }
+}
+
+# Builds
+status=0
+build control --top-module fkf_control_tb tests/unit/fkf_control_tb.sv rtl/fkf_control.sv rtl/fkf_sync.sv \
+    rtl/fkf_reset_sync.sv rtl/fkf_clock_gate.sv $cells || status=1
+build egress -Wno-fatal --top-module fkf_egress_tb tests/unit/fkf_egress_tb.sv rtl/fkf_skid.sv rtl/fkf_egress.sv \
+    rtl/fkf_clock_gate.sv $cells || status=1
+build ingress -Wno-fatal --top-module fkf_ingress_tb tests/unit/fkf_ingress_tb.sv rtl/fkf_skid.sv rtl/fkf_ingress.sv \
+    rtl/fkf_clock_gate.sv $cells || status=1
+build lane --top-module fkf_lane_tb tests/unit/fkf_lane_tb.sv rtl/fkf_regfile.sv rtl/fkf_lane.sv \
+    rtl/fkf_twiddle_rom.sv rtl/fkf_clock_gate.sv $cells || status=1
+build mask --top-module fkf_mask_tb tests/unit/fkf_mask_tb.sv rtl/fkf_regfile.sv rtl/fkf_regfile_port.sv \
+    rtl/fkf_mask.sv rtl/fkf_clock_gate.sv $cells || status=1
+build smoke1 -Wno-fatal --top-module fkf_top_smoke_tb -DFUNCTIONAL tests/unit/fkf_top_smoke_tb.sv $files \
+    $cells $srams || status=1
+build smoke2 -Wno-fatal --top-module fkf_top_smoke_tb -GLANES=2 -DFUNCTIONAL tests/unit/fkf_top_smoke_tb.sv $files \
+    $cells $srams || status=1
+
+# Runs
+for run in "control +seed=1" "control +seed=2" "egress +seed=1" "egress +stall=0" "ingress +seed=1" \
+           "ingress +stall=0" "lane" "mask" "smoke1" "smoke1 +faulty" "smoke2"; do
+    set -- $run
+    log=$out/$(echo "$run" | tr -d '+' | tr ' =' '_-').log
+    bench=$(ls "$out/$1"/V*_tb 2>/dev/null | head -1)
+    if [ -z "$bench" ]; then
+        echo "FAIL $run: no bench"
+        status=1
+        continue
+    fi
+    "$bench" ${2:-} > "$log" 2>&1
+    code=$?
+    if [ $code -eq 0 ] && grep -q '^BENCH PASS$' "$log"; then
+        echo "pass $run"
+    else
+        echo "FAIL $run (exit $code), see $log"
+        status=1
+    fi
+done
+echo "UNIT BENCHES $([ $status -eq 0 ] && echo PASS || echo FAIL)"
+exit $status
