@@ -12,6 +12,17 @@ export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/v2/synth/fkf.v
 
 # ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# The outline of releases 1.0 to 1.2 (um)
+export FIXED_DIE_AREA  = 0 0 2322.24 1451.52
+export FIXED_CORE_AREA = 20.16 22.68 2302.08 1428.84
+
+# Every pin where the released 1.2 layout has it
+export PIN_SOURCE_DEF = $(PROJECT_DIR)/build/metal/flow/results/ihp-sg13g2/fkf/base/6_final.def
+
+# ==========================================================================
 # Placement
 # ==========================================================================
 

@@ -345,6 +345,29 @@ if {[env_var_exists_and_non_empty CTS_TREE_ARGS]} {
 }
 clock_tree_synthesis {*}$cts_args
 
+# The tree builder leaves a net of ten registers or fewer without a tree,
+# even where clock gates take its loads over the fanout limit. Each such net
+# gets a buffer for every cluster of at most eight of its loads.
+set split_nets 0
+foreach net $leaf_nets {
+    set loads {}
+    foreach iterm [input_loads $net] {
+        lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set index 0
+    foreach cluster [clusters $loads 8 100.0] {
+        set iterms [lmap load $cluster {lindex $load 0}]
+        clock_buffer sg13g2_buf_8 "[$net getName]_split$index" $net $iterms [centroid $iterms]
+        incr index
+    }
+    puts "CTS: [$net getName] split into $index clusters of at most eight loads"
+    incr split_nets
+}
+puts "CTS: $split_nets nets split"
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement

@@ -82,6 +82,17 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $inset_x $inset_y \
                           [expr {$inset_x + $core_width}] [expr {$inset_y + $core_height}]]
 
+# A later release of the same block keeps the outline that chip integration
+# holds, whatever its cells add up to.
+if {[info exists ::env(FIXED_DIE_AREA)] && $::env(FIXED_DIE_AREA) ne ""} {
+    set ::env(DIE_AREA)  $::env(FIXED_DIE_AREA)
+    set ::env(CORE_AREA) $::env(FIXED_CORE_AREA)
+    lassign $::env(CORE_AREA) left bottom right top
+    set core_width  [expr {$right - $left}]
+    set core_height [expr {$top - $bottom}]
+    lassign $::env(DIE_AREA) - - die_width die_height
+}
+
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.2f%%" \
           $cell_area $macro_area $core_width $core_height $die_width $die_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

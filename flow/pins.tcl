@@ -109,3 +109,54 @@ foreach bterm [$block getBTerms] {
         error "Pins: port [$bterm getName] has no place"
     }
 }
+
+# ==========================================================================
+# Pins of an earlier release
+# ==========================================================================
+
+# A later release keeps the pins that chip integration holds: each pin goes
+# where the given DEF has it. A pin can find its place taken by one that has
+# not moved yet, so the pass repeats until every pin stands as in the DEF.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+    set file [open $::env(PIN_SOURCE_DEF)]
+    set text [read $file]
+    close $file
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set wanted [dict create]
+    set pattern {- (\S+) \+ NET [^\n]*\n\s*\+ PORT\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ FIXED \( (\d+) (\d+) \) N ;}
+    foreach {all name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $section] {
+        dict set wanted $name [list $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                                   [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}] $x $y]
+    }
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {[dict size $wanted] != $signal_pins} {
+        error "Pins: $::env(PIN_SOURCE_DEF) places [dict size $wanted] pins, the block has $signal_pins"
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set moved 0
+        dict for {name place} $wanted {
+            lassign $place layer x y width height dbu_x dbu_y
+            set bterm [$block findBTerm $name]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            if {([$box xMin] + [$box xMax]) / 2 == $dbu_x && ([$box yMin] + [$box yMax]) / 2 == $dbu_y} {
+                continue
+            }
+            place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+                -force_to_die_boundary
+            incr moved
+        }
+        puts "Pins: pass $pass moved $moved pins to their places in $::env(PIN_SOURCE_DEF)"
+        if {$moved == 0} {
+            break
+        }
+    }
+    if {$moved != 0} {
+        error "Pins: pins still off their places in $::env(PIN_SOURCE_DEF) after three passes"
+    }
+}

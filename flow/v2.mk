@@ -18,22 +18,26 @@ V2_VARS     = FLOW_DESIGN=$(V2_DESIGN) SYNTH_DIR=$(V2_DIR)/synth FLOW_DIR=$(V2_F
 v2-synth:
 	$(MAKE) --no-print-directory synth $(V2_VARS)
 
-v2-floorplan:
+# The floorplan places every pin where the 1.2 DEF has it, so the layout
+# stages need that DEF first.
+V2_PIN_DEF := $(METAL_RESULTS)/6_final.def
+
+v2-floorplan: $(V2_PIN_DEF)
 	$(MAKE) --no-print-directory floorplan $(V2_VARS)
 
-v2-place:
+v2-place: $(V2_PIN_DEF)
 	$(MAKE) --no-print-directory place $(V2_VARS)
 
-v2-cts:
+v2-cts: $(V2_PIN_DEF)
 	$(MAKE) --no-print-directory cts $(V2_VARS)
 
-v2-grt:
+v2-grt: $(V2_PIN_DEF)
 	$(MAKE) --no-print-directory grt $(V2_VARS)
 
-v2-route:
+v2-route: $(V2_PIN_DEF)
 	$(MAKE) --no-print-directory route $(V2_VARS)
 
-v2-final:
+v2-final: $(V2_PIN_DEF)
 	$(MAKE) --no-print-directory final $(V2_VARS)
 
 v2-timing:
@@ -57,7 +61,7 @@ SIGNOFF_STEPS_V2 := base-layout eco-layout metal-layout views views-compare-2 si
                     equivalence-2-rtl v2-scan-shift v2-xcheck v2-unit power-table report-clock report-regfile \
                     report-ports report-setup abstract-access test-base-layout test-eco-layout test-metal-layout \
                     test-own-checks test-views-check test-views-compare test-abstract-access test-power-table \
-                    test-bench-guards test-equivalence-2-rtl
+                    test-bench-guards test-equivalence-2-rtl test-compare-lef
 
 .PHONY: signoff-2 release-2 drc-extra-2 views-2 views-commit-2 reports-2 views-compare-2 v2-equivalence-synth \
         v2-scan-shift v2-xcheck v2-unit
@@ -102,13 +106,12 @@ v2-xcheck:
 	$(call xcheck,$(V2_DIR)/checks/xcheck_synth,$(V2_DIR)/synth/fkf.v) || status=1; \
 	exit $$status
 
-# The 2.0 LEF against 1.2's, and the arcs of the 2.0 models against those
+# The 2.0 LEF against 1.2's, equal but for the antenna figures, and the arcs of the 2.0 models against those
 # of 1.2, a corner at a time
 views-compare-2:
 	$(call need,$(addprefix $(V2_DIR)/views/,fkf.lef fkf_slow.lib fkf_fast.lib))
 	status=0; \
-	cmp views/1.2/fkf.lef $(V2_DIR)/views/fkf.lef && echo "LEF equal to views/1.2/fkf.lef" \
-	    || { diff views/1.2/fkf.lef $(V2_DIR)/views/fkf.lef | head -40; status=1; }; \
+	python3 scripts/compare_lef.py --before views/1.2/fkf.lef --after $(V2_DIR)/views/fkf.lef || status=1; \
 	for corner in slow fast; do \
 	    python3 scripts/compare_liberty.py --before views/1.2/fkf_$$corner.lib \
 	        --after $(V2_DIR)/views/fkf_$$corner.lib || status=1; \
@@ -117,3 +120,16 @@ views-compare-2:
 # Every unit testbench on the 2.0 sources
 v2-unit:
 	bash scripts/unit_benches.sh . $(V2_DIR)/unit $(ECO_JOBS)
+
+# The LEF comparison must fail on an abstract with clk one track off.
+.PHONY: test-compare-lef
+test-compare-lef:
+	$(call need,views/1.2/fkf.lef)
+	mkdir -p $(V2_DIR)/bad_views
+	sed -e '/^  PIN clk$$/,/^  END clk$$/s/RECT  0 726.03 1 726.33/RECT  0 726.45 1 726.75/' \
+	    views/1.2/fkf.lef > $(V2_DIR)/bad_views/fkf.lef
+	! cmp -s views/1.2/fkf.lef $(V2_DIR)/bad_views/fkf.lef
+	! python3 scripts/compare_lef.py --before views/1.2/fkf.lef --after $(V2_DIR)/bad_views/fkf.lef \
+	    > $(V2_DIR)/bad_views/compare_lef.txt
+	grep -q '^LEF COMPARE FAIL: 1 lines other than antenna figures differ' $(V2_DIR)/bad_views/compare_lef.txt
+	@echo "LEF comparison rejects clk moved by a track"

@@ -1,6 +1,6 @@
 diff -ruN a/tests/unit/fkf_egress_tb.sv b/tests/unit/fkf_egress_tb.sv
---- a/tests/unit/fkf_egress_tb.sv	2026-12-23 23:16:14.580737689 +0000
-+++ b/tests/unit/fkf_egress_tb.sv	2026-12-23 23:16:14.587696565 +0000
+--- a/tests/unit/fkf_egress_tb.sv	2026-12-23 23:42:34.225994836 +0000
++++ b/tests/unit/fkf_egress_tb.sv	2026-12-23 23:42:34.236206600 +0000
 @@ -119,6 +119,7 @@
    ) u_tail_port (
      .clk       (clk),
@@ -18,8 +18,8 @@ diff -ruN a/tests/unit/fkf_egress_tb.sv b/tests/unit/fkf_egress_tb.sv
      .in_ready  (egress_ready),
      .in_data   ({egress_last, egress_data}),
 diff -ruN a/tests/unit/fkf_ingress_tb.sv b/tests/unit/fkf_ingress_tb.sv
---- a/tests/unit/fkf_ingress_tb.sv	2026-12-23 23:16:14.580102420 +0000
-+++ b/tests/unit/fkf_ingress_tb.sv	2026-12-23 23:16:14.587601677 +0000
+--- a/tests/unit/fkf_ingress_tb.sv	2026-12-23 23:42:34.225120589 +0000
++++ b/tests/unit/fkf_ingress_tb.sv	2026-12-23 23:42:34.236088629 +0000
 @@ -104,6 +104,7 @@
    ) u_win_port (
      .clk       (clk),

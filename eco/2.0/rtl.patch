@@ -1,6 +1,6 @@
 diff -ruN a/rtl/fkf.sv b/rtl/fkf.sv
---- a/rtl/fkf.sv	2026-12-23 23:16:14.574445141 +0000
-+++ b/rtl/fkf.sv	2026-12-23 23:16:14.584195091 +0000
+--- a/rtl/fkf.sv	2026-12-23 23:42:34.216207175 +0000
++++ b/rtl/fkf.sv	2026-12-23 23:42:34.230924453 +0000
 @@ -231,6 +231,7 @@
    fkf_skid #(.WIDTH(65)) u_win_port (
      .clk       (clk),
@@ -47,8 +47,8 @@ diff -ruN a/rtl/fkf.sv b/rtl/fkf.sv
      .read_enable   (wm_read_enable),
      .read_bank     (wm_read_bank),
 diff -ruN a/rtl/fkf_control.sv b/rtl/fkf_control.sv
---- a/rtl/fkf_control.sv	2026-12-23 23:16:14.574531242 +0000
-+++ b/rtl/fkf_control.sv	2026-12-23 23:16:14.584285751 +0000
+--- a/rtl/fkf_control.sv	2026-12-23 23:42:34.216337780 +0000
++++ b/rtl/fkf_control.sv	2026-12-23 23:42:34.231157669 +0000
 @@ -83,9 +83,11 @@
    logic [15:0]  fabric_vel_hi;
    logic [3:0]   fabric_smooth_shift;
@@ -291,8 +291,8 @@ diff -ruN a/rtl/fkf_control.sv b/rtl/fkf_control.sv
        last_sat_count    <= sat_count;
        last_notch_power  <= notch_power;
 diff -ruN a/rtl/fkf_egress.sv b/rtl/fkf_egress.sv
---- a/rtl/fkf_egress.sv	2026-12-23 23:16:14.574487550 +0000
-+++ b/rtl/fkf_egress.sv	2026-12-23 23:16:14.584241448 +0000
+--- a/rtl/fkf_egress.sv	2026-12-23 23:42:34.216270794 +0000
++++ b/rtl/fkf_egress.sv	2026-12-23 23:42:34.231089101 +0000
 @@ -56,6 +56,7 @@
    logic                      sample_take;
    logic                      tail_advance;
@@ -381,8 +381,8 @@ diff -ruN a/rtl/fkf_egress.sv b/rtl/fkf_egress.sv
      end
    end
 diff -ruN a/rtl/fkf_ingress.sv b/rtl/fkf_ingress.sv
---- a/rtl/fkf_ingress.sv	2026-12-23 23:16:14.573809190 +0000
-+++ b/rtl/fkf_ingress.sv	2026-12-23 23:16:14.583560954 +0000
+--- a/rtl/fkf_ingress.sv	2026-12-23 23:42:34.215255524 +0000
++++ b/rtl/fkf_ingress.sv	2026-12-23 23:42:34.229869438 +0000
 @@ -18,7 +18,9 @@
    output logic [15:0] ib_write_sample,
    output logic [1:0]  window_full,
@@ -530,8 +530,8 @@ diff -ruN a/rtl/fkf_ingress.sv b/rtl/fkf_ingress.sv
    // --------------------------------------------------------------------------
    // Assertions
 diff -ruN a/rtl/fkf_input_buffer.sv b/rtl/fkf_input_buffer.sv
---- a/rtl/fkf_input_buffer.sv	2026-12-23 23:16:14.573852892 +0000
-+++ b/rtl/fkf_input_buffer.sv	2026-12-23 23:16:14.583605177 +0000
+--- a/rtl/fkf_input_buffer.sv	2026-12-23 23:42:34.215314985 +0000
++++ b/rtl/fkf_input_buffer.sv	2026-12-23 23:42:34.229951131 +0000
 @@ -4,6 +4,7 @@
  
  module fkf_input_buffer (
@@ -573,8 +573,8 @@ diff -ruN a/rtl/fkf_input_buffer.sv b/rtl/fkf_input_buffer.sv
      .enable     (macro_enable[3]),
      .write      (write_select[3]),
 diff -ruN a/rtl/fkf_issue.sv b/rtl/fkf_issue.sv
---- a/rtl/fkf_issue.sv	2026-12-23 23:16:14.573887127 +0000
-+++ b/rtl/fkf_issue.sv	2026-12-23 23:16:14.583638279 +0000
+--- a/rtl/fkf_issue.sv	2026-12-23 23:42:34.215364468 +0000
++++ b/rtl/fkf_issue.sv	2026-12-23 23:42:34.230001545 +0000
 @@ -5,6 +5,7 @@
  module fkf_issue (
    input  logic       clk,
@@ -641,8 +641,8 @@ diff -ruN a/rtl/fkf_issue.sv b/rtl/fkf_issue.sv
        position <= position + 5'd1;
        if (position_last) begin
 diff -ruN a/rtl/fkf_load_path.sv b/rtl/fkf_load_path.sv
---- a/rtl/fkf_load_path.sv	2026-12-23 23:16:14.573968288 +0000
-+++ b/rtl/fkf_load_path.sv	2026-12-23 23:16:14.583728287 +0000
+--- a/rtl/fkf_load_path.sv	2026-12-23 23:42:34.215525219 +0000
++++ b/rtl/fkf_load_path.sv	2026-12-23 23:42:34.230126389 +0000
 @@ -44,6 +44,7 @@
  
    // Job
@@ -697,8 +697,8 @@ diff -ruN a/rtl/fkf_load_path.sv b/rtl/fkf_load_path.sv
        position <= position + 5'd1;
        if (position_last) begin
 diff -ruN a/rtl/fkf_regfile.sv b/rtl/fkf_regfile.sv
---- a/rtl/fkf_regfile.sv	2026-12-23 23:16:14.574054440 +0000
-+++ b/rtl/fkf_regfile.sv	2026-12-23 23:16:14.583838784 +0000
+--- a/rtl/fkf_regfile.sv	2026-12-23 23:42:34.215656224 +0000
++++ b/rtl/fkf_regfile.sv	2026-12-23 23:42:34.230265008 +0000
 @@ -31,12 +31,14 @@
      end
  
@@ -716,8 +716,8 @@ diff -ruN a/rtl/fkf_regfile.sv b/rtl/fkf_regfile.sv
          2'd2:    entry_data = write_data[95:64];
          default: entry_data = write_data[127:96];
 diff -ruN a/rtl/fkf_regfile_port.sv b/rtl/fkf_regfile_port.sv
---- a/rtl/fkf_regfile_port.sv	2026-12-23 23:16:14.574090357 +0000
-+++ b/rtl/fkf_regfile_port.sv	2026-12-23 23:16:14.583873048 +0000
+--- a/rtl/fkf_regfile_port.sv	2026-12-23 23:42:34.215701759 +0000
++++ b/rtl/fkf_regfile_port.sv	2026-12-23 23:42:34.230330401 +0000
 @@ -17,6 +17,7 @@
    output logic [63:0] write_data
  );
@@ -751,8 +751,8 @@ diff -ruN a/rtl/fkf_regfile_port.sv b/rtl/fkf_regfile_port.sv
      end
    end
 diff -ruN a/rtl/fkf_sequencer.sv b/rtl/fkf_sequencer.sv
---- a/rtl/fkf_sequencer.sv	2026-12-23 23:16:14.574159857 +0000
-+++ b/rtl/fkf_sequencer.sv	2026-12-23 23:16:14.583939082 +0000
+--- a/rtl/fkf_sequencer.sv	2026-12-23 23:42:34.215798550 +0000
++++ b/rtl/fkf_sequencer.sv	2026-12-23 23:42:34.230473689 +0000
 @@ -634,6 +634,7 @@
      fkf_issue u_issue (
        .clk                   (clk),
@@ -762,8 +762,8 @@ diff -ruN a/rtl/fkf_sequencer.sv b/rtl/fkf_sequencer.sv
        .size64                (pass != PASS_CHANNEL),
        .dif                   (lane_forward[lane]),
 diff -ruN a/rtl/fkf_skid.sv b/rtl/fkf_skid.sv
---- a/rtl/fkf_skid.sv	2026-12-23 23:16:14.574210792 +0000
-+++ b/rtl/fkf_skid.sv	2026-12-23 23:16:14.583990117 +0000
+--- a/rtl/fkf_skid.sv	2026-12-23 23:42:34.215878450 +0000
++++ b/rtl/fkf_skid.sv	2026-12-23 23:42:34.230559660 +0000
 @@ -3,23 +3,32 @@
  // ============================================================================
  
@@ -879,9 +879,9 @@ diff -ruN a/rtl/fkf_skid.sv b/rtl/fkf_skid.sv
      end
    end
 diff -ruN a/rtl/fkf_sram.sv b/rtl/fkf_sram.sv
---- a/rtl/fkf_sram.sv	2026-12-23 23:16:14.574249455 +0000
-+++ b/rtl/fkf_sram.sv	2026-12-23 23:16:14.584026585 +0000
-@@ -6,22 +6,28 @@
+--- a/rtl/fkf_sram.sv	2026-12-23 23:42:34.215926920 +0000
++++ b/rtl/fkf_sram.sv	2026-12-23 23:42:34.230625824 +0000
+@@ -6,6 +6,7 @@
    parameter int MASK_GROUPS = 2
  ) (
    input  logic                   clk,
@@ -889,15 +889,7 @@ diff -ruN a/rtl/fkf_sram.sv b/rtl/fkf_sram.sv
    input  logic                   test_mode,
    input  logic                   enable,
    input  logic                   write,
-   input  logic [7:0]             address,
-   input  logic [63:0]            write_data,
-   input  logic [MASK_GROUPS-1:0] write_mask,
-+  // verilator lint_off MULTIDRIVEN
-   output logic [63:0]            read_data
-+  // verilator lint_on MULTIDRIVEN
- );
- 
-   localparam int GROUP_BITS = 64 / MASK_GROUPS;
+@@ -19,9 +20,12 @@
  
    logic                   enable_register;
    logic                   write_register;
@@ -910,7 +902,7 @@ diff -ruN a/rtl/fkf_sram.sv b/rtl/fkf_sram.sv
    logic [63:0]            bit_mask;
    logic                   macro_enable;
    logic [63:0]            macro_output;
-@@ -31,11 +37,52 @@
+@@ -31,11 +35,52 @@
    // --------------------------------------------------------------------------
  
    always_ff @(posedge clk) begin
@@ -968,34 +960,18 @@ diff -ruN a/rtl/fkf_sram.sv b/rtl/fkf_sram.sv
    end
  
    always_comb begin
-@@ -75,8 +122,22 @@
+@@ -75,6 +120,8 @@
    // Output register
    // --------------------------------------------------------------------------
  
--  always_ff @(posedge clk) begin
--    read_data <= macro_output;
-+  // A_DOUT still reaches each register with no logic in between. The
-+  // compare stays within one nibble, because A_DOUT arrives late and its
-+  // pins spread along the macro edge.
-+  for (genvar nibble = 0; nibble < 16; nibble++) begin : g_read
-+    logic nibble_clk;
-+
-+    fkf_clock_gate u_gate (
-+      .clk       (clk),
-+      .enable    (macro_output[4*nibble +: 4] != read_data[4*nibble +: 4]),
-+      .scan_en   (scan_en),
-+      .gated_clk (nibble_clk)
-+    );
-+
-+    always_ff @(posedge nibble_clk) begin
-+      read_data[4*nibble +: 4] <= macro_output[4*nibble +: 4];
-+    end
++  // The macro's read data arrives late in the cycle, so the output register
++  // keeps the free-running clock.
+   always_ff @(posedge clk) begin
+     read_data <= macro_output;
    end
- 
- endmodule
 diff -ruN a/rtl/fkf_store_path.sv b/rtl/fkf_store_path.sv
---- a/rtl/fkf_store_path.sv	2026-12-23 23:16:14.574282236 +0000
-+++ b/rtl/fkf_store_path.sv	2026-12-23 23:16:14.584063224 +0000
+--- a/rtl/fkf_store_path.sv	2026-12-23 23:42:34.216003183 +0000
++++ b/rtl/fkf_store_path.sv	2026-12-23 23:42:34.230679654 +0000
 @@ -39,6 +39,7 @@
    // --------------------------------------------------------------------------
  
@@ -1046,8 +1022,8 @@ diff -ruN a/rtl/fkf_store_path.sv b/rtl/fkf_store_path.sv
        read_count <= 6'd0;
      end else if (step) begin
 diff -ruN a/rtl/fkf_work_memory.sv b/rtl/fkf_work_memory.sv
---- a/rtl/fkf_work_memory.sv	2026-12-23 23:16:14.574411718 +0000
-+++ b/rtl/fkf_work_memory.sv	2026-12-23 23:16:14.584162279 +0000
+--- a/rtl/fkf_work_memory.sv	2026-12-23 23:42:34.216157432 +0000
++++ b/rtl/fkf_work_memory.sv	2026-12-23 23:42:34.230857958 +0000
 @@ -4,6 +4,7 @@
  
  module fkf_work_memory (
