@@ -27,3 +27,12 @@ export PIN_SOURCE_DEF = $(PROJECT_DIR)/build/metal/flow/results/ihp-sg13g2/fkf/b
 # ==========================================================================
 
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+
+# ==========================================================================
+# ECO
+# ==========================================================================
+
+# Sign-off read the first 2.0 layout (v2-4) 0.11 ns worse than the ECO's own
+# extraction, on register file read paths whose selects ended in x1 cells
+# on 60 to 140 fF nets, so the ECO repairs setup to 0.25 ns.
+export ECO_SETUP_MARGIN = 0.25

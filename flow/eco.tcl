@@ -70,8 +70,9 @@ extract_and_report "before the ECO"
 # ==========================================================================
 
 # Slew and capacitance limits are aimed 15% short, so that nets that the
-# repair estimates before the next extraction still pass.
-set setup_margin 0.05
+# repair estimates before the next extraction still pass. A layout may ask
+# for a larger setup margin where sign-off's extraction reads it worse.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set limit_margin 15
 
 # A round runs only where extracted timing or a limit misses, because each
