@@ -29,6 +29,17 @@ export PIN_SOURCE_DEF = $(PROJECT_DIR)/build/metal/flow/results/ihp-sg13g2/fkf/b
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
 # ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Behind their gate copies the stream port registers spread over 0.131 ns
+# (v2-5: 2.575 to 2.706 ns at a mean of 2.656 ns), so their mean is aimed at
+# about 2.64 ns, which keeps the spread inside 2.55 to 2.70 ns, and the
+# tree stage stops on any arrival over the 2.7 ns cap.
+export CTS_PORT_TARGET    = 2.60
+export CTS_LATENCY_STRICT = 1
+
+# ==========================================================================
 # ECO
 # ==========================================================================
 
@@ -36,3 +47,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 # extraction, on register file read paths whose selects ended in x1 cells
 # on 60 to 140 fF nets, so the ECO repairs setup to 0.25 ns.
 export ECO_SETUP_MARGIN = 0.25
+
+# Shift-mode hold came out at +0.067 ns at the fast corner on v2-4, below
+# the +0.115 ns of 1.2, on scan chain links repaired to 0.05 ns. The chains'
+# hold is repaired to 0.13 ns.
+export SHIFT_HOLD_MARGIN = 0.13

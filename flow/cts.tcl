@@ -25,9 +25,11 @@ proc dbu {um} { ord::microns_to_dbu $um }
 # and the stream port registers within 0.02 ns of it (runs signoff-3 to
 # signoff-5). These targets aim the core at 2.27 to 2.50 ns and the stream
 # port registers at 2.60 to 2.65 ns, inside the plan's windows and near the
-# 2.7 ns to which the DMA neighbor balances its own port registers.
+# 2.7 ns to which the DMA neighbor balances its own port registers. A layout
+# whose port registers spread wider, as behind clock gate copies, may aim
+# their mean lower (CTS_PORT_TARGET) and stop on an arrival over the cap.
 set core_target   2.27
-set port_target   2.62
+set port_target   [expr {[info exists ::env(CTS_PORT_TARGET)] ? $::env(CTS_PORT_TARGET) : 2.62}]
 set sram_lead     1.00
 set latency_limit 2.70
 
@@ -162,8 +164,9 @@ foreach iterm [$clk_net getITerms] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
         lappend sram_sinks $iterm
-    } elseif {[regexp {^(u_(win|tail|res)_port)\.} $name -> port]} {
-        dict lappend port_sinks $port $iterm
+    } elseif {[regexp {^u_(win|tail|res)_port\.} $name -> port]
+              || [regexp {^spare_(win|tail|res)_port_} $name -> port]} {
+        dict lappend port_sinks u_${port}_port $iterm
     } else {
         if {[dict exists $region_of $inst]} {
             set region [dict get $region_of $inst]
@@ -388,7 +391,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set name [get_full_name $pin]
     if {[regexp {/A_CLK$} $name]} {
         continue
-    } elseif {[regexp {^u_(win|tail|res)_port\.} $name]} {
+    } elseif {[regexp {^u_(win|tail|res)_port\.} $name] || [regexp {^spare_(win|tail|res)_port_} $name]} {
         lappend port_pins $pin
     } else {
         lappend core_pins $pin
@@ -514,6 +517,9 @@ foreach {group pins} [list sram $sram_pins wrapper $wrapper_pins core $core_pins
 set latest [tcl::mathfunc::max {*}[arrivals [concat $sram_pins $core_pins $port_pins]]]
 if {$latest > $latency_limit} {
     puts [format "CTS: latest arrival %.3f ns is over %.2f ns" $latest $latency_limit]
+    if {[info exists ::env(CTS_LATENCY_STRICT)] && $::env(CTS_LATENCY_STRICT)} {
+        error "CTS: an arrival is over the insertion cap"
+    }
 }
 
 source_step_tcl POST CTS

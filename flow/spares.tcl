@@ -138,11 +138,12 @@ proc spare_cell {name master x y} {
     return $inst
 }
 
-# Ties with at most the fanout limit of inputs each, made as needed
-proc spare_tie {cluster value x y} {
-    set key $cluster,$value
+# Ties of each kit's own, with at most the fanout limit of inputs each, so
+# that no tie net leaves its kit
+proc spare_tie {cluster kit value x y} {
+    set key $cluster,$kit,$value
     if {![info exists ::spare_tie_loads($key)] || $::spare_tie_loads($key) >= $::spare_tie_fanout} {
-        set index [incr ::spare_tie_count($key)]
+        set index [incr ::spare_tie_count($cluster,$value)]
         set kind [expr {$value ? "one" : "zero"}]
         set master [expr {$value ? $::spare_tie_high : $::spare_tie_low}]
         set name spare_${cluster}_${kind}_$index
@@ -188,9 +189,9 @@ foreach {cluster pattern clock} $spare_clusters {
                     if {$kind eq "flop" && $pin eq "CLK"} {
                         $iterm connect [dict get $clock_nets $flop_clock]
                     } elseif {$kind eq "flop" && $pin eq "RESET_B"} {
-                        $iterm connect [spare_tie $cluster 1 $x $y]
+                        $iterm connect [spare_tie $cluster $kit 1 $x $y]
                     } else {
-                        $iterm connect [spare_tie $cluster 0 $x $y]
+                        $iterm connect [spare_tie $cluster $kit 0 $x $y]
                     }
                 }
                 if {$kind ne "flop"} {
