@@ -756,14 +756,14 @@ METAL_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_metal.toml SIGNOFF_LAYOUT=$(META
                      VIEWS_COMMITTED=views/1.2 VIEWS_REFERENCE=views/1.1/fkf.lef REPORTS_DIR=$(METAL_DIR)/reports \
                      ACCESS_DIR=$(METAL_DIR)/abstract_access REGION_SOURCE_DEF=$(FLOW_DIR)/placed.def \
                      VIEWS_GRT_LOG=$(METAL_CONGESTION)/global_route.log VIEWS_CONGESTION=$(METAL_CONGESTION)/congestion.rpt
-SIGNOFF_STEPS_METAL := base-layout eco-layout views views-compare signoff-command metal-equivalence-synth \
+SIGNOFF_STEPS_METAL := base-layout eco-layout views views-compare-metal signoff-command metal-equivalence-synth \
                        metal-scan-shift metal-xcheck metal-vectors metal-unit metal-mutants metal-masks report-clock \
                        metal-congestion report-regfile report-ports report-setup abstract-access test-base-layout \
                        test-eco-layout test-own-checks test-views-check test-views-compare test-abstract-access \
                        test-metal-vectors test-metal-mutants test-metal-step test-metal-masks
 
-.PHONY: signoff release drc-extra eco-layout test-eco-layout metal-scan-shift metal-xcheck metal-congestion \
-        views-metal views-commit-metal reports-metal views-compare
+.PHONY: signoff-metal release-metal drc-extra-metal eco-layout test-eco-layout metal-scan-shift metal-xcheck \
+        metal-congestion views-metal views-commit-metal reports-metal views-compare-metal
 
 # The 1.1 layout as released: its DEF, rebuilt from this checkout, must
 # equal eco-7's byte for byte.
@@ -789,13 +789,13 @@ test-metal-layout: $(METAL_RESULTS)/6_final.gds
 	! $(MAKE) --no-print-directory metal-layout METAL_DEF_SHA1=0000000000000000000000000000000000000000
 	@echo "the 1.2 layout check rejects another sum"
 
-signoff: $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+signoff-metal: $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	$(call signoff_steps,$(BUILD)/signoff/metal-steps,$(SIGNOFF_STEPS_METAL),$(METAL_SIGNOFF_VARS))
 
-release: $(METAL_RESULTS)/6_final.gds
+release-metal: $(METAL_RESULTS)/6_final.gds
 	signoff run signoff/fkf_metal.toml --release --out $(RELEASE_OUT) -j $(THREADS)
 
-drc-extra: $(METAL_RESULTS)/6_final.gds
+drc-extra-metal: $(METAL_RESULTS)/6_final.gds
 	mkdir -p $(METAL_DIR)/drc-extra
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf_metal.toml > $(METAL_DIR)/drc-extra/fkf_metal.toml
 	grep -q '^extra_rules = true$$' $(METAL_DIR)/drc-extra/fkf_metal.toml
@@ -833,7 +833,7 @@ reports-metal: metal-congestion
 
 # The 1.2 abstract must equal 1.1's byte for byte, and the arcs of the 1.2
 # models are compared with those of 1.1, a corner at a time.
-views-compare:
+views-compare-metal:
 	$(call need,$(addprefix $(METAL_DIR)/views/,fkf.lef fkf_slow.lib fkf_fast.lib))
 	status=0; \
 	cmp views/1.1/fkf.lef $(METAL_DIR)/views/fkf.lef && echo "LEF equal to views/1.1/fkf.lef" || status=1; \

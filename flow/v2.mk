@@ -50,7 +50,8 @@ v2-timing:
 # The steps of 1.2's sign-off pointed at the 2.0 layout, sources and
 # folders, with the checks that 1.0, 1.1 and 1.2 rebuild exactly, the proof
 # of the 2.0 RTL against the 1.2 RTL, the power table, and the bad inputs
-# of the project's own checks.
+# of the project's own checks. make signoff, make release and make
+# drc-extra judge release 2.0; those of 1.2 are named *-metal.
 V2_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_2.toml SIGNOFF_LAYOUT=$(V2_RESULTS)/6_final.gds \
                   SIGNOFF_OUT=$(BUILD)/signoff/v2 VIEWS_FLOW=$(V2_FLOW) HANDOFF_DIR=$(V2_DIR)/views \
                   VIEWS_COMMITTED=views/2.0 VIEWS_REFERENCE=views/1.2/fkf.lef REPORTS_DIR=$(V2_DIR)/reports \
@@ -63,16 +64,16 @@ SIGNOFF_STEPS_V2 := base-layout eco-layout metal-layout views views-compare-2 si
                     test-own-checks test-views-check test-views-compare test-abstract-access test-power-table \
                     test-bench-guards test-equivalence-2-rtl test-compare-lef
 
-.PHONY: signoff-2 release-2 drc-extra-2 views-2 views-commit-2 reports-2 views-compare-2 v2-equivalence-synth \
+.PHONY: signoff release drc-extra views-2 views-commit-2 reports-2 views-compare-2 v2-equivalence-synth \
         v2-scan-shift v2-xcheck v2-unit
 
-signoff-2: $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+signoff: $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	$(call signoff_steps,$(BUILD)/signoff/v2-steps,$(SIGNOFF_STEPS_V2),$(V2_SIGNOFF_VARS))
 
-release-2: $(V2_RESULTS)/6_final.gds
+release: $(V2_RESULTS)/6_final.gds
 	signoff run signoff/fkf_2.toml --release --out $(RELEASE_OUT)-2 -j $(THREADS)
 
-drc-extra-2: $(V2_RESULTS)/6_final.gds
+drc-extra: $(V2_RESULTS)/6_final.gds
 	mkdir -p $(V2_DIR)/drc-extra
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/fkf_2.toml > $(V2_DIR)/drc-extra/fkf_2.toml
 	grep -q '^extra_rules = true$$' $(V2_DIR)/drc-extra/fkf_2.toml
@@ -114,7 +115,8 @@ views-compare-2:
 	python3 scripts/compare_lef.py --before views/1.2/fkf.lef --after $(V2_DIR)/views/fkf.lef || status=1; \
 	for corner in slow fast; do \
 	    python3 scripts/compare_liberty.py --before views/1.2/fkf_$$corner.lib \
-	        --after $(V2_DIR)/views/fkf_$$corner.lib || status=1; \
+	        --after $(V2_DIR)/views/fkf_$$corner.lib --new-arc hresetn:hclk:hold_rising \
+	        --new-arc hresetn:hclk:setup_rising || status=1; \
 	done; exit $$status
 
 # Every unit testbench on the 2.0 sources
@@ -133,3 +135,10 @@ test-compare-lef:
 	    > $(V2_DIR)/bad_views/compare_lef.txt
 	grep -q '^LEF COMPARE FAIL: 1 lines other than antenna figures differ' $(V2_DIR)/bad_views/compare_lef.txt
 	@echo "LEF comparison rejects clk moved by a track"
+
+# The 2.0 layout's picture: the placed cells coloured by unit, the spare
+# cells in blue
+.PHONY: v2-picture
+v2-picture:
+	$(call need,$(V2_FLOW)/placed.def)
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py $(V2_FLOW)/placed.def doc/images/fkf_v2_placed.png 1000

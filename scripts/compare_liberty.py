@@ -36,12 +36,20 @@ def main():
     parser.add_argument("--after", required=True, help="model of the new release")
     parser.add_argument("--moved-ps", type=float, default=1.0, help="a change up to this counts as unmoved")
     parser.add_argument("--top", type=int, default=10, help="largest changes listed")
+    parser.add_argument("--new-arc", action="append", default=[],
+                        help="PORT:RELATED:TYPE of a table that the new release may add, with its reason elsewhere")
     args = parser.parse_args()
 
     before, after = arcs(args.before), arcs(args.after)
     print(f"Arcs of {args.before} ({len(before)} tables) against {args.after} ({len(after)} tables)")
     failed = False
-    for name, keys in (("only before", sorted(set(before) - set(after))), ("only after", sorted(set(after) - set(before)))):
+    allowed = {tuple(item.split(":")) for item in args.new_arc}
+    added = sorted(set(after) - set(before))
+    named = [key for key in added if key[:3] in allowed]
+    for key in named:
+        print(f"new table, as named: {key}")
+    for name, keys in (("only before", sorted(set(before) - set(after))),
+                       ("only after", [key for key in added if key[:3] not in allowed])):
         if keys:
             failed = True
             print(f"COMPARE FAIL: {len(keys)} tables {name}, first {keys[0]}")
