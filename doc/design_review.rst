@@ -254,3 +254,94 @@ metal-mutants`` is the project's own mutant run of the new logic.
      - Serious
      - No diode is added; the antenna stage stops on any violation
      - Antenna stage of ``metal-2`` (0 violations), sign-off's ``antenna`` check, ``[frozen]`` with ``base_layers``
+
+5 Release 2.0
+=============
+
+The power plan of release 2.0 (Mahimahi-FKF Specification, section 11) was
+worked through with its first RTL and first layouts, by cases in the same
+way: clock gating against scan, resets and the proof, the tree's insertion
+cap and arrival windows, the fixed outline, the spare cells and the power
+arithmetic. The findings P1 to P6 came from the first layout runs, P2-1 to
+P2-8 from working the plan through against the RTL and the v2 layout logs.
+Layout runs are named as in ``runs/power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - P1
+     - A data-driven gate on the SRAM output registers compares the macro's read data, which arrives about 5.4 ns into the 7.52 ns cycle at the slow corner, in front of a gate clocked early: placement missed by 2.19 ns (v2-2)
+     - Serious
+     - The SRAM output registers keep the free-running clock (about 2.3 mW of the estimate given up)
+     - Placement of v2-3 (+0.83 ns), sign-off's ``slack`` check
+   * - P2
+     - The outline script sizes the die from the cell area, which the gates and spares raised, so the die grew to 2,334.72 by 1,459.08 um and every pin moved (v2-3)
+     - Serious
+     - ``flow/config_2.mk`` fixes die and core to 1.2's and ``pins.tcl`` puts every pin where the 1.2 DEF has it
+     - Sign-off's ``frozen`` check (ports, pins, pin order, outline) on v2-4
+   * - P3
+     - The tree builder leaves a net of ten registers or fewer without a tree, and the tail port branch drove 34 gate copies and 3 flops from one buffer (fanout 37 against 8, v2-3)
+     - Serious
+     - ``cts.tcl`` gives every leaf net over the fanout limit a buffer for each cluster of at most eight loads
+     - Sign-off's ``electrical`` check on v2-4
+   * - P4
+     - Sign-off read the register file read paths 0.11 ns worse than the ECO's own extraction: setup -0.050 ns on v2-4, selects ending in x1 cells on 60 to 140 fF nets
+     - Serious
+     - The 2.0 ECO repairs setup to 0.25 ns (``ECO_SETUP_MARGIN``)
+     - Sign-off's ``slack`` check on the next layout
+   * - P5
+     - Shift-mode hold at the fast corner came out at +0.067 ns on v2-4, below 1.2's +0.115 ns, on chain links repaired to 0.05 ns
+     - Minor
+     - The chains' hold is repaired to 0.13 ns for 2.0 (``SHIFT_HOLD_MARGIN``)
+     - Sign-off's ``slack`` check on the next layout
+   * - P6
+     - A register behind a gate that opens only on its enable never sees a clock edge while a reset is held from power-up, so in simulation it stays unknown (control unit bench, ``fabric_vel_hi``)
+     - Serious
+     - A gate in front of reset registers also opens while that reset is asserted; only registers of that reset sit behind it
+     - Unit bench ``control`` (fails with the term taken off), bench runs ``rstn`` and ``hresetn``, four-state reset check
+   * - P2-1
+     - Behind their gate copies the stream port registers spread from 2.575 to 2.706 ns at the tree stage, over the 2.7 ns cap and the plan's 2.55 to 2.70 ns window, because the tree aims their mean at 2.62 ns and the copies' delay follows their load
+     - Serious
+     - The 2.0 tree aims the port registers' mean at about 2.64 ns (``CTS_PORT_TARGET``) and the tree stage stops on any arrival over the cap (``CTS_LATENCY_STRICT``)
+     - Tree stage report of the next layout, ``make report-clock``, sign-off's ``clocks`` check
+   * - P2-2
+     - Spare ties were shared by kits of a cluster wherever they stood, so single tie nets crossed up to 2,030 um to reach spare flops' ``RESET_B``
+     - Minor
+     - Every kit gets ties of its own, at most eight loads each
+     - Spare report of the next layout
+   * - P2-3
+     - Spare flops of the stream port clusters went to the core branches, about 0.4 ns early against the port registers they would replace
+     - Minor
+     - The tree puts ``spare_win_port_*``, ``spare_tail_port_*`` and ``spare_res_port_*`` sinks on the port branches
+     - Tree stage report of the next layout
+   * - P2-4
+     - The plan's lever table did not match its source counts after the SRAM output registers went back to the free clock
+     - Minor
+     - Section 11.2 corrected (P1 1,091 flops 4.2 mW, P2 1,070 flops 4.7 mW, 874 flops left on free clocks, about 550 more gate copies)
+     - This review
+   * - P2-5
+     - The estimate started from 64.08 mW, but the 2.0 flow with its spares gives 66.19 mW on the 1.2 RTL (v2-1), which leaves a margin of about 1.3 mW, not 3.4
+     - Minor
+     - Section 11.2 states the v2-1 baseline; the goal is judged only on a layout that passes the frozen check
+     - Sign-off's ``goals`` check on a layout that passes ``frozen``
+   * - P2-6
+     - The plan named a register-for-register proof, but the gates that open in reset make a name-paired job differ during reset, and the project's proof compares outputs and SRAM pins with free registers
+     - Minor
+     - Section 11.2 states the proof that runs; the paired form stays open
+     - ``make equivalence-2-rtl``, ``make test-equivalence-2-rtl``
+   * - P2-7
+     - On the fixed outline the starting utilization of 2.0 is 53.8%, not the 53.0% of section 8.1
+     - Minor
+     - Stated in section 11.2
+     - Floorplan log of the 2.0 layout
+   * - P2-8
+     - A stuck-at-1 on a gate enable that is only "new value differs" reloads the same value and cannot be detected (about 169 gates)
+     - Minor
+     - Stated in section 11.2 as functionally redundant faults
+     - None; no fault simulation of 2.0 was run

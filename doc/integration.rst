@@ -100,12 +100,13 @@ follows. ``VIEWS_FLOW`` names another flow folder of the same layout.
 
 .. code-block:: text
 
-   make views-metal         # every 1.2 view into build/metal/views, with the LEF check
-   make views-commit-metal  # 1.2 LEF, Liberty and SDC files into views/1.2
+   make views-2             # every 2.0 view into build/v2/views, with the LEF check
+   make views-commit-2      # 2.0 LEF, Liberty and SDC files into views/2.0
+   make views-metal         # the same for 1.2, into build/metal/views and views/1.2
    make views-eco           # the same for 1.1, into build/eco/views and views/1.1
    make views               # the same for 1.0, into build/views and views/1.0
-   make signoff             # 1.2 sign-off, with the reports of section 3 in build/metal/reports
-   make abstract-access VIEWS_COMMITTED=views/1.2  # the abstract routed on a test die
+   make signoff             # 2.0 sign-off, with the reports of section 3 in build/v2/reports
+   make abstract-access VIEWS_COMMITTED=views/2.0  # the abstract routed on a test die
 
 2 Placement at the Top
 ======================
@@ -446,7 +447,7 @@ samples of the last completed block, and ``ID`` reads 0x464B_0002. Offset
 3.5). The ECO added 1,131 cells of logic and 657 spare cells and removed
 276 cells, and the scan chains hold 50 more flops (section 6).
 
-The timing models changed where the new logic is. ``make views-compare``
+The timing models changed where the new logic is. ``make views-compare-eco``
 compares every table of the 1.1 models with those of 1.0. The table below
 gives, for the ports whose arcs moved by more than 10 ps, the largest
 setup or hold requirement, or the latest clock-to-output delay, over the
@@ -529,7 +530,7 @@ cluster and the read multiplexer.
 The timing models changed where the new wires load the AHB-Lite inputs.
 The table gives, as in section 7, the largest setup or hold requirement
 over the bits of each port group at the tables' first entry, in ns, for
-the groups that moved by more than 10 ps (``make views-compare``).
+the groups that moved by more than 10 ps (``make views-compare-metal``).
 
 ==============  ===========  ===========  ===========  ===========  ===========
 Port group      Arc          Slow, 1.1    Slow, 1.2    Fast, 1.1    Fast, 1.2
@@ -557,3 +558,67 @@ the clock tree keeps its cells and sinks (the two used flops were already
 on ``hclk`` leaves), and the masks of the base layers, TopVia1 and
 TopMetal1 are those of 1.1. Supply, keep-outs, fill and port budgets are
 those of 1.0.
+
+9 Changes in Release 2.0
+========================
+
+Release 2.0 has the function, outline and pins of release 1.2, on a new
+layout of a new netlist: every mask is new. Its views are in
+``views/2.0``, from the layout of run v2-6.
+
+9.1 Power
+---------
+
+The table gives sign-off's power on the sustained workload at the typical
+corner (1.20 V, 25 C) and the supply current that it draws.
+
+=========  ============  ==============  ==========
+Release    Power (mW)    Current (mA)    Run
+=========  ============  ==============  ==========
+1.2        64.08         53.4            signoff-13
+2.0        51.08         42.6            signoff-15
+=========  ============  ==============  ==========
+
+The static drop stays far inside the 3% limit on each rail (0.20% on the
+layout before v2-6, run v2-4). The supply pins and straps are those of 1.2.
+
+9.2 What changed
+----------------
+
+The LEF equals 1.2's in size, pins, pin shapes, supply pins and
+obstructions; only the antenna figures of the pins differ, because the
+wires inside the block are new (``make views-compare-2`` lists them by
+kind). The timing models moved throughout. The AHB-Lite inputs need far
+less setup, because the control unit and its read multiplexer are placed
+again beside their pins: the largest setup over the bits of each group at
+the tables' first entry, at the slow corner, in ns:
+
+==============  ===========  ===========
+Port group      Setup, 1.2   Setup, 2.0
+==============  ===========  ===========
+``haddr``       4.735        2.668
+``hsize``       3.902        1.674
+``hwdata``      3.833        2.291
+``hsel``        3.556        1.449
+``hready``      3.527        1.431
+``htrans``      3.448        1.463
+``hwrite``      2.674        1.047
+``win_data``    -0.293       0.022
+``tail_data``   -0.435       0.220
+==============  ===========  ===========
+
+The stream data inputs need up to 0.5 ns more setup, because they now
+also feed the skid entries' clock gate compares; both stay far inside the
+3.0 and 3.4 ns input delays. ``hresetn`` gains a falling setup and hold arc
+against ``hclk``, because it now also opens the clock gates of the
+registers that it resets.
+
+9.3 Spare cells
+---------------
+
+The spare cells are new and placed with the logic: 728 in twelve unit
+clusters, with four ``hclk`` flops in the control cluster (Mahimahi-FKF
+Specification, section 11.3). Their names follow ``spare_CLUSTER_KIND_N``
+as in 1.1, and the spare flops stay out of the scan chains. The chains keep
+their ports; chains 0 to 6 hold 1,134 or 1,135 flops and chain 7
+(``hclk``) 678.

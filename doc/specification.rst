@@ -803,3 +803,165 @@ removed, resized or moved. The modes are
 ``rst_n`` and ``hresetn``. The testbench's sustained-workload run prints
 ``FIGURE cycles_per_block N``, the steady-state count between successive
 blocks, which sign-off records as ``bench_cycles_per_block``.
+
+11 Power
+========
+
+11.1 Power of release 1.2
+-------------------------
+
+Sign-off's power check runs the sustained workload (``+test=workload``,
+three blocks) on the final netlist with its extraction at the typical
+corner, ``clk`` at 132.98 MHz and ``hclk`` at 100 MHz. On the 1.2 layout it
+gives 64.08 mW (run power-1, the same figure as signoff-13). ``make
+power-table`` splits that figure as the table gives. A register's clock pin
+power is its power with every pin but ``CLK`` held still, and the rest of its
+power is counted as register internal and data power.
+
+=============================  =======  =======
+Group                          mW       Share
+=============================  =======  =======
+Clock tree buffers and wires   17.87    27.9%
+Clock gates                    6.65     10.4%
+Register clock pins            18.75    29.3%
+Register internal and data     8.66     13.5%
+Combinational                  8.89     13.9%
+SRAMs                          3.25     5.1%
+Leakage                        0.02     0.0%
+=============================  =======  =======
+
+Two thirds of the power is in the clock network and the registers' clock
+pins. Of the 8,662 registers, 2,869 are clocked in every cycle of their
+clock although their value changes in fewer than 5% of cycles, and they take
+14.8 mW. The largest such groups, with the fraction of cycles in which any
+bit of the group changes (lower bound, from its busiest bit), are listed
+below. The whole table, by unit and by register group, is in
+``runs/reports/power_table_power-1.txt``.
+
+==================================================  =====  =====  =====  ========
+Register group                                      Flops  Clock  mW     Changes
+==================================================  =====  =====  =====  ========
+``u_control`` committed and reported values         456    clk    2.55   0.0000
+(``cfg_*``, ``last_*``, ``block_count``)
+``u_control`` fabric copies (``fabric_*``)          460    hclk   1.96   0.0000
+SRAM wrapper registers, eight wrappers              1,128  clk    6.07   0.0333
+Stream port skid entries (``out_data``,             390    clk    1.93   0.0082
+``spare_data``)
+``u_ingress.window_flags``                          64     clk    0.37   0.0000
+==================================================  =====  =====  =====  ========
+
+The register file's 2,048 entry flops are already behind per-entry clock
+gates, whose clock runs at 4.1 MHz, but they still take 4.89 mW, of which
+4.62 mW is data power. Each entry's write select passes port 0's data while
+no port writes the entry, so every entry's data pins follow port 0's write
+data, in 39% of cycles a bit.
+
+The layout flow copies each RTL clock gate once for each cluster of at most
+four of its registers, because ``sg13g2_slgcp_1`` is too weak to drive a
+tree (section 8.4). The 99 RTL gates of 1.2 thus stand as 2,421 gate cells,
+each clocked at the full rate.
+
+11.2 Recovery in release 2.0
+----------------------------
+
+Release 2.0 keeps the function of 1.2 bit for bit and takes the levers
+below, chosen from the table. The saving of each is estimated from 5.2 uW
+for a held flop on ``clk`` (3.9 uW on ``hclk``) and 2.5 uW for a gate copy,
+with the share of cycles in which the new gates open counted in the workload
+run.
+
+=====  =====================================================  =====  ===========
+Lever  Change                                                 Flops  Saving
+=====  =====================================================  =====  ===========
+P1     Clock gates on registers that hold under an explicit   1,091  4.2 mW
+       load condition: the control unit's committed,
+       reported and fabric values, ``hrdata``, the ingress
+       and egress counters, ``window_flags`` and the
+       sequencer's job registers. The gate's enable is the
+       load condition.
+P2     Data-driven clock gates on the SRAM wrapper input      1,070  4.7 mW
+       registers and the skid entries, which 1.2 loads in
+       every cycle: a gate for each nibble opens when the
+       nibble's new value differs from the held one.
+P3     The register file's write select passes port 0 only    2,048  4.3 mW
+       on port 0's own hit, so an entry's data pins stay
+       still between its writes.
+P4     The clock tree drives about 550 more gate copies and   --     Measured
+       2,161 fewer register clock pins, so fewer leaf                at the tree
+       buffers are needed.
+=====  =====================================================  =====  ===========
+
+P1 to P3 sum to about 13.2 mW before the cost of the new compare logic.
+The 2.0 flow itself costs power: the 1.2 RTL laid out by it, with its 700
+spare cells, takes 66.19 mW (run v2-1), so the estimate for 2.0 is about
+53 mW against the goal of 54.4 mW (85% of 64.08 mW), a margin of about
+1.3 mW. Levers left out: the SRAM output registers (512 flops, about
+2.3 mW) keep the free-running clock, because the macro's read data arrives
+about 5.4 ns into the 7.52 ns cycle at the slow corner and a compare in
+front of a gate missed by 2.2 ns on the first placement. The SRAMs take
+3.25 mW and are enabled only on access already. The lane's registers change
+in about 20% of the cycles of their gated clock, so operand isolation there
+would save little for its logic. 874 flops stay on free-running clocks.
+
+On the outline of 1.2, which 2.0 keeps, the gates, their compare logic and
+the spare cells raise the starting utilization from 53.0% to 53.8%.
+
+Every new gate is an ``fkf_clock_gate`` whose test enable is ``scan_en``,
+so scan shift clocks every register as in 1.2 and the eight chains are
+unchanged. A gate in front of registers with an asynchronous reset also
+opens while that reset is asserted, so the registers see a clock edge in
+reset in simulation as they did on the free-running clock; the reset holds
+them, so the edges change no value. Synchronizers, the reset synchronizer,
+crossing flags, valid and ready flops that load in most cycles and small
+groups with several load conditions stay on the free-running clock (362
+flops). The stream port registers keep their arrival window of section 8.4
+behind their gates.
+
+Where a gate's enable is only "the new value differs from the held one",
+a stuck-at-1 fault on the enable reloads the same value in every cycle and
+cannot be detected, so about 169 such gates hold functionally redundant
+faults.
+
+The 2.0 RTL is proved against the 1.2 RTL by ``make equivalence-2-rtl``,
+with clock gates read as enables: every output and every SRAM pin is equal
+in every cycle from reset on, with ``scan_en`` and ``test_mode`` at 0. The
+registers are left free rather than paired by name, because the gates that
+open in reset make a paired proof compare register data while the reset is
+asserted.
+
+11.3 Spare cells of release 2.0
+-------------------------------
+
+Release 2.0 places its spare cells with the logic, after global placement
+(``flow/spares.tcl``), rather than by ECO. Each unit cluster gets kits in
+proportion to its cells, at least four in the control cluster, spread over
+the cluster's cells by halving them along the longer side. A kit holds two
+``inv_1``, one ``inv_2``, two ``nand2_1``, one ``nand2_2``, two ``nor2_1``,
+one ``nor2_2``, one ``mux2_1``, one ``a21o_1`` and two scan flops. The
+first flop of each control kit is on ``hclk``, the rest on ``clk``, so the
+tree builder puts each spare flop on a leaf beside its cluster's registers.
+Inputs are tied low and the flops' ``RESET_B`` high, with at most eight
+loads a tie. The spare flops stay out of the scan chains until an ECO uses
+them.
+
+The table gives the spare cells of the 2.0 layout (run v2-6), 728 in all
+against the 657 of release 1.1, each kit with ties of its own.
+
+==============  ====  ========  ===========  ============  ==========  =====
+Cluster         Kits  Inverter  NAND or NOR  mux2 or a21o  Flops       Total
+==============  ====  ========  ===========  ============  ==========  =====
+lane            9     27        54           18            18 clk      117
+regfile         20    60        120          40            40 clk      260
+sequencer       6     18        36           12            12 clk      78
+mask            4     12        24           8             8 clk       52
+control         4     12        24           8             4 clk,      52
+                                                           4 hclk
+egress          3     9         18           6             6 clk       39
+ingress         2     6         12           4             4 clk       26
+win_port        1     3         6            2             2 clk       13
+tail_port       1     3         6            2             2 clk       13
+res_port        1     3         6            2             2 clk       13
+input_buffer    2     6         12           4             4 clk       26
+work_memory     3     9         18           6             6 clk       39
+Total           56    168       336          112           112         728
+==============  ====  ========  ===========  ============  ==========  =====

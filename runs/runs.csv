@@ -60,3 +60,10 @@ signoff-14,2026-12-23,b00eab1,sign-off,0.08,0.00,0.115,0,0,,"make signoff from a
 release-3,2026-12-23,46973e8,sign-off,0.08,0.00,0.115,0,0,,"signoff run --release of fkf_metal.toml on the release 1.2 commit: SIGNOFF PASS, 31 checks, nothing pending"
 rebuild-1,2026-12-23,63c7423,layout,,,,,,,"make base-layout eco-layout metal-layout after the sources moved to written copies (checkout = 1.2): DEFs 29d0ce1a4f, 98ed1c4186, 66272572ad, each equal to its release"
 power-1,2026-12-23,63c7423,power,,,,,,,"make power-run power-table on the 1.2 layout (metal-2): sign-off power 64.08 mW; clock tree 17.87, clock gates 6.65, register clock pins 18.75, register data 8.66, combinational 8.89, SRAMs 3.25; 2869 full-clock flops hold (14.8 mW)"
+v2-1,2026-12-23,3574f2b,sign-off,0.16,0.00,0.110,,,,"1.2 RTL through the 2.0 flow (spares placed with the logic): power, timing, clocks and electrical only; 66.19 mW, clock slew 102.7 ps"
+v2-2,2026-12-23,3574f2b,placement,-2.19,-59.95,,,,,"first 2.0 RTL: SRAM read data compares into gate enables miss by 2.19 ns; stopped at global route"
+v2-3,2026-12-23,b2bf35c,sign-off,,,,,,,"2.0 RTL with the SRAM output registers on the free clock: 50.32 mW, but the die grew to 2334.72 x 1459.08 um (frozen fails on outline and 317 pins) and two clock branches had fanout 34 and 9"
+v2-4,2026-12-23,d190add,sign-off,-0.05,-0.07,0.067,0,0,,"1.2 outline and pins held, over-fanout clock nets split: 30 of 32 checks pass, 51.32 mW; setup -0.050 on two register file read paths, record without a row; shift hold +0.067"
+v2-5,2026-12-24,5d0b559,sign-off,0.13,0.00,0.067,,,,"ECO setup margin 0.25 ns: power, timing, clocks, electrical, frozen pass; 51.32 mW"
+v2-6,2026-12-24,5e0a300,layout,,,,,,,"port target 2.60 ns with a stop over the cap, spare ties per kit, port spares on port branches, chains' hold to 0.13 ns: 728 spares, control 4 hclk flops; DEF b1dee59ef1"
+signoff-15,2026-12-24,5e0a300,sign-off,0.20,0.00,0.150,0,0,,"release 2.0 (v2-6), signoff run fkf_2.toml --record: SIGNOFF PASS, 31 checks; power 51.08 mW (goal 54.4), frozen ports, pins, pin order and outline equal to 1.2's"

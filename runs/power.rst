@@ -1,0 +1,104 @@
+.. ==========================================================================
+.. power.rst: power recovery of release 2.0
+.. ==========================================================================
+
+###########################
+Release 2.0 Power Recovery
+###########################
+
+Release 2.0 keeps the function of release 1.2 and is laid out again on the
+same floorplan, outline and pins, to take at least 15% off the 64.08 mW of
+1.2 (at most 54.4 mW). Every figure below is sign-off's power check
+(``power_mw``), the sustained workload on the final netlist at the typical
+corner, unless the text says otherwise.
+
+1 Measure first
+===============
+
+``make power-run power-table`` on the 1.2 layout (run power-1, 64.08 mW, the
+figure of signoff-13) gave the table of ``runs/reports/power_table_power-1.txt``
+and of section 11.1 of the specification. The clock network and the
+registers' clock pins take two thirds of the power. 2,869 flops were clocked
+in every cycle while they held (14.8 mW); the register file's entries, on
+gated clocks, took 4.6 mW of data power because their data pins followed
+port 0's write data.
+
+2 Runs
+======
+
+The table gives each layout run of this work. v2-1 is the 1.2 RTL through
+the 2.0 flow, which shows what the new layout and its spare cells cost
+before any RTL change.
+
+=====  ===================================  ========  ========  =======  =======  =============================
+Run    RTL and flow                         Power mW  Setup ns  Hold ns  Slew ps  Note
+=====  ===================================  ========  ========  =======  =======  =============================
+1.2    release 1.2 (metal-2)                64.08     +0.077    +0.115   148.27   signoff-13
+v2-1   1.2 RTL, 2.0 flow                    66.19     +0.163    +0.110   102.7    702 spares, quick run
+v2-2   2.0, first cut                       --        --        --       --       placed at -2.19 ns
+v2-3   2.0, SRAM output registers free      50.32     --        --       --       outline grew, fanout 37
+v2-4   outline and pins of 1.2, split nets  51.32     -0.050    +0.067   111.84   30 of 32 checks pass
+v2-5   ECO setup margin 0.25 ns             51.32     +0.134    +0.067   --       quick run
+v2-6   port target, ties per kit, hold      51.08     +0.204    +0.150   --       SIGNOFF PASS (signoff-15)
+=====  ===================================  ========  ========  =======  =======  =============================
+
+v2-1 to v2-6 are sign-off runs (``signoff run``) of the layout named; v2-1
+and v2-5 ran only the power, timing, clock and electrical checks (and
+frozen for v2-5), v2-4 every check. Hold in the table is the worst of both
+modes; on v2-4 the functional mode held +0.133 ns and shift mode +0.067 ns
+at the fast corner.
+
+3 Causes and fixes
+==================
+
+v2-2 failed at placement by 2.19 ns, on paths from the SRAMs' read data
+through the nibble compares into the output registers' clock gates: the
+read data arrives about 5.4 ns into the 7.52 ns cycle at the slow corner,
+and the gate's early clock takes its setup earlier still. The output
+registers went back to the free-running clock (about 2.3 mW of the
+estimate given up), and the placement of the next run met timing with
++0.83 ns before the clock tree.
+
+The first full run of that RTL (v2-3) measured 50.32 mW, but the outline
+script sized the die from the larger cell area (2,334.72 by 1,459.08 um) and
+the frozen check failed on the outline and every pin, and two clock nets
+(the tail port branch with 37 loads, 34 of them clock gate copies, and the
+ingress branch with 9) were left without a tree by the tree builder, which
+the fanout check failed. The outline is now fixed to 1.2's for 2.0
+(``FIXED_DIE_AREA``, ``FIXED_CORE_AREA`` in ``flow/config_2.mk``), and a
+clock net that the tree builder leaves over the fanout limit gets a buffer
+for every cluster of at most eight loads.
+
+v2-4 passed 30 of sign-off's 32 checks, the frozen check with them: the
+outline, every pin and the pin order equal 1.2's. It took 51.32 mW, 20%
+below 1.2 and 3.1 mW under the goal. Two checks failed. Setup missed by
+0.050 ns on two register file read paths (``issue_bottom[5]`` to
+``operand_bottom[10]`` and ``read_addr[0]`` to ``u_mask.multiplier[9]``),
+whose selects ended in x1 inverters and ``nand4_1`` and ``nor4_1`` cells
+driving 60 to 140 fF, where the ECO had read +0.06 ns on its own
+extraction; ``record`` had no row yet. Shift-mode hold came out at +0.067
+ns on scan links, below 1.2's +0.115 ns. The next layouts repair setup to
+0.25 ns and the chains' hold to 0.13 ns, aim the stream port registers'
+mean lower (they spread from 2.575 to 2.706 ns behind their gate copies,
+over the 2.7 ns cap), give each spare kit ties of its own and put the port
+clusters' spare flops on the port branches (Mahimahi-FKF Design Review,
+section 5).
+
+v2-6 (DEF b1dee59ef1) is the layout of release 2.0. Its sign-off run with
+``--record`` (signoff-15) gave SIGNOFF PASS in both modes at every corner,
+31 checks, with the frozen check holding ports, pins, pin order and outline
+to the 1.2 DEF and the power goal met:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  power        4 of 4 items passed
+   PASS  goals        3 of 3 items passed
+   figures: power_mw=51.077 period_ns=7.52 setup_slack_ns=0.20371 hold_slack_ns=0.15027
+   SIGNOFF PASS fkf-2: 31 passed; not applicable: levels, faults, record
+
+51.08 mW is 20.3% below 1.2's 64.08 mW on the same workload. The AHB-Lite
+inputs now need at most 2.668 ns of setup at the slow corner (``haddr``;
+4.735 ns in 1.2), because the control unit and its read multiplexer are
+placed again beside the AHB-Lite pins on the south edge.
