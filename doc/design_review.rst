@@ -309,7 +309,7 @@ Layout runs are named as in ``runs/power.rst``.
      - Behind their gate copies the stream port registers spread from 2.575 to 2.706 ns at the tree stage, over the 2.7 ns cap and the plan's 2.55 to 2.70 ns window, because the tree aims their mean at 2.62 ns and the copies' delay follows their load
      - Serious
      - The 2.0 tree aims the port registers' mean at about 2.64 ns (``CTS_PORT_TARGET``) and the tree stage stops on any arrival over the cap (``CTS_LATENCY_STRICT``)
-     - Tree stage report of the next layout, ``make report-clock``, sign-off's ``clocks`` check
+     - Tree stage report of v2-6 (2.537 to 2.672 ns), sign-off's ``clocks`` check (pass); ``make report-clock`` on v2-6 reads 2.497 to 2.661 ns, under the window's lower end, which stays open
    * - P2-2
      - Spare ties were shared by kits of a cluster wherever they stood, so single tie nets crossed up to 2,030 um to reach spare flops' ``RESET_B``
      - Minor

@@ -67,7 +67,8 @@ SIGNOFF_STEPS_V2 := base-layout eco-layout metal-layout views views-compare-2 si
 .PHONY: signoff release drc-extra views-2 views-commit-2 reports-2 views-compare-2 v2-equivalence-synth \
         v2-scan-shift v2-xcheck v2-unit
 
-signoff: $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+signoff: $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds \
+         $(FLOW_DIR)/placed.def
 	$(call signoff_steps,$(BUILD)/signoff/v2-steps,$(SIGNOFF_STEPS_V2),$(V2_SIGNOFF_VARS))
 
 release: $(V2_RESULTS)/6_final.gds

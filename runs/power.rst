@@ -102,3 +102,22 @@ to the 1.2 DEF and the power goal met:
 inputs now need at most 2.668 ns of setup at the slow corner (``haddr``;
 4.735 ns in 1.2), because the control unit and its read multiplexer are
 placed again beside the AHB-Lite pins on the south edge.
+
+The project's own steps of ``make signoff`` then ran on v2-6 (run
+signoff-15-steps, summary in ``build/signoff/v2-steps``): 1.0, 1.1 and 1.2
+rebuilt to their DEFs, the proofs, scan shift, four-state check, unit
+benches, power table, clock, stream port and setup reports, abstract
+access and every bad input passed. Two steps failed:
+
+- report-regfile: ``Global routing overflow: 11 in the design, 1 in the
+  region (1 of 11 markers)``, ``REGFILE FAIL: overflow of 1 inside region
+  regfile_lane``. Open.
+- test-own-checks: ``missing build/flow/placed.v``, the 1.0 placement that
+  its bad inputs start from, which ``make signoff`` did not build for 2.0.
+  It is now a prerequisite, and the step passed when run again.
+
+The clock report reads the stream port registers at 2.497 to 2.661 ns
+(mean 2.584) on the sign-off extraction, under the plan's 2.55 ns at the
+lower end, though the tree stage estimated 2.537 to 2.672 ns; the core
+registers read 2.221 to 2.506 ns. The stream port report passes against
+the DMA neighbor at both corners. Both windows stay open.

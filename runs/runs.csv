@@ -67,3 +67,4 @@ v2-4,2026-12-23,d190add,sign-off,-0.05,-0.07,0.067,0,0,,"1.2 outline and pins he
 v2-5,2026-12-24,5d0b559,sign-off,0.13,0.00,0.067,,,,"ECO setup margin 0.25 ns: power, timing, clocks, electrical, frozen pass; 51.32 mW"
 v2-6,2026-12-24,5e0a300,layout,,,,,,,"port target 2.60 ns with a stop over the cap, spare ties per kit, port spares on port branches, chains' hold to 0.13 ns: 728 spares, control 4 hclk flops; DEF b1dee59ef1"
 signoff-15,2026-12-24,5e0a300,sign-off,0.20,0.00,0.150,0,0,,"release 2.0 (v2-6), signoff run fkf_2.toml --record: SIGNOFF PASS, 31 checks; power 51.08 mW (goal 54.4), frozen ports, pins, pin order and outline equal to 1.2's"
+signoff-15-steps,2026-12-24,d11fdc2,sign-off,0.20,0.00,0.150,,0,,"own steps of make signoff on v2-6 (without the sign-off run itself): 24 of 26 pass; report-regfile fails (1 global-route overflow marker in the register file region), test-own-checks failed on a missing 1.0 placed.v and passed when run again with it built"
