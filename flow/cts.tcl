@@ -28,10 +28,21 @@ proc dbu {um} { ord::microns_to_dbu $um }
 # 2.7 ns to which the DMA neighbor balances its own port registers. A layout
 # whose port registers spread wider, as behind clock gate copies, may aim
 # their mean lower (CTS_PORT_TARGET) and stop on an arrival over the cap.
-set core_target   2.27
+set core_target   [expr {[info exists ::env(CTS_CORE_TARGET)] ? $::env(CTS_CORE_TARGET) : 2.27}]
 set port_target   [expr {[info exists ::env(CTS_PORT_TARGET)] ? $::env(CTS_PORT_TARGET) : 2.62}]
 set sram_lead     1.00
 set latency_limit 2.70
+
+# The step from this stage's estimate to sign-off's extraction differs by
+# branch: a branch across the congested centre comes out later than one by
+# the west edge. CTS_BRANCH_DRIFT lists, by branch (its region or stream
+# port), the step in ns that a layout of the same floorplan measured. The
+# branches are then balanced on their estimate plus that step, and the cap
+# is judged on it too. Without the list every step counts as zero.
+set branch_drift [dict create]
+if {[info exists ::env(CTS_BRANCH_DRIFT)]} {
+    set branch_drift $::env(CTS_BRANCH_DRIFT)
+}
 
 # ==========================================================================
 # Unit regions
@@ -411,17 +422,29 @@ proc mean {values} {
 
 # Delay goes in ahead of a group's or a branch's buffer, one cell at a time,
 # each the largest that does not overshoot the target.
+# CTS_DELAY_MASTERS may add cells of shorter delay at the end of the list,
+# for finer steps, and CTS_LENGTHEN_TOLERANCE narrow the tolerance.
 set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
+if {[info exists ::env(CTS_DELAY_MASTERS)]} {
+    set delay_masters $::env(CTS_DELAY_MASTERS)
+}
+set lengthen_tolerance [expr {[info exists ::env(CTS_LENGTHEN_TOLERANCE)] ? \
+                                  $::env(CTS_LENGTHEN_TOLERANCE) : 0.03}]
 
 proc lengthen {buffer pins target} {
     upvar #0 db db delay_masters delay_masters clock_cells clock_cells
-    set tolerance 0.03
+    upvar #0 lengthen_tolerance tolerance
     set added 0
     while {[set shortfall [expr {$target - [mean [arrivals $pins]]}]] > $tolerance && $added < 40} {
         set input [$buffer findITerm A]
         set feed  [$input getNet]
         set stem  [[[$buffer findITerm X] getNet] getName]
-        set cell [clock_buffer [lindex $delay_masters 0] "${stem}_delay$added" \
+        # A further pass finds the names of the first one taken.
+        set index $added
+        while {[[ord::get_db_block] findNet "${stem}_delay$index"] ne "NULL"} {
+            incr index
+        }
+        set cell [clock_buffer [lindex $delay_masters 0] "${stem}_delay$index" \
                       $feed [list $input] [$buffer getLocation]]
         estimate_parasitics -placement
         foreach master [lrange $delay_masters 1 end] {
@@ -451,6 +474,38 @@ proc lengthen {buffer pins target} {
     puts [format "CTS: %s lengthened by %d cells to %.3f ns" [$buffer getName] $added [mean [arrivals $pins]]]
 }
 
+# The smallest delay cell adds 0.07 to 0.10 ns ahead of a branch, so a
+# branch can end that far from its target. CTS_TRIM_MASTERS lists buffers
+# of one function in several strengths: the buffer is then given the one
+# that brings its registers' mean nearest the target.
+set trim_masters {}
+if {[info exists ::env(CTS_TRIM_MASTERS)]} {
+    set trim_masters $::env(CTS_TRIM_MASTERS)
+}
+
+proc trim {buffer pins target} {
+    upvar #0 db db trim_masters trim_masters
+    if {[llength $trim_masters] == 0} {
+        return
+    }
+    set best   [[$buffer getMaster] getName]
+    set missed [expr {abs([mean [arrivals $pins]] - $target)}]
+    set before $missed
+    foreach master $trim_masters {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set miss [expr {abs([mean [arrivals $pins]] - $target)}]
+        if {$miss < $missed} {
+            set best   $master
+            set missed $miss
+        }
+    }
+    $buffer swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+    puts [format "CTS: %s trimmed to %s, %.3f ns from %.3f ns (%.3f before)" \
+              [$buffer getName] $best $missed $target $before]
+}
+
 # Registers of a branch, through the clock gates that it drives.
 proc register_pins {iterms} {
     set pins {}
@@ -467,23 +522,163 @@ proc register_pins {iterms} {
     return $pins
 }
 
+proc drift_of {branch} {
+    upvar #0 branch_drift branch_drift
+    regexp {^clk_(.*)_buffer$} [$branch getName] -> name
+    expr {[dict exists $branch_drift $name] ? [dict get $branch_drift $name] : 0.0}
+}
+
 # Branches first wait for the latest branch of their group, so that the
-# group's buffer sets one arrival for all of them.
+# group's buffer sets one arrival for all of them. A branch that came out
+# early by more than the tolerance, where a delay cell overshot, waits again
+# in a further pass (CTS_BALANCE_PASSES, one by default).
+set balance_passes [expr {[info exists ::env(CTS_BALANCE_PASSES)] ? $::env(CTS_BALANCE_PASSES) : 1}]
+set branch_pins [dict create]
 foreach branches [list $core_branches $port_branches] {
-    set latest 0.0
     dict for {branch iterms} $branches {
         dict set branches $branch [register_pins $iterms]
-        set arrival [mean [arrivals [dict get $branches $branch]]]
-        puts [format "CTS: %s built to %.3f ns" [$branch getName] $arrival]
-        set latest [expr {max($latest, $arrival)}]
+        dict set branch_pins $branch [dict get $branches $branch]
     }
-    dict for {branch pins} $branches {
-        lengthen $branch $pins $latest
+    for {set pass 0} {$pass < $balance_passes} {incr pass} {
+        set latest 0.0
+        dict for {branch pins} $branches {
+            set arrival [expr {[mean [arrivals $pins]] + [drift_of $branch]}]
+            puts [format "CTS: %s built to %.3f ns" [$branch getName] $arrival]
+            set latest [expr {max($latest, $arrival)}]
+        }
+        dict for {branch pins} $branches {
+            lengthen $branch $pins [expr {$latest - [drift_of $branch]}]
+        }
+    }
+    # Trimming, where set, aims every branch at the group's mean, twice,
+    # since each buffer's strength loads its parent a little.
+    if {[llength $trim_masters] > 0} {
+        for {set pass 0} {$pass < 2} {incr pass} {
+            set sum 0.0
+            dict for {branch pins} $branches {
+                set sum [expr {$sum + [mean [arrivals $pins]] + [drift_of $branch]}]
+            }
+            set goal [expr {$sum / [dict size $branches]}]
+            dict for {branch pins} $branches {
+                trim $branch $pins [expr {$goal - [drift_of $branch]}]
+            }
+        }
+    }
+}
+
+# Behind their gate copies the stream port registers of one branch spread
+# over 0.06 to 0.08 ns, and the three branches, a delay cell apart, over as
+# much again, while the few registers without a gate sat 0.1 ns under the
+# rest. With CTS_LEAF_MASTERS set, each gate copy of the stream ports, and
+# each net's registers without a gate, are a leaf. A leaf whose registers'
+# mean, plus the branch's step, lies under the latest leaf gets delay cells
+# ahead of its clock pins, one at a time, each of the master that brings it
+# nearest that arrival, and kept only where it comes nearer. The port group
+# is then aimed so that the middle of its range, with the steps, lies at
+# CTS_PORT_CENTER.
+set leaf_masters {}
+if {[info exists ::env(CTS_LEAF_MASTERS)]} {
+    set leaf_masters $::env(CTS_LEAF_MASTERS)
+}
+set leaf_cells 0
+
+proc leaf_delay {loads pins target} {
+    upvar #0 db db leaf_masters leaf_masters clock_cells clock_cells
+    upvar #0 lengthen_tolerance tolerance leaf_cells leaf_cells
+    set added 0
+    while {$added < 4} {
+        set shortfall [expr {$target - [mean [arrivals $pins]]}]
+        if {$shortfall <= $tolerance} {
+            break
+        }
+        set feed [[lindex $loads 0] getNet]
+        set cell [clock_buffer [lindex $leaf_masters 0] "clk_port_leaf$leaf_cells" \
+                      $feed $loads [centroid $loads]]
+        set best   ""
+        set missed Inf
+        foreach master $leaf_masters {
+            if {[[$cell getMaster] getName] ne $master} {
+                $cell swapMaster [$db findMaster $master]
+            }
+            estimate_parasitics -placement
+            set miss [expr {abs($target - [mean [arrivals $pins]])}]
+            if {$miss < $missed} {
+                set best   $master
+                set missed $miss
+            }
+        }
+        if {$missed >= $shortfall} {
+            set output [[$cell findITerm X] getNet]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $feed
+            }
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            set clock_cells [lrange $clock_cells 0 end-1]
+            estimate_parasitics -placement
+            break
+        }
+        $cell swapMaster [$db findMaster $best]
+        estimate_parasitics -placement
+        incr added
+        incr leaf_cells
+    }
+    return $added
+}
+
+if {[llength $leaf_masters] > 0} {
+    # Leaves: each gate copy's clock pin with its registers, and the
+    # registers without a gate on each net with themselves.
+    set leaves {}
+    dict for {branch iterms} $port_branches {
+        set direct [dict create]
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+                set pins [lmap load [input_loads [[$inst findITerm GCLK] getNet]] {get_pins [pin_name $load]}]
+                lappend leaves [list $branch [list $iterm] $pins]
+            } else {
+                dict lappend direct [[$iterm getNet] getName] $iterm
+            }
+        }
+        dict for {net loads} $direct {
+            lappend leaves [list $branch $loads [lmap load $loads {get_pins [pin_name $load]}]]
+        }
+    }
+    set top 0.0
+    foreach leaf $leaves {
+        lassign $leaf branch loads pins
+        set top [expr {max($top, [mean [arrivals $pins]] + [drift_of $branch])}]
+    }
+    set lengthened 0
+    foreach leaf $leaves {
+        lassign $leaf branch loads pins
+        if {[leaf_delay $loads $pins [expr {$top - [drift_of $branch]}]] > 0} {
+            incr lengthened
+        }
+    }
+    set values {}
+    dict for {branch iterms} $port_branches {
+        foreach value [arrivals [dict get $branch_pins $branch]] {
+            lappend values [expr {$value + [drift_of $branch]}]
+        }
+    }
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "CTS: %d port leaves, %d lengthened by %d cells towards %.3f ns; ports with steps %.3f to %.3f ns" \
+              [llength $leaves] $lengthened $leaf_cells $top $low $high]
+    if {[info exists ::env(CTS_PORT_CENTER)]} {
+        set port_target [expr {[mean [arrivals $port_pins]] + $::env(CTS_PORT_CENTER) - ($low + $high) / 2.0}]
+        puts [format "CTS: port group aimed at a mean of %.3f ns for a middle of %.3f ns with steps" \
+                  $port_target $::env(CTS_PORT_CENTER)]
     }
 }
 
 lengthen $core_group $core_pins $core_target
 lengthen $port_group $port_pins $port_target
+trim $core_group $core_pins $core_target
+trim $port_group $port_pins $port_target
 
 # Each SRAM clock pin leads the mean of its own wrapper's registers.
 dict for {branch entry} $sram_branches {
@@ -501,6 +696,68 @@ dict for {branch entry} $sram_branches {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
+
+# Legalizing moved the new cells, and with them the port group's mean by
+# about 0.02 ns on v2-8's trials. With CTS_PORT_CENTER set, the port group's
+# delay cells and buffer then take, one by one, the strength that brings
+# the middle of the ports' range, with the steps, nearest that arrival, and
+# the cells are legalized once more.
+proc port_range {} {
+    upvar #0 port_branches port_branches branch_pins branch_pins
+    set values {}
+    dict for {branch iterms} $port_branches {
+        foreach value [arrivals [dict get $branch_pins $branch]] {
+            lappend values [expr {$value + [drift_of $branch]}]
+        }
+    }
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc port_miss {} {
+    lassign [port_range] low high
+    expr {abs(($low + $high) / 2.0 - $::env(CTS_PORT_CENTER))}
+}
+
+if {[info exists ::env(CTS_PORT_CENTER)] && [llength $leaf_masters] > 0} {
+    set chain [list $port_group]
+    set cell $port_group
+    while 1 {
+        set feed [[$cell findITerm A] getNet]
+        set driver ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *_delay*_buffer [$driver getName]]} {
+            break
+        }
+        lappend chain $driver
+        set cell $driver
+    }
+    set before [port_miss]
+    foreach cell $chain {
+        set masters [expr {$cell eq $port_group ? $trim_masters : $leaf_masters}]
+        set best   [[$cell getMaster] getName]
+        set missed [port_miss]
+        foreach master $masters {
+            $cell swapMaster [$db findMaster $master]
+            estimate_parasitics -placement
+            if {[set miss [port_miss]] < $missed} {
+                set best   $master
+                set missed $miss
+            }
+        }
+        $cell swapMaster [$db findMaster $best]
+        estimate_parasitics -placement
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [port_range] low high
+    puts [format "CTS: port group's %d cells trimmed: ports with steps %.3f to %.3f ns, middle %.3f ns off the aim (%.3f before)" \
+              [llength $chain] $low $high [expr {abs(($low + $high) / 2.0 - $::env(CTS_PORT_CENTER))}] $before]
+}
+
 foreach cell $clock_cells {
     $cell setDoNotTouch 1
 }
@@ -514,7 +771,23 @@ foreach {group pins} [list sram $sram_pins wrapper $wrapper_pins core $core_pins
     puts [format "CTS: %-8s %5d sinks, arrival %.3f to %.3f ns, mean %.3f ns" $group [llength $pins] \
               [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
 }
-set latest [tcl::mathfunc::max {*}[arrivals [concat $sram_pins $core_pins $port_pins]]]
+# A sink outside the branches' registers counts with no step.
+set latest [tcl::mathfunc::max {*}[arrivals $sram_pins]]
+set counted [dict create]
+dict for {branch pins} $branch_pins {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}[arrivals $pins]] + [drift_of $branch])}]
+    foreach pin $pins {
+        dict set counted [get_full_name $pin] 1
+    }
+}
+foreach pin [concat $core_pins $port_pins] {
+    if {![dict exists $counted [get_full_name $pin]]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+}
+if {[dict size $branch_drift] > 0} {
+    puts [format "CTS: latest arrival with each branch's step to extraction %.3f ns" $latest]
+}
 if {$latest > $latency_limit} {
     puts [format "CTS: latest arrival %.3f ns is over %.2f ns" $latest $latency_limit]
     if {[info exists ::env(CTS_LATENCY_STRICT)] && $::env(CTS_LATENCY_STRICT)} {

@@ -138,6 +138,244 @@ if {$shift_hold < $::env(SHIFT_HOLD_MARGIN)} {
     extract_and_report "after the shift round"
 }
 
+# ==========================================================================
+# Nets routed again
+# ==========================================================================
+
+# ECO_MOVE_CELLS lists cells, each with a number of sites to move it by in
+# x, and ECO_REROUTE_NETS nets, whose wires are taken off and routed again
+# with those of every net on a moved cell; the layout's configuration gives
+# each its reason.
+#
+# ECO_PORT_SHIFT moves the stream port registers' clock by that many ns, and
+# ECO_LEAF_DELAYS lists leaf clock buffers of the ports, each with a delay
+# in ns to add ahead of it; the values come from sign-off's reading of the
+# layout before. The port group's delay cells and buffer take, one at a
+# time, the master that brings the shift of the ports' mean arrival, on the
+# extracted wires, nearest the value asked; each leaf gets the one delay
+# cell nearest its value. The nets of every changed cell are routed again.
+set moves   [expr {[info exists ::env(ECO_MOVE_CELLS)] ? $::env(ECO_MOVE_CELLS) : {}}]
+set reroute [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : {}}]
+set shift   [expr {[info exists ::env(ECO_PORT_SHIFT)] ? $::env(ECO_PORT_SHIFT) : 0.0}]
+set leaf_delays [expr {[info exists ::env(ECO_LEAF_DELAYS)] ? $::env(ECO_LEAF_DELAYS) : {}}]
+
+proc port_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[regexp {^(u_(win|tail|res)_port\.|spare_(win|tail|res)_port_)} [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc nets_of {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+set incremental 0
+if {$shift != 0.0 || [llength $leaf_delays] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set incremental 1
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set port_pins [port_clock_pins]
+    set start [mean_arrival $port_pins]
+    puts [format "ECO: stream port registers, mean clock arrival %.3f ns" $start]
+    set changed {}
+
+    # The port group: its buffer and the delay cells ahead of it
+    set chain {}
+    set cell [$block findInst clk_port_group_buffer]
+    while {$cell ne "NULL"} {
+        lappend chain $cell
+        set feed [[$cell findITerm A] getNet]
+        set cell NULL
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [string match clk_port_group_delay*_buffer [[$iterm getInst] getName]]} {
+                set cell [$iterm getInst]
+            }
+        }
+    }
+    set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
+                 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    # The tree's cells are kept from repair; this stage alone changes them.
+    foreach cell $chain {
+        $cell setDoNotTouch 0
+    }
+    if {$shift != 0.0} {
+        # Every choice of one or two cells of the chain and their masters
+        set options {}
+        foreach cell $chain {
+            set own [[$cell getMaster] getName]
+            set list {}
+            foreach master $masters {
+                if {$master ne $own && !($cell eq [lindex $chain 0] && $master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16})} {
+                    lappend list $master
+                }
+            }
+            lappend options [list $cell $own $list]
+        }
+        set missed [expr {abs($shift)}]
+        set best {}
+        foreach first $options {
+            lassign $first cell_a own_a list_a
+            foreach master_a $list_a {
+                $cell_a swapMaster [$db findMaster $master_a]
+                set miss [expr {abs($start + $shift - [mean_arrival $port_pins])}]
+                if {$miss < $missed - 0.002} {
+                    set missed $miss
+                    set best [list $cell_a $master_a]
+                }
+                foreach second $options {
+                    lassign $second cell_b own_b list_b
+                    if {[lsearch -exact $options $second] <= [lsearch -exact $options $first]} {
+                        continue
+                    }
+                    foreach master_b $list_b {
+                        $cell_b swapMaster [$db findMaster $master_b]
+                        set miss [expr {abs($start + $shift - [mean_arrival $port_pins])}]
+                        if {$miss < $missed - 0.002} {
+                            set missed $miss
+                            set best [list $cell_a $master_a $cell_b $master_b]
+                        }
+                    }
+                    $cell_b swapMaster [$db findMaster $own_b]
+                }
+            }
+            $cell_a swapMaster [$db findMaster $own_a]
+        }
+        foreach {cell master} $best {
+            puts "ECO: [$cell getName] [[$cell getMaster] getName] -> $master"
+            $cell swapMaster [$db findMaster $master]
+            lappend changed $cell
+        }
+        puts [format "ECO: port group shift %.3f ns, asked %.3f ns" [expr {[mean_arrival $port_pins] - $start}] $shift]
+    }
+
+    # Delay cells ahead of leaf buffers
+    foreach {name delay} $leaf_delays {
+        set leaf [$block findInst $name]
+        if {$leaf eq "NULL"} {
+            error "ECO: no leaf buffer $name"
+        }
+        set loads {}
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        set before [mean_arrival $loads]
+        $leaf setDoNotTouch 0
+        set input [$leaf findITerm A]
+        set feed  [$input getNet]
+        set net   [odb::dbNet_create $block ${name}_eco_delay]
+        $net setSigType CLOCK
+        set cell  [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] ${name}_eco_delay_buffer]
+        $input disconnect
+        $input connect $net
+        [$cell findITerm A] connect $feed
+        [$cell findITerm X] connect $net
+        $cell setLocation {*}[$leaf getLocation]
+        $cell setPlacementStatus PLACED
+        set best   sg13g2_buf_1
+        set missed Inf
+        foreach master $masters {
+            $cell swapMaster [$db findMaster $master]
+            set miss [expr {abs($before + $delay - [mean_arrival $loads])}]
+            if {$miss < $missed} {
+                set missed $miss
+                set best $master
+            }
+        }
+        $cell swapMaster [$db findMaster $best]
+        puts [format "ECO: %s delayed by %.3f ns (asked %.3f ns) with %s" $name \
+                  [expr {[mean_arrival $loads] - $before}] $delay $best]
+        lappend changed $cell $leaf
+        $leaf setDoNotTouch 1
+        $cell setDoNotTouch 1
+    }
+    foreach cell $chain {
+        $cell setDoNotTouch 1
+    }
+    foreach cell $changed {
+        foreach name [nets_of $cell] {
+            if {$name ni $reroute} {
+                lappend reroute $name
+            }
+        }
+    }
+    set ::eco_port_start $start
+}
+
+if {[llength $moves] > 0 || [llength $reroute] > 0} {
+    if {!$incremental} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    set block [ord::get_db_block]
+    foreach {name sites} $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO: no cell $name to move"
+        }
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $sites * $site_width}] $y
+        puts "ECO: $name moved by $sites sites"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $reroute} {
+                lappend reroute [$net getName]
+            }
+        }
+    }
+    if {[llength $moves] > 0 || $shift != 0.0 || [llength $leaf_delays] > 0} {
+        detailed_placement
+        check_placement
+    }
+    foreach name $reroute {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: no net $name to route again"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "ECO: $name routed again"
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_reroute_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    extract_and_report "after the nets routed again"
+    if {[info exists ::eco_port_start]} {
+        set values [lmap pin [port_clock_pins] {get_property $pin arrival_max_rise}]
+        puts [format "ECO: stream port registers on the extracted wires, %.3f to %.3f ns, mean %.3f ns (%.3f before)" \
+                  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                  [mean_arrival [port_clock_pins]] $::eco_port_start]
+    }
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -140,6 +140,11 @@ test-own-checks:
 	! ( $(call CLOCK_REPORT,$(BAD_DIR)/clock_report.log,0.5,$(BAD_STAGE)) )
 	grep 'clk sinks above the 0.500 ns limit' $(BAD_DIR)/clock_report.log
 
+	@echo "Clock report: sinks outside the planned windows (placed stage, no tree)"
+	! ( $(call CLOCK_REPORT,$(BAD_DIR)/clock_window.log,2.7,$(BAD_STAGE)) )
+	grep '^CLOCK FAIL: stream port registers .* outside the plan.s 2.55 to 2.70 ns$$' $(BAD_DIR)/clock_window.log
+	grep '^CLOCK FAIL: core registers .* outside the plan.s 2.20 to 2.50 ns$$' $(BAD_DIR)/clock_window.log
+
 	@echo "Register file report: routed with most of every layer blocked"
 	$(call layout_script,tests/cases/congest_route.tcl,$(CONGESTED_LOG),\
 	    STAGE_ODB=$(BAD_STAGE) CONGESTED_ODB=$(CONGESTED) CONGESTION_REPORT=$(CONGESTED_RPT))

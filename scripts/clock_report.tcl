@@ -127,6 +127,9 @@ set plans [dict create port {2.55 2.70} core {2.20 2.50} spare {} sram {} hclk {
 # Spare flops stand only in layouts from release 1.1 on.
 set optional {spare}
 
+# A group outside its planned window fails: the neighbor's port registers
+# and the core's hold budget are planned on these windows.
+set outside {}
 puts ""
 puts [format "%-24s %6s %7s %7s %7s %7s  %s" Group Sinks Min Max Mean Spread Plan]
 dict for {group title} $titles {
@@ -146,6 +149,14 @@ dict for {group title} $titles {
         set note [format "%.2f to %.2f ns, %s" $from $to $inside]
     }
     puts [format "%-24s %6d %7.3f %7.3f %7.3f %7.3f  %s" $title $count $low $high $mean $spread $note]
+    if {[llength $plan] == 2 && $inside eq "outside"} {
+        lappend outside [format "%s %.3f to %.3f ns, outside the plan's %.2f to %.2f ns" \
+                             [string tolower $title] $low $high $from $to]
+    }
+}
+
+foreach text $outside {
+    fail $text
 }
 
 if {[llength [dict get $groups port]] > 0} {
