@@ -107,3 +107,12 @@ export ECO_MOVE_CELLS = spare_input_buffer_nor2_0 1
 export ECO_PORT_SHIFT  = -0.035
 export ECO_LEAF_DELAYS = clkbuf_leaf_7_clk_u_win_port 0.06
 
+# The stream port report of v2-9 found res_ready 0.209 ns short of setup
+# against the DMA neighbor's port registers at 2.70 ns: the flow's
+# constraints count the stream ports from a core register at about 2.35 ns,
+# read the path as met (+0.18 ns) and padded its start for hold, and its
+# fanout tree to the 66 result registers' enables ran through x1 buffers at
+# fanout 8 (0.33 ns a stage). Those cells take the x4 strength, which gave
+# +0.46 ns on sign-off's extraction of v2-9 with hold unchanged.
+export ECO_UPSIZE_PORT_TREES = res_ready
+

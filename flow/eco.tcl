@@ -188,8 +188,69 @@ proc nets_of {inst} {
     return $names
 }
 
+# ECO_UPSIZE_PORT_TREES names input ports whose fanout trees of buffers,
+# inverters and nand2b cells (not the input buffer or hold cells) take the
+# x4 strength (nand2b x2), where the port's paths miss against the DMA
+# neighbor's clock while the flow's constraints, counted from the block's
+# own reference register, still read them as met.
+proc upsize_port_trees {} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set changed {}
+    if {![info exists ::env(ECO_UPSIZE_PORT_TREES)]} {
+        return $changed
+    }
+    foreach port $::env(ECO_UPSIZE_PORT_TREES) {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "ECO: no port $port"
+        }
+        set front [list [$bterm getNet]]
+        set seen [dict create]
+        set count 0
+        while {[llength $front] > 0} {
+            set next {}
+            foreach net $front {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    if {[dict exists $seen [$inst getName]]} {
+                        continue
+                    }
+                    dict set seen [$inst getName] 1
+                    set master [[$inst getMaster] getName]
+                    set passing [regexp {^(hold|input)} [$inst getName]]
+                    if {!$passing && ![regexp {^sg13g2_(buf|inv)_[0-9]+$|^sg13g2_nand2b_1$} $master]} {
+                        continue
+                    }
+                    if {!$passing} {
+                        set target [expr {$master eq "sg13g2_nand2b_1" ? "sg13g2_nand2b_2" : [regsub {_[0-9]+$} $master _4]}]
+                        if {$target ne $master && ![regexp {_(8|16)$} $master]} {
+                            $inst setDoNotTouch 0
+                            $inst swapMaster [$db findMaster $target]
+                            lappend changed $inst
+                            incr count
+                        }
+                    }
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+        puts "ECO: $port fanout tree, $count cells upsized"
+    }
+    return $changed
+}
+
 set incremental 0
-if {$shift != 0.0 || [llength $leaf_delays] > 0} {
+set upsize [expr {[info exists ::env(ECO_UPSIZE_PORT_TREES)] ? $::env(ECO_UPSIZE_PORT_TREES) : {}}]
+if {$shift != 0.0 || [llength $leaf_delays] > 0 || [llength $upsize] > 0} {
     remove_fillers
     global_route -start_incremental
     set incremental 1
@@ -314,6 +375,9 @@ if {$shift != 0.0 || [llength $leaf_delays] > 0} {
     foreach cell $chain {
         $cell setDoNotTouch 1
     }
+    foreach cell [upsize_port_trees] {
+        lappend changed $cell
+    }
     foreach cell $changed {
         foreach name [nets_of $cell] {
             if {$name ni $reroute} {
@@ -346,7 +410,7 @@ if {[llength $moves] > 0 || [llength $reroute] > 0} {
             }
         }
     }
-    if {[llength $moves] > 0 || $shift != 0.0 || [llength $leaf_delays] > 0} {
+    if {[llength $moves] > 0 || $shift != 0.0 || [llength $leaf_delays] > 0 || [llength $upsize] > 0} {
         detailed_placement
         check_placement
     }

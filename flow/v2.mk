@@ -43,6 +43,21 @@ v2-final: $(V2_PIN_DEF)
 v2-timing:
 	$(MAKE) --no-print-directory timing $(V2_VARS)
 
+# The targets below that read the 2.0 layout build it here, from a clean
+# checkout too. The flow's own rules decide what is out of date, so the
+# recursive make runs every time; inside it, where the flow folder is 2.0's,
+# the flow's rules stand alone.
+ifneq ($(FLOW_DIR),$(V2_FLOW))
+.PHONY: v2-layout-check
+v2-layout-check:
+
+$(V2_RESULTS)/6_final.gds: $(V2_PIN_DEF) v2-layout-check
+	$(MAKE) --no-print-directory final $(V2_VARS)
+
+$(V2_FLOW)/placed.def: $(V2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $@ $(V2_VARS)
+endif
+
 # ==========================================================================
 # Release 2.0 sign-off
 # ==========================================================================
@@ -68,7 +83,7 @@ SIGNOFF_STEPS_V2 := base-layout eco-layout metal-layout views views-compare-2 si
         v2-scan-shift v2-xcheck v2-unit
 
 signoff: $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds \
-         $(FLOW_DIR)/placed.def
+         $(FLOW_DIR)/placed.def $(V2_FLOW)/placed.def
 	$(call signoff_steps,$(BUILD)/signoff/v2-steps,$(SIGNOFF_STEPS_V2),$(V2_SIGNOFF_VARS))
 
 release: $(V2_RESULTS)/6_final.gds
