@@ -263,8 +263,10 @@ worked through with its first RTL and first layouts, by cases in the same
 way: clock gating against scan, resets and the proof, the tree's insertion
 cap and arrival windows, the fixed outline, the spare cells and the power
 arithmetic. The findings P1 to P6 came from the first layout runs, P2-1 to
-P2-8 from working the plan through against the RTL and the v2 layout logs.
-Layout runs are named as in ``runs/power.rst``.
+P2-8 from working the plan through against the RTL and the v2 layout logs,
+and P2-9 to P2-14 from the own steps of ``make signoff`` on v2-6 and the
+sign-off runs and reports of the layouts after it. Layout runs are named as in
+``runs/power.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +311,7 @@ Layout runs are named as in ``runs/power.rst``.
      - Behind their gate copies the stream port registers spread from 2.575 to 2.706 ns at the tree stage, over the 2.7 ns cap and the plan's 2.55 to 2.70 ns window, because the tree aims their mean at 2.62 ns and the copies' delay follows their load
      - Serious
      - The 2.0 tree aims the port registers' mean at about 2.64 ns (``CTS_PORT_TARGET``) and the tree stage stops on any arrival over the cap (``CTS_LATENCY_STRICT``)
-     - Tree stage report of v2-6 (2.537 to 2.672 ns), sign-off's ``clocks`` check (pass); ``make report-clock`` on v2-6 reads 2.497 to 2.661 ns, under the window's lower end, which stays open
+     - Tree stage report of v2-6 (2.537 to 2.672 ns), sign-off's ``clocks`` check (pass); ``make report-clock`` on v2-6 read 2.497 to 2.661 ns, under the window's lower end: see P2-9
    * - P2-2
      - Spare ties were shared by kits of a cluster wherever they stood, so single tie nets crossed up to 2,030 um to reach spare flops' ``RESET_B``
      - Minor
@@ -345,3 +347,34 @@ Layout runs are named as in ``runs/power.rst``.
      - Minor
      - Stated in section 11.2 as functionally redundant faults
      - None; no fault simulation of 2.0 was run
+   * - P2-9
+     - On v2-6 the stream port registers arrived at 2.497 to 2.661 ns on sign-off's extraction, under the window's 2.55 ns: the three port branches stood a delay cell apart (the win port 0.10 ns ahead of the res port), each port spread over 0.06 to 0.09 ns behind its gate copies, and the step from the tree stage's estimate to sign-off's extraction differed by branch, from -0.04 ns at the win port to +0.15 ns in the register file region
+     - Serious
+     - The 2.0 tree balances its branches on the estimate plus each branch's step measured on v2-6, trims branch and group buffers by strength, gives each port gate copy and the ungated port registers delay cells towards the latest of them, and aims the middle of the ports' range at 2.625 ns (``flow/config_2.mk``, ``flow/cts.tcl``)
+     - Tree stage of v2-8 (ports with steps 2.571 to 2.683 ns); ``make report-clock`` on v2-9 (see P2-10)
+   * - P2-10
+     - On v2-8 sign-off read the stream port registers at 2.586 to 2.725 ns, 16 of them over the 2.7 ns cap: their step to sign-off's extraction came out 0.03 ns later than on v2-6, and one leaf of five ungated win port registers stood 0.018 ns under the rest
+     - Serious
+     - An ECO on the routed database resizes two delay cells of the port group for -0.035 ns and puts a delay cell ahead of that leaf (``ECO_PORT_SHIFT``, ``ECO_LEAF_DELAYS``)
+     - ``make report-clock`` on v2-9 (signoff-17 extraction): ports 2.563 to 2.685 ns, core 2.225 to 2.433 ns, inside both windows
+   * - P2-11
+     - Global routing of v2-6 left one overflow in the register file region, on a gcell of read select cells under a TopMetal1 VSS strap whose via stack takes a third of its tracks (capacity 17 where its neighbors have 26)
+     - Serious
+     - The 2.0 region is filled to 0.50 in place of 0.52 (``REGFILE_DENSITY``)
+     - Trial v2-7 and ``make report-regfile`` on v2-9: no overflow in the region
+   * - P2-12
+     - Sign-off's extraction of v2-8 read the spare tie net ``spare_input_buffer_zero_2_net`` open (one input on a piece of its own), where LVS and the flow's extraction have it whole; four wire paths meet on the via to one spare's input there
+     - Minor
+     - The ECO moves ``spare_input_buffer_nor2_0`` one site and routes its nets again (``ECO_MOVE_CELLS``); the misreading itself is sign-off's and is listed in the README
+     - Sign-off's ``parasitics`` check on v2-9 (signoff-17)
+   * - P2-13
+     - The clock report printed a group outside its planned window but passed
+     - Minor
+     - A group outside its window fails the report
+     - ``make test-own-checks``: a placed stage without a tree fails on both windows
+   * - P2-14
+     - The stream port report of v2-9 found ``res_ready`` 0.209 ns short of setup against the DMA neighbor's port registers at 2.70 ns: the flow's constraints count the stream ports from a core register at about 2.35 ns and read the path as met (+0.18 ns), padded its start with hold cells, and its fanout tree to the result registers' enables ran through x1 buffers at fanout 8
+     - Serious
+     - The last repair gives that fanout tree's buffers and inverters the x4 strength (``ECO_UPSIZE_PORT_TREES``)
+     - ``make report-ports`` on v2-10 (signoff-18 extraction)
+

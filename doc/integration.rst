@@ -564,7 +564,7 @@ those of 1.0.
 
 Release 2.0 has the function, outline and pins of release 1.2, on a new
 layout of a new netlist: every mask is new. Its views are in
-``views/2.0``, from the layout of run v2-6.
+``views/2.0``, from the layout of run v2-10.
 
 9.1 Power
 ---------
@@ -576,11 +576,12 @@ corner (1.20 V, 25 C) and the supply current that it draws.
 Release    Power (mW)    Current (mA)    Run
 =========  ============  ==============  ==========
 1.2        64.08         53.4            signoff-13
-2.0        51.08         42.6            signoff-15
+2.0        51.95         43.3            signoff-18
 =========  ============  ==============  ==========
 
-The static drop stays far inside the 3% limit on each rail (0.20% on the
-layout before v2-6, run v2-4). The supply pins and straps are those of 1.2.
+The static drop stays far inside the 3% limit on each rail (0.16% on
+VSS and 0.11% on VDD, signoff-18). The supply pins and straps are those of
+1.2.
 
 9.2 What changed
 ----------------
@@ -596,20 +597,23 @@ the tables' first entry, at the slow corner, in ns:
 ==============  ===========  ===========
 Port group      Setup, 1.2   Setup, 2.0
 ==============  ===========  ===========
-``haddr``       4.735        2.668
-``hsize``       3.902        1.674
-``hwdata``      3.833        2.291
-``hsel``        3.556        1.449
-``hready``      3.527        1.431
-``htrans``      3.448        1.463
-``hwrite``      2.674        1.047
-``win_data``    -0.293       0.022
-``tail_data``   -0.435       0.220
+``haddr``       4.735        2.980
+``hsize``       3.902        2.094
+``hwdata``      3.833        2.439
+``hsel``        3.556        1.924
+``hready``      3.527        1.888
+``htrans``      3.448        1.940
+``hwrite``      2.674        1.410
+``win_data``    -0.293       0.326
+``tail_data``   -0.435       0.445
 ==============  ===========  ===========
 
-The stream data inputs need up to 0.5 ns more setup, because they now
-also feed the skid entries' clock gate compares; both stay far inside the
-3.0 and 3.4 ns input delays. ``hresetn`` gains a falling setup and hold arc
+The largest, ``haddr[3]`` at 2.980 ns, lies 0.020 ns inside the 3.0 ns
+that the requirements allow; inside the block the worst path from an
+AHB-Lite input to the ``hrdata`` register meets with +1.86 ns at the slow
+corner (signoff-18's extraction). The stream data inputs need up to 0.9 ns
+more setup, because they now also feed the skid entries' clock gate
+compares; both stay inside the 3.0 and 3.4 ns input delays. ``hresetn`` gains a falling setup and hold arc
 against ``hclk``, because it now also opens the clock gates of the
 registers that it resets.
 

@@ -944,8 +944,10 @@ Inputs are tied low and the flops' ``RESET_B`` high, with at most eight
 loads a tie. The spare flops stay out of the scan chains until an ECO uses
 them.
 
-The table gives the spare cells of the 2.0 layout (run v2-6), 728 in all
-against the 657 of release 1.1, each kit with ties of its own.
+The table gives the spare cells of the 2.0 layout (run v2-10; v2-6 had the
+same plan), 728 in all against the 657 of release 1.1, each kit with ties
+of its own. The last repair of the layout moves one of them,
+``spare_input_buffer_nor2_0``, one site east (section 11.4).
 
 ==============  ====  ========  ===========  ============  ==========  =====
 Cluster         Kits  Inverter  NAND or NOR  mux2 or a21o  Flops       Total
@@ -965,3 +967,42 @@ input_buffer    2     6         12           4             4 clk       26
 work_memory     3     9         18           6             6 clk       39
 Total           56    168       336          112           112         728
 ==============  ====  ========  ===========  ============  ==========  =====
+
+11.4 Clock tree of release 2.0
+------------------------------
+
+Release 2.0 keeps the tree of section 8.4, the planned arrival groups with
+it, and adds three steps for the gate copies in front of the stream port
+registers (``flow/cts.tcl``, set in ``flow/config_2.mk``). On the first
+layout that passed sign-off (v2-6) the port registers read 2.497 to
+2.661 ns on sign-off's extraction, under the 2.55 ns of their window: the
+three port branches stood a delay cell apart, and the step from the tree
+stage's estimate to the extraction was -0.04 ns at the win port but
++0.15 ns in the register file region (Mahimahi-FKF Design Review, section
+5, P2-9 to P2-11).
+
+- Branches are balanced on their estimated arrival plus the step that
+  v2-6 measured for each, in two passes, and each branch and group buffer
+  then takes the strength (``buf_4``, ``buf_8`` or ``buf_16``) that brings
+  its registers nearest the aim, since the smallest delay cell adds 0.07 to
+  0.10 ns.
+- Each gate copy of the stream ports, and each net of ungated port
+  registers, gets delay cells ahead of its clock pin towards the latest of
+  them; the port group is then aimed so that the middle of the ports' range
+  lies at 2.625 ns, the middle of their window, once more after the new
+  cells are legalized.
+- The last repair on the routed database (``flow/eco.tcl``) can move the
+  port group's clock by resizing its delay cells and add a delay cell ahead
+  of a leaf, each by a value read from sign-off's extraction of the layout
+  before. v2-9 moves the ports 0.035 ns earlier and delays one leaf of five
+  win port registers, after v2-8 read 2.586 to 2.725 ns.
+- The same repair gives the fanout tree of ``res_ready`` x4 buffers and
+  inverters (v2-10): the flow's constraints count the stream ports from a
+  core register near 2.35 ns, so the flow read that input as met while it
+  missed the DMA neighbor's 2.70 ns by 0.209 ns on v2-9.
+
+On sign-off's extraction of v2-10 (run signoff-18) the stream port
+registers arrive at 2.563 to 2.685 ns and the core registers at 2.225 to
+2.433 ns, and the clock report (``make report-clock``) now fails a group
+outside its window; every stream port meets the neighbor at both corners
+(``make report-ports``, ``res_ready`` +0.237 ns at the slow corner).

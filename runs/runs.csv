@@ -68,3 +68,10 @@ v2-5,2026-12-24,5d0b559,sign-off,0.13,0.00,0.067,,,,"ECO setup margin 0.25 ns: p
 v2-6,2026-12-24,5e0a300,layout,,,,,,,"port target 2.60 ns with a stop over the cap, spare ties per kit, port spares on port branches, chains' hold to 0.13 ns: 728 spares, control 4 hclk flops; DEF b1dee59ef1"
 signoff-15,2026-12-24,5e0a300,sign-off,0.20,0.00,0.150,0,0,,"release 2.0 (v2-6), signoff run fkf_2.toml --record: SIGNOFF PASS, 31 checks; power 51.08 mW (goal 54.4), frozen ports, pins, pin order and outline equal to 1.2's"
 signoff-15-steps,2026-12-24,d11fdc2,sign-off,0.20,0.00,0.150,,0,,"own steps of make signoff on v2-6 (without the sign-off run itself): 24 of 26 pass; report-regfile fails (1 global-route overflow marker in the register file region), test-own-checks failed on a missing 1.0 placed.v and passed when run again with it built"
+v2-7,2026-12-24,44d34c3,layout,0.41,,0.151,2,,,"trial of v2-6 with the register file region filled to 0.50 (0.52): no global-route overflow marker in the region, 2 in the design after the last repairs; flow's own slack figures"
+v2-8,2026-12-24,f442fab,sign-off,0.17,0.00,0.152,8,0,,"tree balanced on each branch's step from v2-6, leaf delays on the port gate copies, port range aimed at 2.625 ns (run without the ECO values): signoff-16 fails parasitics (spare_input_buffer_zero_2_net read open); ports 2.586 to 2.725 ns on its extraction, 16 sinks over the 2.7 ns cap; 51.95 mW"
+v2-9,2026-12-24,f442fab,layout,0.20,,0.151,8,0,,"v2-8 with the ECO on the routed database: spare_input_buffer_nor2_0 one site east, port group 0.035 ns earlier, one win port leaf delayed; rebuilt from synthesis with the committed settings; DEF 78297bedbe"
+signoff-16,2026-12-24,f442fab,sign-off,0.17,0.00,0.152,,0,,"v2-8, signoff run fkf_2.toml --record: SIGNOFF FAIL, 30 checks pass, parasitics fails on one spare tie net that LVS and the flow's extraction have whole"
+signoff-17,2026-12-24,f442fab,sign-off,0.14,0.00,0.152,0,0,,"v2-9, signoff run fkf_2.toml --record: SIGNOFF PASS, 31 checks; power 51.95 mW; make report-clock on its extraction: ports 2.563 to 2.685 ns, core 2.225 to 2.433 ns; make report-regfile: 0 overflow in the region; make report-ports fails: res_ready -0.209 ns against the neighbor's 2.70 ns"
+v2-10,2026-12-24,ac6b089,layout,0.24,,0.152,8,0,,"v2-9 with res_ready's fanout tree at x4 in the last repair (24 cells); rebuilt from synthesis with the committed settings; DEF de25fb6b9c"
+signoff-18,2026-12-24,ac6b089,sign-off,0.24,0.00,0.152,0,0,,"release 2.0 (v2-10), signoff run fkf_2.toml --record: SIGNOFF PASS, 31 checks; power 51.95 mW (goal 54.4), typical clock slew 108.8 ps, IR 0.16%; make reports-2 on its extraction: ports 2.563 to 2.685 ns, core 2.225 to 2.433 ns, 0 overflow in the register file region, every stream port meets the neighbor (res_ready +0.237 ns)"

@@ -14,19 +14,19 @@ fkf,synth_cells,48514
 fkf,timed_endpoints,45113
 fkf,wire_length_um,5.79307e+06
 fkf-2,bench_cycles_per_block,26174
-fkf-2,cell_area_um2,1.18284e+06
+fkf-2,cell_area_um2,1.18336e+06
 fkf-2,core_area_um2,3.20874e+06
 fkf-2,die_area_um2,3.37078e+06
 fkf-2,excepted_endpoints,1878
 fkf-2,exceptions,14
-fkf-2,hold_slack_ns,0.150271
+fkf-2,hold_slack_ns,0.151499
 fkf-2,max_delays_ns,47.52
 fkf-2,period_ns,7.52
-fkf-2,power_mw,51.0766
-fkf-2,setup_slack_ns,0.203706
+fkf-2,power_mw,51.9496
+fkf-2,setup_slack_ns,0.236886
 fkf-2,synth_cells,47760
-fkf-2,timed_endpoints,47171
-fkf-2,wire_length_um,6.96162e+06
+fkf-2,timed_endpoints,47081
+fkf-2,wire_length_um,6.80431e+06
 fkf-eco,bench_cycles_per_block,26174
 fkf-eco,cell_area_um2,1.14481e+06
 fkf-eco,core_area_um2,3.20874e+06
