@@ -298,6 +298,10 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_ORFS) do-gds
 
+# The final report writes the database, the netlist and the SDC beside the
+# DEF, and the 1.2 layout starts from them.
+$(addprefix $(ECO_RESULTS)/6_final.,odb v sdc): $(ECO_RESULTS)/6_final.def
+
 eco: $(ECO_RESULTS)/6_final.gds
 
 # ==========================================================================
