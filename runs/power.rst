@@ -199,3 +199,9 @@ windows, with the highest arrival 0.015 ns under the cap; every stream port
 meets the neighbor at both corners (``res_ready`` +0.237 ns at the slow
 corner); global routing left 8 overflow markers in the design and none in
 the register file region; the typical clock slew is 108.8 ps.
+
+``make signoff`` from a clean checkout of 33c7709 with a new build folder
+(signoff-19) rebuilt the layouts of 1.0, 1.1, 1.2 and 2.0 to DEFs
+29d0ce1a4f, 98ed1c4186, 66272572ad and de25fb6b9c and passed all 28 of its
+steps; ``make release`` then passed in that checkout with nothing open
+(release-4).
