@@ -264,7 +264,7 @@ way: clock gating against scan, resets and the proof, the tree's insertion
 cap and arrival windows, the fixed outline, the spare cells and the power
 arithmetic. The findings P1 to P6 came from the first layout runs, P2-1 to
 P2-8 from working the plan through against the RTL and the v2 layout logs,
-and P2-9 to P2-14 from the own steps of ``make signoff`` on v2-6 and the
+and P2-9 to P2-15 from the own steps of ``make signoff`` on v2-6 and the
 sign-off runs and reports of the layouts after it. Layout runs are named as in
 ``runs/power.rst``.
 
@@ -377,4 +377,9 @@ sign-off runs and reports of the layouts after it. Layout runs are named as in
      - Serious
      - The last repair gives that fanout tree's buffers and inverters the x4 strength (``ECO_UPSIZE_PORT_TREES``)
      - ``make report-ports`` on v2-10 (signoff-18 extraction)
+   * - P2-15
+     - The largest AHB-Lite input setup arc of v2-10 is 2.980 ns (``haddr[3]``), 0.020 ns inside the 3.0 ns allowed: its path to the ``hrdata`` register runs through an address decode of x1 cells at fanout 7 and 8, which the flow leaves as they are because the path meets by +1.86 ns inside the block
+     - Minor
+     - None yet; listed open in the README
+     - Timing model of v2-10 (``views/2.0/fkf_slow.lib``), ``make views-compare-2``
 
