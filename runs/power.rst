@@ -205,3 +205,6 @@ the register file region; the typical clock slew is 108.8 ps.
 29d0ce1a4f, 98ed1c4186, 66272572ad and de25fb6b9c and passed all 28 of its
 steps; ``make release`` then passed in that checkout with nothing open
 (release-4).
+
+Sign-off's design rule check with the kit's extra rules (``make
+drc-extra``) found no marker on v2-10's GDS, 862 rules (drc-extra-12).

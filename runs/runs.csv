@@ -77,3 +77,4 @@ v2-10,2026-12-24,ac6b089,layout,0.24,,0.152,8,0,,"v2-9 with res_ready's fanout t
 signoff-18,2026-12-24,ac6b089,sign-off,0.24,0.00,0.152,0,0,,"release 2.0 (v2-10), signoff run fkf_2.toml --record: SIGNOFF PASS, 31 checks; power 51.95 mW (goal 54.4), typical clock slew 108.8 ps, IR 0.16%; make reports-2 on its extraction: ports 2.563 to 2.685 ns, core 2.225 to 2.433 ns, 0 overflow in the register file region, every stream port meets the neighbor (res_ready +0.237 ns)"
 signoff-19,2026-12-24,33c7709,sign-off,0.24,0.00,0.152,0,0,,"make signoff from a clean checkout of 33c7709 with a new build folder: DEFs of 1.0, 1.1, 1.2 and 2.0 rebuilt as 29d0ce1a4f, 98ed1c4186, 66272572ad and de25fb6b9c; 28 of 28 steps pass, its sign-off run (SIGNOFF PASS) among them, lock N/A for want of the reference copy beside that checkout"
 release-4,2026-12-24,33c7709,sign-off,0.24,0.00,0.152,0,0,,"make release (signoff run --release of fkf_2.toml) in the clean checkout of signoff-19 with the reference copy in place: SIGNOFF PASS, 32 checks, nothing pending; the same run in the working build also passed"
+drc-extra-12,2026-12-24,ac6b089,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on v2-10 (the GDS of signoff-18): 862 rules, no marker, 5,607 s on four threads"
