@@ -2,7 +2,7 @@
 # equivalence_2.mk: release 2.0 RTL against release 1.2 RTL
 # ==========================================================================
 
-V2_DESIGN   ?= design.json
+V2_DESIGN   ?= $(V2_SRC_DESIGN)
 V2_RTL_FILES = $(call design_files,$(V2_DESIGN))
 
 YOSYS       ?= yosys
