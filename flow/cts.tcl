@@ -582,9 +582,15 @@ if {[info exists ::env(CTS_LEAF_MASTERS)]} {
 }
 set leaf_cells 0
 
+# A delay cell that takes its leaf past the latest one widens the ports'
+# range instead of narrowing it. CTS_LEAF_OVERSHOOT bounds how far past the
+# latest leaf a delay cell may bring its leaf; a cell that cannot stay
+# inside it is not kept.
+set leaf_overshoot [expr {[info exists ::env(CTS_LEAF_OVERSHOOT)] ? $::env(CTS_LEAF_OVERSHOOT) : Inf}]
+
 proc leaf_delay {loads pins target} {
     upvar #0 db db leaf_masters leaf_masters clock_cells clock_cells
-    upvar #0 lengthen_tolerance tolerance leaf_cells leaf_cells
+    upvar #0 lengthen_tolerance tolerance leaf_cells leaf_cells leaf_overshoot overshoot
     set added 0
     while {$added < 4} {
         set shortfall [expr {$target - [mean [arrivals $pins]]}]
@@ -601,8 +607,9 @@ proc leaf_delay {loads pins target} {
                 $cell swapMaster [$db findMaster $master]
             }
             estimate_parasitics -placement
-            set miss [expr {abs($target - [mean [arrivals $pins]])}]
-            if {$miss < $missed} {
+            set arrival [mean [arrivals $pins]]
+            set miss [expr {abs($target - $arrival)}]
+            if {$miss < $missed && $arrival - $target <= $overshoot} {
                 set best   $master
                 set missed $miss
             }

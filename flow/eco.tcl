@@ -66,79 +66,6 @@ define_process_corner -ext_model_index 0 X
 extract_and_report "before the ECO"
 
 # ==========================================================================
-# Repair round
-# ==========================================================================
-
-# Slew and capacitance limits are aimed 15% short, so that nets that the
-# repair estimates before the next extraction still pass. A layout may ask
-# for a larger setup margin where sign-off's extraction reads it worse.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-set limit_margin 15
-
-# A round runs only where extracted timing or a limit misses, because each
-# detailed route of the whole block follows even for a few cells.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew_misses [sta::max_slew_violation_count]
-puts [format "ECO: setup %.3f ns, hold %.3f ns, %d slew misses" $setup_slack $hold_slack $slew_misses]
-
-if {$setup_slack < $setup_margin || $hold_slack < 0 || $slew_misses > 0} {
-    remove_fillers
-    global_route -start_incremental
-    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
-    extract_and_report "after the ECO"
-}
-
-# The later stages read the functional SDC, so it is written before the
-# shift round below takes its place.
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# ==========================================================================
-# Shift-mode hold round
-# ==========================================================================
-
-# The chains' hold was repaired after the tree on placement wires. A scan_in
-# port path came out 10 ps short at sign-off's fast corner on the first
-# layout with the new chains, so the shift SDC is read once more on the
-# extracted wires and any miss is repaired with the same margin.
-set ::clock_tree_built 1
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach {corner scale} $::corner_scales {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.$corner.spef
-}
-set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: shift mode hold %.3f ns" $shift_hold]
-
-if {$shift_hold < $::env(SHIFT_HOLD_MARGIN)} {
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_shift_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
-    extract_and_report "after the shift round"
-}
-
-# ==========================================================================
 # Nets routed again
 # ==========================================================================
 
@@ -248,196 +175,481 @@ proc upsize_port_trees {} {
     return $changed
 }
 
-set incremental 0
-set upsize [expr {[info exists ::env(ECO_UPSIZE_PORT_TREES)] ? $::env(ECO_UPSIZE_PORT_TREES) : {}}]
-if {$shift != 0.0 || [llength $leaf_delays] > 0 || [llength $upsize] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    set incremental 1
-    set block [ord::get_db_block]
-    set db    [ord::get_db]
-    set port_pins [port_clock_pins]
-    set start [mean_arrival $port_pins]
-    puts [format "ECO: stream port registers, mean clock arrival %.3f ns" $start]
-    set changed {}
-
-    # The port group: its buffer and the delay cells ahead of it
-    set chain {}
-    set cell [$block findInst clk_port_group_buffer]
-    while {$cell ne "NULL"} {
-        lappend chain $cell
-        set feed [[$cell findITerm A] getNet]
-        set cell NULL
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal] && [string match clk_port_group_delay*_buffer [[$iterm getInst] getName]]} {
-                set cell [$iterm getInst]
-            }
+# With ECO_PORT_WINDOW set, a stream input whose setup misses the repair's
+# margin loses hold cells in series at its pin, each tried in turn, where
+# every path from the pin keeps ECO_PORT_HOLD_MARGIN of hold at both
+# corners without it; a cell whose removal costs more is put back. The tree
+# stage padded res_ready for hold against port registers that the port
+# window then moved earlier, and v3-6 read it 0.33 ns over hold at the fast
+# corner while it missed setup by 0.16 ns at the slow one. A net changed
+# here is timed without wires until it is routed, which reads hold early.
+# Returns the nets to route again.
+proc bypass {block inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    $inst setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst} {
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch $kept
         }
     }
-    set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
-                 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    # The tree's cells are kept from repair; this stage alone changes them.
-    foreach cell $chain {
-        $cell setDoNotTouch 0
-    }
-    if {$shift != 0.0} {
-        # Every choice of one or two cells of the chain and their masters
-        set options {}
-        foreach cell $chain {
-            set own [[$cell getMaster] getName]
-            set list {}
-            foreach master $masters {
-                if {$master ne $own && !($cell eq [lindex $chain 0] && $master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16})} {
-                    lappend list $master
-                }
-            }
-            lappend options [list $cell $own $list]
-        }
-        set missed [expr {abs($shift)}]
-        set best {}
-        foreach first $options {
-            lassign $first cell_a own_a list_a
-            foreach master_a $list_a {
-                $cell_a swapMaster [$db findMaster $master_a]
-                set miss [expr {abs($start + $shift - [mean_arrival $port_pins])}]
-                if {$miss < $missed - 0.002} {
-                    set missed $miss
-                    set best [list $cell_a $master_a]
-                }
-                foreach second $options {
-                    lassign $second cell_b own_b list_b
-                    if {[lsearch -exact $options $second] <= [lsearch -exact $options $first]} {
-                        continue
-                    }
-                    foreach master_b $list_b {
-                        $cell_b swapMaster [$db findMaster $master_b]
-                        set miss [expr {abs($start + $shift - [mean_arrival $port_pins])}]
-                        if {$miss < $missed - 0.002} {
-                            set missed $miss
-                            set best [list $cell_a $master_a $cell_b $master_b]
-                        }
-                    }
-                    $cell_b swapMaster [$db findMaster $own_b]
-                }
-            }
-            $cell_a swapMaster [$db findMaster $own_a]
-        }
-        foreach {cell master} $best {
-            puts "ECO: [$cell getName] [[$cell getMaster] getName] -> $master"
-            $cell swapMaster [$db findMaster $master]
-            lappend changed $cell
-        }
-        puts [format "ECO: port group shift %.3f ns, asked %.3f ns" [expr {[mean_arrival $port_pins] - $start}] $shift]
-    }
-
-    # Delay cells ahead of leaf buffers
-    foreach {name delay} $leaf_delays {
-        set leaf [$block findInst $name]
-        if {$leaf eq "NULL"} {
-            error "ECO: no leaf buffer $name"
-        }
-        set loads {}
-        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-        set before [mean_arrival $loads]
-        $leaf setDoNotTouch 0
-        set input [$leaf findITerm A]
-        set feed  [$input getNet]
-        set net   [odb::dbNet_create $block ${name}_eco_delay]
-        $net setSigType CLOCK
-        set cell  [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] ${name}_eco_delay_buffer]
-        $input disconnect
-        $input connect $net
-        [$cell findITerm A] connect $feed
-        [$cell findITerm X] connect $net
-        $cell setLocation {*}[$leaf getLocation]
-        $cell setPlacementStatus PLACED
-        set best   sg13g2_buf_1
-        set missed Inf
-        foreach master $masters {
-            $cell swapMaster [$db findMaster $master]
-            set miss [expr {abs($before + $delay - [mean_arrival $loads])}]
-            if {$miss < $missed} {
-                set missed $miss
-                set best $master
-            }
-        }
-        $cell swapMaster [$db findMaster $best]
-        puts [format "ECO: %s delayed by %.3f ns (asked %.3f ns) with %s" $name \
-                  [expr {[mean_arrival $loads] - $before}] $delay $best]
-        lappend changed $cell $leaf
-        $leaf setDoNotTouch 1
-        $cell setDoNotTouch 1
-    }
-    foreach cell $chain {
-        $cell setDoNotTouch 1
-    }
-    foreach cell [upsize_port_trees] {
-        lappend changed $cell
-    }
-    foreach cell $changed {
-        foreach name [nets_of $cell] {
-            if {$name ni $reroute} {
-                lappend reroute $name
-            }
-        }
-    }
-    set ::eco_port_start $start
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return $input
 }
 
-if {[llength $moves] > 0 || [llength $reroute] > 0} {
-    if {!$incremental} {
-        remove_fillers
-        global_route -start_incremental
+proc restore {block name master input loads} {
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $load setDoNotTouch $kept
     }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc trim_port_hold {setup_margin hold_margin} {
     set block [ord::get_db_block]
-    foreach {name sites} $moves {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "ECO: no cell $name to move"
+    set nets {}
+    foreach port [get_ports {win_valid win_last win_data[*] tail_valid tail_last tail_data[*] res_ready}] {
+        set name [get_full_name $port]
+        set worst [lindex [find_timing_paths -from $port -path_delay max] 0]
+        if {$worst eq "" || [get_property $worst slack] >= $setup_margin} {
+            continue
         }
-        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $sites * $site_width}] $y
-        puts "ECO: $name moved by $sites sites"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $reroute} {
-                lappend reroute [$net getName]
+
+        # Hold cells in series from the pin
+        set chain {}
+        set net [[$block findBTerm $name] getNet]
+        while {[llength [$net getITerms]] == 1} {
+            set inst [[lindex [$net getITerms] 0] getInst]
+            if {![string match hold* [$inst getName]]} {
+                break
+            }
+            lappend chain [$inst getName]
+            set net [[$inst findITerm X] getNet]
+        }
+
+        foreach cell $chain {
+            set inst   [$block findInst $cell]
+            set master [[$inst getMaster] getName]
+            set loads  {}
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lappend loads $iterm
+                }
+            }
+            set input [bypass $block $inst]
+            set hold  [lindex [find_timing_paths -from $port -path_delay min] 0]
+            set slack [expr {$hold eq "" ? Inf : [get_property $hold slack]}]
+            if {$slack < $hold_margin} {
+                lappend nets [[restore $block $cell $master $input $loads] getName]
+                puts [format "ECO: %s keeps %s, hold %.3f ns without it" $name $cell $slack]
+                continue
+            }
+            puts [format "ECO: %s loses %s (%s), hold %.3f ns" $name $cell $master $slack]
+            if {[$input getName] ni $nets} {
+                lappend nets [$input getName]
             }
         }
     }
-    if {[llength $moves] > 0 || $shift != 0.0 || [llength $leaf_delays] > 0 || [llength $upsize] > 0} {
-        detailed_placement
+    return $nets
+}
+
+# The changes above, with the nets that they touch routed again, in one
+# round. It runs ahead of the repair round where ECO_PORT_WINDOW is set,
+# so that the repair times the port clocks as they will stand, and after
+# the shift round otherwise.
+proc port_round {} {
+    global moves reroute shift leaf_delays
+
+    # ECO_PORT_WINDOW gives the stream port registers' window in ns. The
+    # repair then takes its values from this layout alone: it reads the port
+    # registers' arrivals on its own extraction and, where they spread wider
+    # than the window less ECO_PORT_GUARD at each end, gives each clock net of
+    # port registers that lies under that range a delay cell ahead of those
+    # registers; it then moves the port group so that the middle of the range
+    # lies in the middle of the window. Its extraction read v3-2 0.013 to
+    # 0.027 ns later than sign-off's.
+    set net_delays {}
+    if {[info exists ::env(ECO_PORT_WINDOW)]} {
+        lassign $::env(ECO_PORT_WINDOW) window_low window_high
+        set guard [expr {[info exists ::env(ECO_PORT_GUARD)] ? $::env(ECO_PORT_GUARD) : 0.02}]
+        set allowed [expr {$window_high - $window_low - 2.0 * $guard}]
+        set values [lmap pin [port_clock_pins] {get_property $pin arrival_max_rise}]
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set floor [expr {$high - $allowed}]
+        if {$low < $floor} {
+            set by_net [dict create]
+            foreach pin [port_clock_pins] {
+                dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+            dict for {net pins} $by_net {
+                set least [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+                if {$least < $floor} {
+                    lappend net_delays $net [expr {$high - $allowed / 2.0 - [mean_arrival $pins]}]
+                }
+            }
+            set low $floor
+        }
+        set shift [expr {($window_low + $window_high) / 2.0 - ($low + $high) / 2.0}]
+        if {abs($shift) < 0.005} {
+            set shift 0.0
+        }
+        puts [format "ECO: stream port registers %.3f to %.3f ns on this extraction, %d nets to delay, shift %.3f ns" \
+                  [tcl::mathfunc::min {*}$values] $high [expr {[llength $net_delays] / 2}] $shift]
+    }
+
+    set incremental 0
+    set upsize [expr {[info exists ::env(ECO_UPSIZE_PORT_TREES)] ? $::env(ECO_UPSIZE_PORT_TREES) : {}}]
+    if {$shift != 0.0 || [llength $leaf_delays] > 0 || [llength $upsize] > 0 || [llength $net_delays] > 0
+        || [info exists ::env(ECO_PORT_WINDOW)]} {
+        remove_fillers
+        global_route -start_incremental
+        set incremental 1
+        set block [ord::get_db_block]
+        set db    [ord::get_db]
+        set port_pins [port_clock_pins]
+        set start [mean_arrival $port_pins]
+        puts [format "ECO: stream port registers, mean clock arrival %.3f ns" $start]
+        set changed {}
+
+        # The port group: its buffer and the delay cells ahead of it
+        set chain {}
+        set cell [$block findInst clk_port_group_buffer]
+        while {$cell ne "NULL"} {
+            lappend chain $cell
+            set feed [[$cell findITerm A] getNet]
+            set cell NULL
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal] && [string match clk_port_group_delay*_buffer [[$iterm getInst] getName]]} {
+                    set cell [$iterm getInst]
+                }
+            }
+        }
+        set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
+                     sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        # The tree's cells are kept from repair; this stage alone changes them.
+        foreach cell $chain {
+            $cell setDoNotTouch 0
+        }
+        if {$shift != 0.0} {
+            # Every choice of one or two cells of the chain and their masters
+            set options {}
+            foreach cell $chain {
+                set own [[$cell getMaster] getName]
+                set list {}
+                foreach master $masters {
+                    if {$master ne $own && !($cell eq [lindex $chain 0] && $master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16})} {
+                        lappend list $master
+                    }
+                }
+                lappend options [list $cell $own $list]
+            }
+            set missed [expr {abs($shift)}]
+            set best {}
+            foreach first $options {
+                lassign $first cell_a own_a list_a
+                foreach master_a $list_a {
+                    $cell_a swapMaster [$db findMaster $master_a]
+                    set miss [expr {abs($start + $shift - [mean_arrival $port_pins])}]
+                    if {$miss < $missed - 0.002} {
+                        set missed $miss
+                        set best [list $cell_a $master_a]
+                    }
+                    foreach second $options {
+                        lassign $second cell_b own_b list_b
+                        if {[lsearch -exact $options $second] <= [lsearch -exact $options $first]} {
+                            continue
+                        }
+                        foreach master_b $list_b {
+                            $cell_b swapMaster [$db findMaster $master_b]
+                            set miss [expr {abs($start + $shift - [mean_arrival $port_pins])}]
+                            if {$miss < $missed - 0.002} {
+                                set missed $miss
+                                set best [list $cell_a $master_a $cell_b $master_b]
+                            }
+                        }
+                        $cell_b swapMaster [$db findMaster $own_b]
+                    }
+                }
+                $cell_a swapMaster [$db findMaster $own_a]
+            }
+            foreach {cell master} $best {
+                puts "ECO: [$cell getName] [[$cell getMaster] getName] -> $master"
+                $cell swapMaster [$db findMaster $master]
+                lappend changed $cell
+            }
+            puts [format "ECO: port group shift %.3f ns, asked %.3f ns" [expr {[mean_arrival $port_pins] - $start}] $shift]
+        }
+
+        # Delay cells ahead of leaf buffers
+        foreach {name delay} $leaf_delays {
+            set leaf [$block findInst $name]
+            if {$leaf eq "NULL"} {
+                error "ECO: no leaf buffer $name"
+            }
+            set loads {}
+            foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            set before [mean_arrival $loads]
+            $leaf setDoNotTouch 0
+            set input [$leaf findITerm A]
+            set feed  [$input getNet]
+            set net   [odb::dbNet_create $block ${name}_eco_delay]
+            $net setSigType CLOCK
+            set cell  [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] ${name}_eco_delay_buffer]
+            $input disconnect
+            $input connect $net
+            [$cell findITerm A] connect $feed
+            [$cell findITerm X] connect $net
+            $cell setLocation {*}[$leaf getLocation]
+            $cell setPlacementStatus PLACED
+            set best   sg13g2_buf_1
+            set missed Inf
+            foreach master $masters {
+                $cell swapMaster [$db findMaster $master]
+                set miss [expr {abs($before + $delay - [mean_arrival $loads])}]
+                if {$miss < $missed} {
+                    set missed $miss
+                    set best $master
+                }
+            }
+            $cell swapMaster [$db findMaster $best]
+            puts [format "ECO: %s delayed by %.3f ns (asked %.3f ns) with %s" $name \
+                      [expr {[mean_arrival $loads] - $before}] $delay $best]
+            lappend changed $cell $leaf
+            $leaf setDoNotTouch 1
+            $cell setDoNotTouch 1
+        }
+        # Delay cells ahead of the port registers of a clock net
+        foreach {name delay} $net_delays {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            set loads {}
+            set pins {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^(u_(win|tail|res)_port\.|spare_(win|tail|res)_port_)} [[$iterm getInst] getName]]} {
+                    lappend loads $iterm
+                    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            set before [mean_arrival $pins]
+            set index  [llength $changed]
+            set output [odb::dbNet_create $block clk_port_eco_delay$index]
+            $output setSigType CLOCK
+            set cell [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] clk_port_eco_delay${index}_buffer]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $output
+            $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+            $cell setPlacementStatus PLACED
+            set best   sg13g2_buf_1
+            set missed Inf
+            foreach master $masters {
+                $cell swapMaster [$db findMaster $master]
+                set miss [expr {abs($before + $delay - [mean_arrival $pins])}]
+                if {$miss < $missed} {
+                    set missed $miss
+                    set best $master
+                }
+            }
+            if {$missed >= $delay} {
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $output
+                puts [format "ECO: %s registers left as they are, no cell comes nearer %.3f ns" $name $delay]
+                continue
+            }
+            $cell swapMaster [$db findMaster $best]
+            puts [format "ECO: %s registers delayed by %.3f ns (asked %.3f ns) with %s" $name \
+                      [expr {[mean_arrival $pins] - $before}] $delay $best]
+            lappend changed $cell
+            $cell setDoNotTouch 1
+        }
+        foreach cell $chain {
+            $cell setDoNotTouch 1
+        }
+        foreach cell [upsize_port_trees] {
+            lappend changed $cell
+        }
+        foreach cell $changed {
+            foreach name [nets_of $cell] {
+                if {$name ni $reroute} {
+                    lappend reroute $name
+                }
+            }
+        }
+        if {[info exists ::env(ECO_PORT_WINDOW)]} {
+            set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+            foreach name [trim_port_hold $setup_margin $::env(ECO_PORT_HOLD_MARGIN)] {
+                if {$name ni $reroute} {
+                    lappend reroute $name
+                }
+            }
+        }
+        set ::eco_port_start $start
+    }
+
+    if {[llength $moves] > 0 || [llength $reroute] > 0} {
+        if {!$incremental} {
+            remove_fillers
+            global_route -start_incremental
+        }
+        set block [ord::get_db_block]
+        foreach {name sites} $moves {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "ECO: no cell $name to move"
+            }
+            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + $sites * $site_width}] $y
+            puts "ECO: $name moved by $sites sites"
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $reroute} {
+                    lappend reroute [$net getName]
+                }
+            }
+        }
+        if {[llength $moves] > 0 || $shift != 0.0 || [llength $leaf_delays] > 0 || [llength $upsize] > 0
+            || [llength $net_delays] > 0} {
+            detailed_placement
+            check_placement
+        }
+        foreach name $reroute {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "ECO: no net $name to route again"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "ECO: $name routed again"
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_reroute_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+        filler_placement $::env(FILL_CELLS)
         check_placement
-    }
-    foreach name $reroute {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            error "ECO: no net $name to route again"
+        global_connect
+        extract_and_report "after the nets routed again"
+        if {[info exists ::eco_port_start]} {
+            set values [lmap pin [port_clock_pins] {get_property $pin arrival_max_rise}]
+            puts [format "ECO: stream port registers on the extracted wires, %.3f to %.3f ns, mean %.3f ns (%.3f before)" \
+                      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                      [mean_arrival [port_clock_pins]] $::eco_port_start]
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "ECO: $name routed again"
     }
+}
+
+if {[info exists ::env(ECO_PORT_WINDOW)]} {
+    port_round
+}
+
+
+# ==========================================================================
+# Repair round
+# ==========================================================================
+
+# Slew and capacitance limits are aimed 15% short, so that nets that the
+# repair estimates before the next extraction still pass. A layout may ask
+# for a larger setup margin where sign-off's extraction reads it worse.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set limit_margin 15
+
+# A round runs only where extracted timing or a limit misses, because each
+# detailed route of the whole block follows even for a few cells.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "ECO: setup %.3f ns, hold %.3f ns, %d slew misses" $setup_slack $hold_slack $slew_misses]
+
+if {$setup_slack < $setup_margin || $hold_slack < 0 || $slew_misses > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    check_placement
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_reroute_drc.rpt \
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     filler_placement $::env(FILL_CELLS)
     check_placement
     global_connect
-    extract_and_report "after the nets routed again"
-    if {[info exists ::eco_port_start]} {
-        set values [lmap pin [port_clock_pins] {get_property $pin arrival_max_rise}]
-        puts [format "ECO: stream port registers on the extracted wires, %.3f to %.3f ns, mean %.3f ns (%.3f before)" \
-                  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-                  [mean_arrival [port_clock_pins]] $::eco_port_start]
-    }
+    extract_and_report "after the ECO"
+}
+
+# The later stages read the functional SDC, so it is written before the
+# shift round below takes its place.
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# ==========================================================================
+# Shift-mode hold round
+# ==========================================================================
+
+# The chains' hold was repaired after the tree on placement wires. A scan_in
+# port path came out 10 ps short at sign-off's fast corner on the first
+# layout with the new chains, so the shift SDC is read once more on the
+# extracted wires and any miss is repaired with the same margin.
+set ::clock_tree_built 1
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach {corner scale} $::corner_scales {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.$corner.spef
+}
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: shift mode hold %.3f ns" $shift_hold]
+
+if {$shift_hold < $::env(SHIFT_HOLD_MARGIN)} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_shift_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    extract_and_report "after the shift round"
+}
+
+if {![info exists ::env(ECO_PORT_WINDOW)]} {
+    port_round
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -20,6 +20,27 @@ detailed_placement
 # clock is still ideal and the SRAM inputs get their hold from the early SRAM
 # clock, so hold buffers put in now would only cost setup later.
 estimate_parasitics -placement
+
+# With HOLD_PORT_BUFFERS_FIRST set, a buffer that is the only load of an
+# input port is held before the repair as well: at 6.66 ns the repair took
+# out rst_n's buffer to shorten the reset's bounded path (v3-9), and every
+# switching port needs a buffer.
+if {[info exists ::env(HOLD_PORT_BUFFERS_FIRST)] && $::env(HOLD_PORT_BUFFERS_FIRST)} {
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "Input port buffers held before the repair: $held"
+}
+
 repair_timing -setup -repair_tns 100
 
 set_placement_padding -global -left 0 -right 0

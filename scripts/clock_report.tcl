@@ -62,7 +62,12 @@ foreach sram $srams {
     lappend sram_pins [get_pins -of_objects $sram -filter "name == A_CLK"]
 }
 
-set groups [dict create port {} core {} spare {} sram {} hclk {}]
+# With CLOCK_SPARE_WINDOWS set, the spare flops are held to the window of
+# the registers that they would replace: those of the stream port clusters
+# to the ports', the rest to the core's.
+set spare_windows [expr {[info exists ::env(CLOCK_SPARE_WINDOWS)] && $::env(CLOCK_SPARE_WINDOWS)}]
+
+set groups [dict create port {} core {} spare {} spare_port {} sram {} hclk {}]
 set wrappers [dict create]
 set sinks [open $::env(CLOCK_SINKS) w]
 puts $sinks "pin\tclock\tgroup\tarrival_ns"
@@ -85,6 +90,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set value [arrival $pin]
     if {[regexp {^u_(win|tail|res)_port\.} $name]} {
         record $pin clk port $value
+    } elseif {$spare_windows && [regexp {^spare_(win|tail|res)_port_} $name]} {
+        record $pin clk spare_port $value
     } elseif {[regexp {^spare_} $name]} {
         record $pin clk spare $value
     } else {
@@ -120,12 +127,18 @@ set titles [dict create \
     port "Stream port registers" \
     core "Core registers" \
     spare "Spare flops" \
+    spare_port "Spare flops, ports" \
     sram "SRAM clock pins" \
     hclk "hclk registers"]
-set plans [dict create port {2.55 2.70} core {2.20 2.50} spare {} sram {} hclk {}]
+set plans [dict create port {2.55 2.70} core {2.20 2.50} spare {} spare_port {} sram {} hclk {}]
+if {$spare_windows} {
+    dict set titles spare "Spare flops, core"
+    dict set plans spare {2.20 2.50}
+    dict set plans spare_port {2.55 2.70}
+}
 
 # Spare flops stand only in layouts from release 1.1 on.
-set optional {spare}
+set optional {spare spare_port}
 
 # A group outside its planned window fails: the neighbor's port registers
 # and the core's hold budget are planned on these windows.
@@ -170,7 +183,7 @@ if {[llength [dict get $groups port]] > 0} {
 # ==========================================================================
 
 set over 0
-foreach group {port core spare sram} {
+foreach group {port core spare spare_port sram} {
     foreach value [dict get $groups $group] {
         if {$value > $limit} {
             incr over
@@ -178,7 +191,7 @@ foreach group {port core spare sram} {
     }
 }
 set highest [tcl::mathfunc::max 0.0 {*}[dict get $groups port] {*}[dict get $groups core] \
-                 {*}[dict get $groups spare] {*}[dict get $groups sram]]
+                 {*}[dict get $groups spare] {*}[dict get $groups spare_port] {*}[dict get $groups sram]]
 puts ""
 puts [format "Highest clk arrival %.3f ns, limit %.3f ns, margin %.3f ns" $highest $limit \
           [expr {$limit - $highest}]]
@@ -192,7 +205,7 @@ if {$over > 0} {
 
 # The two latest sinks of each group, by name
 set latest {}
-foreach group {port core spare sram hclk} {
+foreach group {port core spare spare_port sram hclk} {
     set members [lsearch -all -inline -exact -index 2 $ranked $group]
     set sorted  [lsort -real -decreasing -index 0 [lsort -index 1 $members]]
     lappend latest {*}[lrange $sorted 0 1]
