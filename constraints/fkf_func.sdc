@@ -6,7 +6,11 @@
 # Clocks
 # ==========================================================================
 
+# The 150 MHz speed grade of release 3.0 sets FKF_CLK_PERIOD to 6.66.
 set clk_period  7.52
+if {[info exists ::env(FKF_CLK_PERIOD)]} {
+    set clk_period $::env(FKF_CLK_PERIOD)
+}
 set hclk_period 10.0
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
@@ -58,20 +62,52 @@ set tail_outputs   [get_ports tail_ready]
 set result_inputs  [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_last res_data[*]}]
 
-set_input_delay  {*}$clk_reference -max 3.0 $window_inputs
+# The DMA neighbor's port registers sit at 2.70 ns at the slow corner and
+# 1.17 ns at the fast one (Mahimahi-FKF Specification, section 11), later
+# than the reference register. With FKF_NEIGHBOR_TIMING set, each input's
+# -max is raised by the neighbor's offset from the reference's late
+# arrival, and each output's -min lowered by its offset from the early
+# one; the 5% derates put these at 1.05 and 0.95 times the mean arrival.
+# A session with both corners takes the -max offset of the slow corner,
+# where setup binds, and the -min offset of the fast one, where hold
+# binds: the slow offset at the fast corner padded res_data with 1.4 ns of
+# hold cells on v3-8, while at the slow corner the port registers'
+# clock-to-output delay alone meets it. Before the tree the means stand
+# for the core's planned 2.24 ns and 0.97 ns. The typical corner has no
+# neighbor figure and keeps the plain budgets.
+set neighbor_late  0.0
+set neighbor_early 0.0
+set neighbor_roles {slow fast}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set neighbor_roles [list $::env(SIGNOFF_ROLE) $::env(SIGNOFF_ROLE)]
+}
+lassign $neighbor_roles late_role early_role
+if {[info exists ::env(FKF_NEIGHBOR_TIMING)] && $::env(FKF_NEIGHBOR_TIMING) && $late_role in {slow fast}} {
+    set neighbor_arrivals {slow 2.70 fast 1.17}
+    set planned_means     {slow 2.24 fast 0.97}
+    foreach {kind role scale} [list late $late_role 1.05 early $early_role 0.95] {
+        set mean [mean_clock_arrival clk $role]
+        if {$mean == 0.0} {
+            set mean [dict get $planned_means $role]
+        }
+        set neighbor_$kind [expr {max(0.0, [dict get $neighbor_arrivals $role] - $scale * $mean)}]
+    }
+}
+
+set_input_delay  {*}$clk_reference -max [expr {3.0 + $neighbor_late}] $window_inputs
 set_input_delay  {*}$clk_reference -min 0.0 $window_inputs
 set_output_delay {*}$clk_reference -max 3.0 $window_outputs
-set_output_delay {*}$clk_reference -min 0.0 $window_outputs
+set_output_delay {*}$clk_reference -min [expr {0.0 - $neighbor_early}] $window_outputs
 
-set_input_delay  {*}$clk_reference -max 3.4 $tail_inputs
+set_input_delay  {*}$clk_reference -max [expr {3.4 + $neighbor_late}] $tail_inputs
 set_input_delay  {*}$clk_reference -min 0.0 $tail_inputs
 set_output_delay {*}$clk_reference -max 3.4 $tail_outputs
-set_output_delay {*}$clk_reference -min 0.0 $tail_outputs
+set_output_delay {*}$clk_reference -min [expr {0.0 - $neighbor_early}] $tail_outputs
 
-set_input_delay  {*}$clk_reference -max 3.8 $result_inputs
+set_input_delay  {*}$clk_reference -max [expr {3.8 + $neighbor_late}] $result_inputs
 set_input_delay  {*}$clk_reference -min 0.0 $result_inputs
 set_output_delay {*}$clk_reference -max 3.8 $result_outputs
-set_output_delay {*}$clk_reference -min 0.0 $result_outputs
+set_output_delay {*}$clk_reference -min [expr {0.0 - $neighbor_early}] $result_outputs
 
 # ==========================================================================
 # clk: reset
@@ -96,7 +132,17 @@ set ahb_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] \
                             hburst[*] hprot[*] hmastlock hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
 
-set_input_delay  {*}$hclk_reference -max 4.0 $ahb_inputs
+# With FKF_AHB_SETUP_ARC set, the inputs' -max leaves each input path no
+# more than that setup arc in the timing models. The arc is the path less
+# the capturing register's own clock latency, so the budget counts from
+# the reference's late arrival at the slow corner, 1.05 times the mean.
+set ahb_input_max 4.0
+if {[info exists ::env(FKF_AHB_SETUP_ARC)]} {
+    set ahb_input_max [expr {max(4.0, $hclk_period - 0.300 - $::env(FKF_AHB_SETUP_ARC)
+                                      - 1.05 * [mean_clock_arrival hclk slow])}]
+}
+
+set_input_delay  {*}$hclk_reference -max $ahb_input_max $ahb_inputs
 set_input_delay  {*}$hclk_reference -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_reference -max 5.0 $ahb_outputs
 set_output_delay {*}$hclk_reference -min 0.0 $ahb_outputs
