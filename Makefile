@@ -544,6 +544,7 @@ include eco/metal_bench.mk
 include eco/metal_masks.mk
 include eco/bench_guards.mk
 include flow/v2.mk
+include flow/v3.mk
 include tools/equivalence_2.mk
 
 # ==========================================================================

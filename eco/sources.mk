@@ -2,11 +2,13 @@
 # sources.mk: the sources of each release, written as plain files
 # ==========================================================================
 
-# The checkout's rtl/, model/, tb/ and tests/ hold the current release's
-# sources (2.0) as plain files. Each earlier release is written into the build
-# folder by taking the next release's patches off again, newest first:
+# The checkout's design.json, rtl/, model/, tb/ and tests/ hold the current
+# release's sources (3.0) as plain files. Each earlier release is written
+# into the build folder by taking the next release's patches off again,
+# newest first:
 #
-#   checkout                       2.0
+#   checkout                       3.0
+#   minus eco/3.0/*.patch          2.0   ($(V2_SRC))
 #   minus eco/2.0/*.patch          1.2   ($(METAL_SRC))
 #   minus eco/1.2/*.patch          1.1   ($(ECO_SRC))
 #   minus eco/*.patch              1.0   ($(BASE_SRC))
@@ -22,7 +24,11 @@
 CHECKOUT_SOURCES := design.json rtl tb model tests
 CHECKOUT_INPUTS  := design.json $(shell find rtl tb model tests -type f 2>/dev/null)
 
-CURRENT_PATCHES := $(sort $(wildcard eco/2.0/*.patch))
+CURRENT_PATCHES := $(sort $(wildcard eco/3.0/*.patch))
+
+V2_SRC        := $(BUILD)/v2/src
+V2_PATCHES    := $(sort $(wildcard eco/2.0/*.patch))
+V2_SRC_DESIGN := $(BUILD)/v2/design.json
 
 METAL_DIR     := $(BUILD)/metal
 METAL_SRC     := $(METAL_DIR)/src
@@ -65,17 +71,25 @@ define install_copy
 	fi
 endef
 
-.PHONY: base-source eco-source metal-source sources
+.PHONY: base-source eco-source metal-source v2-source sources
 
+v2-source: $(V2_SRC_DESIGN)
 metal-source: $(METAL_DESIGN)
 eco-source: $(ECO_DESIGN)
 base-source: $(BASE_DESIGN)
 
-$(METAL_DESIGN): $(CHECKOUT_INPUTS) $(CURRENT_PATCHES) eco/sources.mk scripts/eco_design.py
+$(V2_SRC_DESIGN): $(CHECKOUT_INPUTS) $(CURRENT_PATCHES) eco/sources.mk scripts/eco_design.py
+	rm -rf $(V2_SRC).new
+	mkdir -p $(V2_SRC).new
+	cp -r $(CHECKOUT_SOURCES) $(V2_SRC).new/
+	$(call unpatch,$(V2_SRC).new,$(CURRENT_PATCHES))
+	$(call install_copy,$(V2_SRC),$@)
+
+$(METAL_DESIGN): $(V2_SRC_DESIGN) $(V2_PATCHES)
 	rm -rf $(METAL_SRC).new
-	mkdir -p $(METAL_SRC).new
-	cp -r $(CHECKOUT_SOURCES) $(METAL_SRC).new/
-	$(call unpatch,$(METAL_SRC).new,$(CURRENT_PATCHES))
+	mkdir -p $(METAL_DIR)
+	cp -r $(V2_SRC) $(METAL_SRC).new
+	$(call unpatch,$(METAL_SRC).new,$(V2_PATCHES))
 	$(call install_copy,$(METAL_SRC),$@)
 
 $(ECO_DESIGN): $(METAL_DESIGN) $(METAL_PATCHES)
@@ -96,14 +110,15 @@ $(BASE_DESIGN): $(ECO_DESIGN) $(ECO_PATCHES)
 # one folder a release
 SOURCES := $(BUILD)/sources
 
-sources: $(BASE_DESIGN) $(ECO_DESIGN) $(METAL_DESIGN)
+sources: $(BASE_DESIGN) $(ECO_DESIGN) $(METAL_DESIGN) $(V2_SRC_DESIGN)
 	rm -rf $(SOURCES)
 	mkdir -p $(SOURCES)
 	cp -r $(BASE_SRC) $(SOURCES)/1.0
 	cp -r $(ECO_SRC) $(SOURCES)/1.1
 	cp -r $(METAL_SRC) $(SOURCES)/1.2
-	mkdir -p $(SOURCES)/2.0
-	cp -r $(CHECKOUT_SOURCES) $(SOURCES)/2.0/
-	for release in 1.0 1.1 1.2 2.0; do \
+	cp -r $(V2_SRC) $(SOURCES)/2.0
+	mkdir -p $(SOURCES)/3.0
+	cp -r $(CHECKOUT_SOURCES) $(SOURCES)/3.0/
+	for release in 1.0 1.1 1.2 2.0 3.0; do \
 	    echo "$(SOURCES)/$$release: $$(find $(SOURCES)/$$release -type f | wc -l) files"; \
 	done

@@ -4,10 +4,10 @@
 
 include = "signoff/fkf.limits.toml"
 name    = "fkf-2"
-design  = "design.json"
+design  = "build/v2/design.json"
 
-# The checkout's RTL is release 2.0's. The layout is new, from its netlist,
-# on the floorplan that releases 1.0 to 1.2 share.
+# The sources of release 2.0 are written out by make v2-source. The layout
+# is new, from its netlist, on the floorplan that releases 1.0 to 1.2 share.
 [files]
 synth = "build/v2/synth/fkf.v"
 def   = "build/v2/flow/results/ihp-sg13g2/fkf/base/6_final.def"
