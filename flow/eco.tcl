@@ -269,6 +269,161 @@ proc trim_port_hold {setup_margin hold_margin} {
     return $nets
 }
 
+# With ECO_CORE_WINDOW set as well, each core branch of the tree whose
+# registers reach past the window less ECO_PORT_GUARD, on the repair's own
+# extraction, is moved by resizing its buffer and the delay cells ahead of
+# it, where the whole branch then fits. Without the branch steps of an
+# earlier layout the branches spread over 0.32 ns on v3-10 (the egress
+# branch from 2.182 ns). Returns the changed cells.
+proc branch_of {inst branches cache_name} {
+    upvar #0 $cache_name cache
+    set trail {}
+    set branch ""
+    for {set depth 0} {$depth < 24 && $inst ne "NULL"} {incr depth} {
+        set name [$inst getName]
+        if {[dict exists $cache $name]} {
+            set branch [dict get $cache $name]
+            break
+        }
+        lappend trail $name
+        if {[regexp {^clk_(\w+)_buffer$} $name -> region] && $region in $branches} {
+            set branch $region
+            break
+        }
+        set feed ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set feed [$iterm getNet]
+            }
+        }
+        set inst NULL
+        if {$feed ne ""} {
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+        }
+    }
+    foreach name $trail {
+        dict set cache $name $branch
+    }
+    return $branch
+}
+
+proc shift_chain {chain pins shift masters} {
+    set db [ord::get_db]
+    set start [mean_arrival $pins]
+    set options {}
+    foreach cell $chain {
+        set own [[$cell getMaster] getName]
+        set list {}
+        foreach master $masters {
+            if {$master ne $own && !($cell eq [lindex $chain 0] && $master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16})} {
+                lappend list $master
+            }
+        }
+        lappend options [list $cell $own $list]
+    }
+    set missed [expr {abs($shift)}]
+    set best {}
+    foreach first $options {
+        lassign $first cell_a own_a list_a
+        foreach master_a $list_a {
+            $cell_a swapMaster [$db findMaster $master_a]
+            set miss [expr {abs($start + $shift - [mean_arrival $pins])}]
+            if {$miss < $missed - 0.002} {
+                set missed $miss
+                set best [list $cell_a $master_a]
+            }
+        }
+        $cell_a swapMaster [$db findMaster $own_a]
+    }
+    foreach {cell master} $best {
+        $cell swapMaster [$db findMaster $master]
+    }
+    return [list [lmap {cell master} $best {set cell}] [expr {[mean_arrival $pins] - $start}]]
+}
+
+proc balance_core_branches {masters} {
+    set block [ord::get_db_block]
+    lassign $::env(ECO_CORE_WINDOW) low high
+    set guard [expr {[info exists ::env(ECO_PORT_GUARD)] ? $::env(ECO_PORT_GUARD) : 0.02}]
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_(\w+)_buffer$} [$inst getName] -> region]
+            && ![regexp {(group|trunk\d+|core_column|core_logic|port|_u_macro|_delay\d+|_split\d+)$} $region]
+            && ![string match u_* $region]} {
+            lappend branches $region
+        }
+    }
+    set ::branch_cache [dict create]
+    set pins_of [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp {/A_CLK$|^u_(win|tail|res)_port\.|^spare_(win|tail|res)_port_} $name]} {
+            continue
+        }
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO: no instance $cell_name"
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        set branch [branch_of $driver $branches ::branch_cache]
+        if {$branch ne ""} {
+            dict lappend pins_of $branch $pin
+        }
+    }
+    set changed {}
+    dict for {branch pins} $pins_of {
+        set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set least [tcl::mathfunc::min {*}$values]
+        set most  [tcl::mathfunc::max {*}$values]
+        set shift 0.0
+        if {$least < $low + $guard && $most + ($low + $guard - $least) <= $high - $guard} {
+            set shift [expr {$low + $guard - $least}]
+        } elseif {$most > $high - $guard && $least - ($most - $high + $guard) >= $low + $guard} {
+            set shift [expr {$high - $guard - $most}]
+        }
+        if {$shift == 0.0} {
+            continue
+        }
+        set chain {}
+        set cell [$block findInst clk_${branch}_buffer]
+        while {$cell ne "NULL"} {
+            lappend chain $cell
+            set feed [[$cell findITerm A] getNet]
+            set cell NULL
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal] && [string match clk_${branch}_delay*_buffer [[$iterm getInst] getName]]} {
+                    set cell [$iterm getInst]
+                }
+            }
+        }
+        foreach cell $chain {
+            $cell setDoNotTouch 0
+        }
+        lassign [shift_chain $chain $pins $shift $masters] cells moved
+        foreach cell $chain {
+            $cell setDoNotTouch 1
+        }
+        puts [format "ECO: core branch %s %.3f to %.3f ns, moved %.3f ns (asked %.3f ns)" \
+                  $branch $least $most $moved $shift]
+        lappend changed {*}$cells
+    }
+    return $changed
+}
+
 # The changes above, with the nets that they touch routed again, in one
 # round. It runs ahead of the repair round where ECO_PORT_WINDOW is set,
 # so that the repair times the port clocks as they will stand, and after
@@ -502,6 +657,15 @@ proc port_round {} {
             foreach name [nets_of $cell] {
                 if {$name ni $reroute} {
                     lappend reroute $name
+                }
+            }
+        }
+        if {[info exists ::env(ECO_CORE_WINDOW)]} {
+            foreach cell [balance_core_branches $masters] {
+                foreach name [nets_of $cell] {
+                    if {$name ni $reroute} {
+                        lappend reroute $name
+                    }
                 }
             }
         }

@@ -91,6 +91,7 @@ proc anatomy {path} {
     set launch [get_property [lindex $points 0] arrival]
     set cells 0
     set cell_delay 0.0
+    set weak_delay 0.0
 
     # A register's path starts at its output, so its clock-to-output delay
     # is counted from the arrival at its clock pin.
@@ -115,6 +116,9 @@ proc anatomy {path} {
                 && [get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $previous]]} {
                 incr cells
                 set cell_delay [expr {$cell_delay + $step}]
+                if {[string match *_1 [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+                    set weak_delay [expr {$weak_delay + $step}]
+                }
                 set net [get_nets -quiet -of_objects $pin]
                 if {$net ne ""} {
                     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
@@ -137,7 +141,7 @@ proc anatomy {path} {
     if {$capture ne "" && $launch_clock ne ""} {
         set skew [expr {$capture - $launch_clock}]
     }
-    list $cells $cell_delay $wire_delay $fanout $skew
+    list $cells $cell_delay $weak_delay $wire_delay $fanout $skew
 }
 
 # ==========================================================================
@@ -186,12 +190,12 @@ foreach {key title} $classes {
 puts "Failing endpoints: $all"
 
 puts ""
-puts "Worst path of each class: cells, cell and wire delay (ns), largest fanout, clock skew (ns)"
+puts "Worst path of each class: cells, cell delay (of it in x1 cells), wire delay (ns), largest fanout, clock skew (ns)"
 foreach {key title} $classes {
     if {$count($key) == 0} {
         continue
     }
-    lassign $worst($key) slack start end cells cell_delay wire_delay fanout skew
+    lassign $worst($key) slack start end cells cell_delay weak_delay wire_delay fanout skew
     if {$skew eq ""} {
         set skew_text "-"
     } else {
@@ -199,7 +203,7 @@ foreach {key title} $classes {
     }
     puts ""
     puts "$title: $start -> $end"
-    puts [format "  slack %+.3f, %d cells, cells %.3f, wires %.3f, fanout %d, skew %s" \
-              $slack $cells $cell_delay $wire_delay $fanout $skew_text]
+    puts [format "  slack %+.3f, %d cells, cells %.3f (x1 %.3f), wires %.3f, fanout %d, skew %s" \
+              $slack $cells $cell_delay $weak_delay $wire_delay $fanout $skew_text]
 }
 puts "PATH CLASSES DONE"
