@@ -383,3 +383,95 @@ sign-off runs and reports of the layouts after it. Layout runs are named as in
      - None yet; listed open in the README
      - Timing model of v2-10 (``views/2.0/fkf_slow.lib``), ``make views-compare-2``
 
+
+6 Release 3.0
+=============
+
+Release 3.0 runs ``clk`` at 6.66 ns with the function, outline and pins of
+2.0. The plan was worked through before any change by timing the 2.0 layout
+at 6.66 ns on sign-off's extraction of signoff-18 (``make classes-2``),
+and then run by run on the 3.0 layouts v3-1 to v3-11 (``runs/speed.rst``).
+Every class of the table below misses by 0.35 to 0.62 ns, and in each worst
+path most of the cell delay lies in x1 cells driving long nets or fanout
+trees of x1 buffers, sized for 7.52 ns, while wire delay stays under
+0.28 ns and clock skew under 0.07 ns (0.27 ns at the SRAM data gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - The 2.0 layout at 6.66 ns: 630 failing endpoints, worst -0.623 ns; x1 cells take 1.5 to 5.0 ns of the worst paths (register file read select, write-back, sequencer issue, configuration into the read address)
+     - Serious
+     - Synthesis and every repair run at 6.66 ns; no RTL change, since no class needed more than sizing (v3-1 met every class but ``res_ready``)
+     - ``make classes-2``; sign-off timing of v3-1; signoff-20
+   * - S2
+     - The flow timed the stream ports from the core reference, so ``res_ready`` read met in the flow and -0.094 ns at sign-off against the DMA neighbor (v3-1)
+     - Serious
+     - ``FKF_NEIGHBOR_TIMING``: inputs' -max raised and outputs' -min lowered by the neighbor's offset, in the flow and at sign-off
+     - Sign-off timing of v3-2 onwards; ``make report-ports``
+   * - S3
+     - The first offsets counted from the mean arrival, not from the late (setup) and early (hold) arrival that the reference gives, 0.11 ns too much on inputs (v3-2)
+     - Minor
+     - Offsets from 1.05 and 0.95 times the mean
+     - Sign-off timing of v3-4 onwards
+   * - S4
+     - In the flow's two-corner session the slow corner's -min offset (0.57 ns) padded ``res_data`` with 1.4 ns of hold cells for the fast corner, and ``res_data[1]`` missed setup by 0.016 ns (v3-8)
+     - Serious
+     - The flow takes the -max offset of the slow corner and the -min offset of the fast one; sign-off takes each corner's own
+     - Sign-off timing of v3-9 and v3-10
+   * - S5
+     - A port leaf delay cell could take its leaf 0.08 ns past the latest leaf; v3-3 stopped at the tree stage at 2.738 ns
+     - Serious
+     - ``CTS_LEAF_OVERSHOOT`` 0.015 ns
+     - Tree stage of v3-4 (2.566 to 2.682 ns)
+   * - S6
+     - 2.0 aimed its branches with steps measured on v2-6, an earlier layout
+     - Minor
+     - 3.0 sets no branch steps; the last repair aims the port window from its own extraction (0.013 to 0.027 ns off sign-off's on v3-2)
+     - ``make report-clock`` on signoff-20: ports 2.577 to 2.690 ns
+   * - S7
+     - The repair's first port step delayed 44 clock nets with cells that overshoot, and new nets named with brackets were read partly unextracted at sign-off (v3-4, v3-5)
+     - Serious
+     - Delays only for nets under the window less a 0.02 ns guard; plain names
+     - Sign-off's ``parasitics`` check on v3-6 onwards
+   * - S8
+     - The port shift after the repair round took setup from ``tail_data`` paths (-0.059 ns, v3-5)
+     - Serious
+     - The port round runs ahead of the repair round
+     - Sign-off timing of v3-6 onwards
+   * - S9
+     - ``res_ready`` carried hold cells from the tree stage, +0.33 ns over hold at the fast corner while 0.16 ns short of setup (v3-6)
+     - Serious
+     - The last repair takes series hold cells off a stream input that misses setup where hold keeps 0.05 ns
+     - Sign-off timing of v3-8 to v3-10
+   * - S10
+     - The placement repair took out ``rst_n``'s only buffer (v3-9, ``electrical`` fails)
+     - Serious
+     - Input port buffers held before the repair (``HOLD_PORT_BUFFERS_FIRST``)
+     - Sign-off's ``electrical`` check on v3-10
+   * - S11
+     - With the ports aimed at 2.625 ns the tree's estimate reached 2.713 ns, over the cap that the tree stage enforces
+     - Minor
+     - The tree aims at 2.60 ns and the last repair moves the ports to the window's middle
+     - Tree stage and report of v3-10
+   * - S12
+     - The stalls run with seed 2 sees no ``BLOCK_DONE`` clear meet a set at 6.66 ns (0 of 3 bursts), which the bench fails as a run without a meet
+     - Minor
+     - The 3.0 stalls run uses seed 3 (1 of 3 bursts meet); seed 2 at 6.66 ns stays listed as a miss
+     - Runs v3-seeds (seeds 1 to 8) and signoff-20
+   * - S13
+     - The 2.0 AHB-Lite input arc of 2.980 ns exceeds the 2.8 ns asked of 3.0
+     - Minor
+     - ``FKF_AHB_SETUP_ARC`` gives the flow each input's budget
+     - ``make views-compare-3`` (``haddr[3]`` 1.945 ns)
+   * - S14
+     - Without branch steps the core registers spread 2.182 to 2.502 ns on v3-10, just outside the plan's 2.20 to 2.50 ns; a branch balance in the last repair (v3-11) reached 2.196 to 2.438 ns at +0.008 ns of setup
+     - Minor
+     - Open; the cap, the port window and hold are met
+     - ``make report-clock`` on signoff-20 (fails)

@@ -78,3 +78,14 @@ signoff-18,2026-12-24,ac6b089,sign-off,0.24,0.00,0.152,0,0,,"release 2.0 (v2-10)
 signoff-19,2026-12-24,33c7709,sign-off,0.24,0.00,0.152,0,0,,"make signoff from a clean checkout of 33c7709 with a new build folder: DEFs of 1.0, 1.1, 1.2 and 2.0 rebuilt as 29d0ce1a4f, 98ed1c4186, 66272572ad and de25fb6b9c; 28 of 28 steps pass, its sign-off run (SIGNOFF PASS) among them, lock N/A for want of the reference copy beside that checkout"
 release-4,2026-12-24,33c7709,sign-off,0.24,0.00,0.152,0,0,,"make release (signoff run --release of fkf_2.toml) in the clean checkout of signoff-19 with the reference copy in place: SIGNOFF PASS, 32 checks, nothing pending; the same run in the working build also passed"
 drc-extra-12,2026-12-24,ac6b089,sign-off,,,,,0,,"sign-off's design rule check with the kit's extra rules on v2-10 (the GDS of signoff-18): 862 rules, no marker, 5,607 s on four threads"
+classes-2,2026-12-24,41f449b,sign-off,-0.623,-140.9,,,,,"the 2.0 layout (v2-10) timed at 6.66 ns with the 3.0 constraints on signoff-18's extraction (make classes-2): 630 failing endpoints in 7 classes, most cell delay in x1 cells"
+v3-1,2026-12-24,41f449b,layout,-0.094,-0.24,,,,,"2.0 RTL and flow at 6.66 ns, plain port budgets in the flow; sign-off timing: only res_ready misses against the DMA neighbor"
+v3-2,2026-12-24,41f449b,layout,-0.047,-0.08,,,,,"flow with the neighbor offsets (from the mean arrival); res_ready -0.047 ns"
+v3-3,2026-12-24,41f449b,clock tree,,,,,,,"stopped at the tree stage: port leaves 2.537 to 2.738 ns on the estimate, over the cap"
+v3-5,2026-12-24,80ee956,layout,-0.059,,,,,,"last repair aims the port window; two nets with bracketed names read partly unextracted; tail_data[10] -0.059 ns"
+v3-6,2026-12-24,80ee956,layout,-0.161,-0.57,0.148,,,,"port round ahead of the repair; res_ready -0.161 ns with hold cells +0.33 ns over hold at the fast corner"
+v3-8,2026-12-24,80ee956,layout,-0.016,,0.148,,,,"series hold cells trimmed on res_ready; res_data[1] -0.016 ns behind 1.4 ns of hold cells (slow -min offset at the fast corner)"
+v3-9,2026-12-24,80ee956,layout,0.070,0.00,0.151,,,,"flow takes the fast corner's -min offset; timing passes; electrical fails: rst_n without a buffer"
+v3-10,2026-12-24,0beba7f,layout,0.026,0.00,0.152,,0,1187700,"input port buffers held before the placement repair, tree aimed at 2.60 ns; DEF 5c5db6d86c"
+signoff-20,2026-12-24,0beba7f,sign-off,0.026,0.00,0.152,,0,1187700,"release 3.0 candidate (v3-10), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, period 6.66 ns, power 56.79 mW (goal 61.6); make report-clock: ports 2.577 to 2.690 ns, core 2.182 to 2.502 ns (outside 2.20 to 2.50)"
+v3-11,2026-12-24,0beba7f,layout,0.008,0.00,0.151,,,,"trial of a core branch balance in the last repair: core 2.196 to 2.438 ns, setup +0.008 ns; not kept"
