@@ -48,6 +48,11 @@ foreach line $sdc_lines {
     } elseif {[regexp {^\s*set_\w+\s+\{\*\}\$clk_reference\s+-(max|min)\s+([\d.]+)\s+\$\w+\s*$} \
                    $line -> side value]} {
         dict set budgets $variable $side $value
+    } elseif {[regexp {^\s*set_\w+\s+\{\*\}\$clk_reference\s+-(max|min)\s+\[expr \{([\d.]+) [-+] \$neighbor_(late|early)\}\]\s+\$\w+\s*$} \
+                   $line -> side value]} {
+        # A budget moved by the neighbor's offset: this report sets the
+        # neighbor's clock itself, so it takes the budget alone.
+        dict set budgets $variable $side $value
     } else {
         lappend unparsed [string trim $line]
         lappend kept $line
