@@ -78,6 +78,11 @@ plan's 2.20 to 2.50 ns, so the report fails. The trial v3-11 balanced the
 core branches from the last repair's extraction and reached 2.196 to
 2.438 ns with setup at +0.008 ns; it was not kept.
 
+``make report-ports`` on the same extraction times every stream port
+against a neighbor clock of 2.70 ns (1.17 ns fast) without derates and
+reads ``res_ready`` 0.014 ns short of setup at the slow corner (the
+fast corner passes), where sign-off on the constraints' offsets reads the
+block met; the report fails and the item stays open.
+
 Not run on v3-10: ``make signoff`` from a clean checkout, ``make release``,
-``make drc-extra``, the power table and the register file and stream port
-reports.
+``make drc-extra``, the power table and the register file report.
