@@ -182,6 +182,28 @@ VIEW_CORNERS   = VIEW_SPEF_SLOW=$(HANDOFF_DIR)/fkf_slow.spef VIEW_SPEF_FAST=$(HA
 PROVENANCE     = python3 scripts/provenance.py --signoff $(SIGNOFF_OUT) \
                      --compare $(VIEWS_RESULTS)/6_final.def --compare $(VIEWS_RESULTS)/6_final.gds
 
+# A report pairs the final layout with a sign-off run's extraction, so with
+# --strict it fails where the layout is not the one that the run read. The
+# test gives it a run that read another DEF, then the same one.
+PROVENANCE_TEST := $(BUILD)/checks/provenance
+
+.PHONY: test-provenance
+test-provenance:
+	mkdir -p $(PROVENANCE_TEST)/run
+	printf 'layout as the run read it\n' > $(PROVENANCE_TEST)/6_final.def
+	python3 -c 'import hashlib, json, os, sys; \
+	    digest = hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest(); \
+	    json.dump({"name": "fkf-test", "verdict": "PASS", "checks": {}, \
+	               "inputs": {os.path.relpath(sys.argv[1]): digest}}, open(sys.argv[2], "w"))' \
+	    $(PROVENANCE_TEST)/6_final.def $(PROVENANCE_TEST)/run/report.json
+	python3 scripts/provenance.py --strict --title test --signoff $(PROVENANCE_TEST)/run \
+	    --compare $(PROVENANCE_TEST)/6_final.def $(PROVENANCE_TEST)/6_final.def
+	printf 'another layout\n' > $(PROVENANCE_TEST)/6_final.def
+	! python3 scripts/provenance.py --strict --title test --signoff $(PROVENANCE_TEST)/run \
+	    --compare $(PROVENANCE_TEST)/6_final.def $(PROVENANCE_TEST)/6_final.def 2> $(PROVENANCE_TEST)/fail.txt
+	grep 'PROVENANCE FAIL: the layout differs' $(PROVENANCE_TEST)/fail.txt
+	@echo "the strict provenance check rejects a layout that the run did not read"
+
 .PHONY: views-spef views-commit test-views-check
 
 views views-spef: THREADS := 4
@@ -393,7 +415,7 @@ reports:
 report-setup:
 	$(call need,$(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW))
 	mkdir -p $(REPORTS_DIR)
-	$(PROVENANCE) --title "Worst setup paths, slow corner" $(VIEWS_RESULTS)/6_final.odb \
+	$(PROVENANCE) --strict --title "Worst setup paths, slow corner" $(VIEWS_RESULTS)/6_final.odb \
 	    $(SIGNOFF_SPEF_SLOW) constraints/fkf_func.sdc constraints/fkf_shift.sdc > $(SETUP_OUT).txt
 	status=0; \
 	for mode in func shift; do \
@@ -411,7 +433,7 @@ report-clock: CLOCK_SPEF = $(SIGNOFF_SPEF_SLOW)
 report-clock:
 	$(call need,$(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW))
 	mkdir -p $(REPORTS_DIR)
-	$(PROVENANCE) --title "Clock insertion delay, slow corner" $(VIEWS_RESULTS)/6_final.odb \
+	$(PROVENANCE) --strict --title "Clock insertion delay, slow corner" $(VIEWS_RESULTS)/6_final.odb \
 	    $(SIGNOFF_SPEF_SLOW) constraints/fkf_func.sdc > $(CLOCK_OUT).txt
 	status=0; \
 	$(call CLOCK_REPORT,$(CLOCK_OUT).log,$(CLOCK_LIMIT_NS),$(VIEWS_RESULTS)/6_final.odb) || status=1; \
@@ -430,7 +452,7 @@ report-regfile:
 	$(call need,$(VIEWS_RESULTS)/6_final.odb $(REGION_SOURCE_DEF) $(VIEWS_GRT_LOG) \
 	    $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST))
 	mkdir -p $(REPORTS_DIR)
-	$(PROVENANCE) --title "Register file, slow and fast corners" $(VIEWS_RESULTS)/6_final.odb \
+	$(PROVENANCE) --strict --title "Register file, slow and fast corners" $(VIEWS_RESULTS)/6_final.odb \
 	    $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) \
 	    $(REGION_SOURCE_DEF) $(VIEWS_GRT_LOG) $(wildcard $(VIEWS_CONGESTION)) constraints/fkf_func.sdc > $(REGFILE_OUT).txt
 	status=0; \
@@ -450,7 +472,7 @@ NEIGHBOR_FAST_NS := 1.17
 report-ports:
 	$(call need,$(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST))
 	mkdir -p $(REPORTS_DIR)
-	$(PROVENANCE) --title "Stream ports against the DMA neighbor, slow and fast corners" \
+	$(PROVENANCE) --strict --title "Stream ports against the DMA neighbor, slow and fast corners" \
 	    $(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) constraints/fkf_func.sdc \
 	    > $(PORTS_OUT).txt
 	status=0; \

@@ -56,7 +56,7 @@ V3_CLASS_VARS = FKF_CLK_PERIOD=$(V3_PERIOD) FKF_NEIGHBOR_TIMING=1 FKF_AHB_SETUP_
 define path_classes
 	$(call need,$(1)/6_final.odb $(1)/6_final.def $(2)/parasitics/slow_1p08V_125C.spef)
 	mkdir -p $(V3_DIR)/reports
-	python3 scripts/provenance.py --title "Failing setup endpoints by class, clk at $(V3_PERIOD) ns, slow corner" \
+	python3 scripts/provenance.py --strict --title "Failing setup endpoints by class, clk at $(V3_PERIOD) ns, slow corner" \
 	    --signoff $(2) --compare $(1)/6_final.def $(1)/6_final.odb $(2)/parasitics/slow_1p08V_125C.spef \
 	    constraints/fkf_func.sdc > $(V3_DIR)/reports/$(3).txt
 	$(call layout_script,scripts/path_classes.tcl,$(V3_DIR)/reports/$(3).log,\
@@ -126,7 +126,7 @@ SIGNOFF_STEPS_V3 := base-layout eco-layout metal-layout v2-layout views views-co
                     report-clock report-regfile report-ports report-setup classes-3 abstract-access \
                     test-base-layout test-eco-layout test-metal-layout test-v2-layout test-own-checks \
                     test-views-check test-views-compare test-abstract-access test-power-table \
-                    test-bench-guards test-equivalence-3-rtl test-compare-lef
+                    test-bench-guards test-equivalence-3-rtl test-compare-lef test-provenance
 
 .PHONY: signoff release drc-extra views-3 views-commit-3 reports-3 views-compare-3 v3-equivalence-synth \
         v3-scan-shift v3-xcheck v3-unit equivalence-3-rtl test-equivalence-3-rtl v3-picture

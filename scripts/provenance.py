@@ -39,7 +39,7 @@ def git(*words):
 def signoff_lines(folder, hashes):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
-        return [f"no sign-off run found ({shown(path)})"]
+        return [f"no sign-off run found ({shown(path)})"], False
     with open(path) as stream:
         report = json.load(stream)
     states = {}
@@ -64,7 +64,7 @@ def signoff_lines(folder, hashes):
                    "the same as it read" if read[path] == digest else "DIFFERENT from what it read")
         outcomes.setdefault(outcome, []).append(name)
     lines += [f"{', '.join(names)}: {outcome}" for outcome, names in outcomes.items()]
-    return lines
+    return lines, "DIFFERENT from what it read" in outcomes
 
 
 def main():
@@ -73,6 +73,9 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run")
     parser.add_argument("--compare", action="append", default=[],
                         help="a layout file to compare with the one the sign-off run read")
+    parser.add_argument("--strict", action="store_true",
+                        help="fail where a compared layout differs from the one the run read, "
+                             "since the report would then pair this layout with another's extraction")
     parser.add_argument("files", nargs="+", help="files the report reads")
     args = parser.parse_args()
 
@@ -96,12 +99,15 @@ def main():
     print("Files read:")
     for path, sha1 in rows:
         print(f"  {path:<{width}}  sha1 {sha1}")
-    first, *rest = signoff_lines(args.signoff, compared)
+    (first, *rest), different = signoff_lines(args.signoff, compared)
     print(f"Sign-off run: {first}")
     for line in rest:
         print(f"  {line}")
     print(f"Commit: {commit}{' dirty' if dirty else ''}")
     print()
+    if args.strict and different:
+        sys.exit("PROVENANCE FAIL: the layout differs from the one that the sign-off run read "
+                 "and extracted")
 
 
 if __name__ == "__main__":
