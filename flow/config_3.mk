@@ -78,3 +78,16 @@ export ECO_PORT_GUARD  = 0.02
 # corner on v3-6, and the input paths' own hold is checked again by the
 # repair round that follows.
 export ECO_PORT_HOLD_MARGIN = 0.05
+
+# The core registers' window, which the last repair aims at from its own
+# extraction at its end, by clock cells alone: the ingress and egress
+# branches came out early as a whole on v3-10 (2.182 ns) and one
+# register-file leaf late (2.502 ns). That extraction reads the early
+# branches 0.013 to 0.027 ns later than sign-off's (the stream ports on
+# v3-2, the egress branch on v3-11), but the register file's latest leaf
+# 0.002 ns earlier (v3-14), so the guard is 0.035 ns below the window and
+# 0.015 ns above it. Leaf drivers keep their slew at the slow corner under
+# 0.13 ns, inside the typical corner's limit of 0.135 ns.
+export ECO_CORE_WINDOW = 2.20 2.50
+export ECO_CORE_GUARD  = 0.035 0.015
+export ECO_LEAF_SLEW   = 0.13

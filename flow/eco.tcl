@@ -269,12 +269,19 @@ proc trim_port_hold {setup_margin hold_margin} {
     return $nets
 }
 
-# With ECO_CORE_WINDOW set as well, each core branch of the tree whose
-# registers reach past the window less ECO_PORT_GUARD, on the repair's own
-# extraction, is moved by resizing its buffer and the delay cells ahead of
-# it, where the whole branch then fits. Without the branch steps of an
-# earlier layout the branches spread over 0.32 ns on v3-10 (the egress
-# branch from 2.182 ns). Returns the changed cells.
+# With ECO_CORE_WINDOW set as well, the core registers are brought into
+# that window, on the repair's own extraction, less ECO_CORE_GUARD below
+# and above it (ECO_PORT_GUARD at both ends by default). Without the branch
+# steps of an earlier layout the core spread 2.182 to 2.502 ns on v3-10:
+# the ingress and egress branches early as a whole, and the register file's
+# branch late. A branch that reaches past the window is moved towards it by
+# resizing its buffer and the delay cells ahead of it, one cell at a time,
+# as far as its other end allows (shift_chain). Each node of the stock tree
+# whose registers, through the clock gate copies, still reach past the
+# window then takes the strength of its own function that brings the
+# registers below its parent nearest the window, where the slew at its
+# loads stays under ECO_LEAF_SLEW, top down, in two passes. Returns the
+# changed cells.
 proc branch_of {inst branches cache_name} {
     upvar #0 $cache_name cache
     set trail {}
@@ -311,44 +318,98 @@ proc branch_of {inst branches cache_name} {
     return $branch
 }
 
-proc shift_chain {chain pins shift masters} {
+# Resizes the cells of a chain one at a time, each time the one swap that
+# brings the registers' mean nearest the shift, until no swap comes nearer
+# by 2 ps or four cells have changed. A swap must keep the move between
+# low and high, so that the branch's other end stays in the window: the
+# register file's buffer at its next strength moved it 0.079 ns where
+# 0.044 ns was asked (v3-11, v3-17). The cell that the shared parent drives
+# may change only where the other registers, a sample of which is given,
+# move by 3 ps or less: on v3-16 larger cells there loaded the core logic
+# buffer and moved every branch below it 0.023 ns later, which took a
+# sequencer path into an SRAM data gate 0.006 ns past setup.
+proc shift_chain {chain pins shift masters others low high} {
     set db [ord::get_db]
     set start [mean_arrival $pins]
-    set options {}
-    foreach cell $chain {
-        set own [[$cell getMaster] getName]
-        set list {}
-        foreach master $masters {
-            if {$master ne $own && !($cell eq [lindex $chain 0] && $master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16})} {
-                lappend list $master
+    set rest  [mean_arrival $others]
+    set goal [expr {$start + $shift}]
+    set changed {}
+    for {set step 0} {$step < 4} {incr step} {
+        set missed [expr {abs($goal - [mean_arrival $pins])}]
+        set best {}
+        foreach cell $chain {
+            set own [[$cell getMaster] getName]
+            foreach master $masters {
+                if {$master eq $own || ($cell eq [lindex $chain 0] && $master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16})} {
+                    continue
+                }
+                $cell swapMaster [$db findMaster $master]
+                set mean [mean_arrival $pins]
+                set miss [expr {abs($goal - $mean)}]
+                set moved [expr {$mean - $start}]
+                if {$miss < $missed - 0.002 && $moved >= $low && $moved <= $high
+                    && ($cell ne [lindex $chain end] || abs([mean_arrival $others] - $rest) <= 0.003)} {
+                    set missed $miss
+                    set best [list $cell $master]
+                }
             }
+            $cell swapMaster [$db findMaster $own]
         }
-        lappend options [list $cell $own $list]
-    }
-    set missed [expr {abs($shift)}]
-    set best {}
-    foreach first $options {
-        lassign $first cell_a own_a list_a
-        foreach master_a $list_a {
-            $cell_a swapMaster [$db findMaster $master_a]
-            set miss [expr {abs($start + $shift - [mean_arrival $pins])}]
-            if {$miss < $missed - 0.002} {
-                set missed $miss
-                set best [list $cell_a $master_a]
-            }
+        if {[llength $best] == 0} {
+            break
         }
-        $cell_a swapMaster [$db findMaster $own_a]
-    }
-    foreach {cell master} $best {
+        lassign $best cell master
+        puts "ECO: [$cell getName] [[$cell getMaster] getName] -> $master"
         $cell swapMaster [$db findMaster $master]
+        if {$cell ni $changed} {
+            lappend changed $cell
+        }
     }
-    return [list [lmap {cell master} $best {set cell}] [expr {[mean_arrival $pins] - $start}]]
+    return [list $changed [expr {[mean_arrival $pins] - $start}]]
+}
+
+proc inst_of_pin {block pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $name"
+    }
+    return $inst
+}
+
+# How far a group of arrivals reaches past the window less its guards.
+proc window_miss {values floor ceiling} {
+    set least [tcl::mathfunc::min {*}$values]
+    set most  [tcl::mathfunc::max {*}$values]
+    expr {max(0.0, $floor - $least) + max(0.0, $most - $ceiling)}
+}
+
+# How far the registers lie past the window less its guards, summed over
+# each register on its own
+proc register_miss {pins floor ceiling} {
+    set sum 0.0
+    foreach pin $pins {
+        set value [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + max(0.0, $floor - $value) + max(0.0, $value - $ceiling)}]
+    }
+    return $sum
 }
 
 proc balance_core_branches {masters} {
     set block [ord::get_db_block]
+    set db    [ord::get_db]
     lassign $::env(ECO_CORE_WINDOW) low high
     set guard [expr {[info exists ::env(ECO_PORT_GUARD)] ? $::env(ECO_PORT_GUARD) : 0.02}]
+    set guards [list $guard $guard]
+    if {[info exists ::env(ECO_CORE_GUARD)]} {
+        set guards $::env(ECO_CORE_GUARD)
+    }
+    set floor   [expr {$low + [lindex $guards 0]}]
+    set ceiling [expr {$high - [lindex $guards end]}]
+    set slew_limit [expr {[info exists ::env(ECO_LEAF_SLEW)] ? $::env(ECO_LEAF_SLEW) : 0.10}]
     set branches {}
     foreach inst [$block getInsts] {
         if {[regexp {^clk_(\w+)_buffer$} [$inst getName] -> region]
@@ -359,19 +420,15 @@ proc balance_core_branches {masters} {
     }
     set ::branch_cache [dict create]
     set pins_of [dict create]
+    set node_pins [dict create]
+    set parent_of [dict create]
+    set depth_of [dict create]
     foreach pin [all_registers -clock clk -clock_pins] {
         set name [get_full_name $pin]
         if {[regexp {/A_CLK$|^u_(win|tail|res)_port\.|^spare_(win|tail|res)_port_} $name]} {
             continue
         }
-        set cell_name [get_full_name [get_cells -of_objects $pin]]
-        set inst [$block findInst $cell_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "ECO: no instance $cell_name"
-        }
+        set inst [inst_of_pin $block $pin]
         set net [[$inst findITerm CLK] getNet]
         set driver NULL
         foreach other [$net getITerms] {
@@ -383,20 +440,78 @@ proc balance_core_branches {masters} {
         if {$branch ne ""} {
             dict lappend pins_of $branch $pin
         }
+        # The nodes of the stock tree above the register: from the cell that
+        # drives its clock pin or, behind a clock gate copy, the gate's own
+        # clock pin, up to the branch's buffer.
+        if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+            set gate $driver
+            set driver NULL
+            foreach other [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        set child ""
+        while {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]
+               && [regexp {^sg13g2_(inv|buf)_(1|2|4|8|16)$} [[$driver getMaster] getName]]} {
+            set name [$driver getName]
+            dict lappend node_pins $name $pin
+            if {$child ne ""} {
+                dict set parent_of $child $name
+            }
+            if {![dict exists $depth_of $name]} {
+                dict set depth_of $name 0
+            }
+            set child $name
+            set feed [[$driver findITerm A] getNet]
+            set driver NULL
+            foreach other [$feed getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+    }
+    # Depth from the top of each branch's stock tree
+    dict for {name pins} $node_pins {
+        set depth 0
+        set node $name
+        while {[dict exists $parent_of $node]} {
+            set node [dict get $parent_of $node]
+            incr depth
+        }
+        dict set depth_of $name $depth
     }
     set changed {}
     dict for {branch pins} $pins_of {
         set values [lmap pin $pins {get_property $pin arrival_max_rise}]
         set least [tcl::mathfunc::min {*}$values]
         set most  [tcl::mathfunc::max {*}$values]
-        set shift 0.0
-        if {$least < $low + $guard && $most + ($low + $guard - $least) <= $high - $guard} {
-            set shift [expr {$low + $guard - $least}]
-        } elseif {$most > $high - $guard && $least - ($most - $high + $guard) >= $low + $guard} {
-            set shift [expr {$high - $guard - $most}]
-        }
-        if {$shift == 0.0} {
+        if {$least < $floor} {
+            set move_low  0.0
+            set move_high [expr {$ceiling - $most}]
+            set shift [expr {min($floor - $least, $move_high)}]
+        } elseif {$most > $ceiling} {
+            set move_low  [expr {$floor - $least}]
+            set move_high 0.0
+            set shift [expr {max($ceiling - $most, $move_low)}]
+        } else {
             continue
+        }
+        if {abs($shift) < 0.005} {
+            continue
+        }
+        set others {}
+        set index 0
+        dict for {other other_pins} $pins_of {
+            if {$other ne $branch} {
+                foreach pin $other_pins {
+                    if {[incr index] % 8 == 0} {
+                        lappend others $pin
+                    }
+                }
+            }
         }
         set chain {}
         set cell [$block findInst clk_${branch}_buffer]
@@ -413,14 +528,75 @@ proc balance_core_branches {masters} {
         foreach cell $chain {
             $cell setDoNotTouch 0
         }
-        lassign [shift_chain $chain $pins $shift $masters] cells moved
+        lassign [shift_chain $chain $pins $shift $masters $others $move_low $move_high] cells moved
         foreach cell $chain {
             $cell setDoNotTouch 1
         }
-        puts [format "ECO: core branch %s %.3f to %.3f ns, moved %.3f ns (asked %.3f ns)" \
-                  $branch $least $most $moved $shift]
+        puts [format "ECO: core branch %s %.3f to %.3f ns, moved %.3f ns (asked %.3f ns) with %d cells" \
+                  $branch $least $most $moved $shift [llength $cells]]
         lappend changed {*}$cells
     }
+    # Resizing a leaf loads its parent, which moves the leaves beside it, so
+    # the leaves are read again in a second pass.
+    # A node's strength loads its parent and moves the nodes beside it: on
+    # v3-15 and v3-18 the x16 leaves of the register file took their
+    # neighbors past the window, and on v3-19 and v3-20 leaves alone left
+    # it 0.02 ns past. Every node of the stock tree whose registers reach
+    # past the window may take another strength of its function, top down,
+    # judged on how far all the registers below its parent lie past the
+    # window, each on its own.
+    set nodes [lsort -command [list apply {{depths a b} {
+        expr {[dict get $depths $a] - [dict get $depths $b]}}} $depth_of] [dict keys $node_pins]]
+    set trimmed 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach name $nodes {
+            set pins [dict get $node_pins $name]
+            set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+            if {[window_miss $values $floor $ceiling] <= 0.0} {
+                continue
+            }
+            set scope [expr {[dict exists $parent_of $name] ? [dict get $node_pins [dict get $parent_of $name]] : $pins}]
+            set before [register_miss $scope $floor $ceiling]
+            set node [$block findInst $name]
+            set own [[$node getMaster] getName]
+            regexp {^sg13g2_(inv|buf)_} $own -> kind
+            set out [expr {$kind eq "inv" ? "Y" : "X"}]
+            set load_pins [get_pins -of_objects [get_nets -of_objects [get_pins $name/$out]] -filter "direction == input"]
+            set slew_before [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property $pin slew_max}]]
+            set best $own
+            set missed $before
+            set kept [$node isDoNotTouch]
+            $node setDoNotTouch 0
+            foreach size {1 2 4 8 16} {
+                set master sg13g2_${kind}_$size
+                if {$master eq $own} {
+                    continue
+                }
+                $node swapMaster [$db findMaster $master]
+                set slew [tcl::mathfunc::max {*}[lmap pin $load_pins {get_property $pin slew_max}]]
+                set miss [register_miss $scope $floor $ceiling]
+                if {$miss < $missed - 0.002 && $slew <= max($slew_limit, $slew_before)} {
+                    set missed $miss
+                    set best $master
+                }
+            }
+            $node swapMaster [$db findMaster $best]
+            $node setDoNotTouch $kept
+            if {$best ne $own} {
+                set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+                puts [format "ECO: core node %s (depth %d) %s -> %s, %d registers %.3f to %.3f ns (%.3f ns past the window in its parent's %d, %.3f before)" \
+                          $name [dict get $depth_of $name] $own $best [llength $pins] [tcl::mathfunc::min {*}$values] \
+                          [tcl::mathfunc::max {*}$values] $missed [llength $scope] $before]
+                if {$node ni $changed} {
+                    lappend changed $node
+                }
+                incr trimmed
+            }
+        }
+    }
+    set values [lmap pin [concat {*}[dict values $pins_of]] {get_property $pin arrival_max_rise}]
+    puts [format "ECO: core registers %.3f to %.3f ns on this extraction after %d nodes resized, aimed at %.3f to %.3f ns" \
+              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $trimmed $floor $ceiling]
     return $changed
 }
 
@@ -660,15 +836,6 @@ proc port_round {} {
                 }
             }
         }
-        if {[info exists ::env(ECO_CORE_WINDOW)]} {
-            foreach cell [balance_core_branches $masters] {
-                foreach name [nets_of $cell] {
-                    if {$name ni $reroute} {
-                        lappend reroute $name
-                    }
-                }
-            }
-        }
         if {[info exists ::env(ECO_PORT_WINDOW)]} {
             set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
             foreach name [trim_port_hold $setup_margin $::env(ECO_PORT_HOLD_MARGIN)] {
@@ -814,6 +981,70 @@ if {$shift_hold < $::env(SHIFT_HOLD_MARGIN)} {
 
 if {![info exists ::env(ECO_PORT_WINDOW)]} {
     port_round
+}
+
+# ==========================================================================
+# Core clock round
+# ==========================================================================
+
+# With ECO_CORE_WINDOW set, the core registers' clock is brought into its
+# window (balance_core_branches above) last, and only clock cells change.
+# The session holds the shift constraints by then; the registers' clock
+# arrivals are those of the functional mode, on the same propagated tree
+# (v3-13 read the same branch arrivals ahead of the shift round). Ahead of
+# the repair (v3-12), the repair that followed gave res_ready one hold cell
+# more than sign-off needed (0.259 ns of hold at sign-off's fast corner with
+# it); ahead of the shift round (v3-13), that round's hold repair, which
+# does not see the functional setup, gave it another. Each cost res_ready
+# about 0.08 ns of setup at the slow corner, which then missed by 0.009 and
+# 0.018 ns. The other cells are locked while the changed ones are legalized,
+# and the nets of the changed cells are routed again. Sign-off judges what
+# the moved registers' paths gain or lose.
+if {[info exists ::env(ECO_CORE_WINDOW)]} {
+    remove_fillers
+    global_route -start_incremental
+    set core_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
+                      sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set core_cells [balance_core_branches $core_masters]
+    set core_nets {}
+    foreach cell $core_cells {
+        foreach name [nets_of $cell] {
+            if {$name ni $core_nets} {
+                lappend core_nets $name
+            }
+        }
+    }
+    if {[llength $core_cells] > 0} {
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {$inst ni $core_cells && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        set_placement_padding -global -left 0 -right 0
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+        foreach name $core_nets {
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    global_route -end_incremental
+    if {[llength $core_cells] > 0} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_core_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    extract_and_report "after the core clock round, shift mode"
+    puts [format "ECO: %d clock cells changed, %d nets routed again" [llength $core_cells] [llength $core_nets]]
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
