@@ -18,8 +18,14 @@ V3_VARS     = FLOW_DESIGN=$(V3_DESIGN) SYNTH_DIR=$(V3_DIR)/synth FLOW_DIR=$(V3_F
 
 .PHONY: v3-synth v3-floorplan v3-place v3-cts v3-grt v3-route v3-final
 
-# The floorplan places every pin where the 2.0 DEF has it.
+# The floorplan places every pin where the 2.0 DEF has it. Outside the
+# 2.0 flow's own make, that DEF comes with the 2.0 layout, so that a clean
+# checkout builds it first.
 V3_PIN_DEF := $(V2_RESULTS)/6_final.def
+
+ifneq ($(FLOW_DIR),$(V2_FLOW))
+$(V3_PIN_DEF): $(V2_RESULTS)/6_final.gds ;
+endif
 
 v3-synth:
 	$(MAKE) --no-print-directory synth $(V3_VARS)
