@@ -36,6 +36,12 @@ export PIN_SOURCE_DEF = $(PROJECT_DIR)/build/v2/flow/results/ihp-sg13g2/fkf/base
 
 export POST_GLOBAL_PLACE_TCL    = $(PROJECT_DIR)/flow/spares.tcl
 export REGFILE_DENSITY          = 0.50
+
+# A soft blockage in the register file's corner under the west end of
+# u_wm0, 80 um wide and 40 um deep, where v3-21 left two gcell edges over
+# capacity in global routing (flow/floorplan.tcl, WM0_MOUTH). A density of
+# 0.48 or 0.49 for the register file makes its region overlap the others.
+export WM0_MOUTH = 80 40
 export HOLD_PORT_BUFFERS_FIRST  = 1
 
 # ==========================================================================

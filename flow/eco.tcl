@@ -594,7 +594,8 @@ proc balance_core_branches {masters} {
             }
         }
     }
-    set values [lmap pin [concat {*}[dict values $pins_of]] {get_property $pin arrival_max_rise}]
+    set values [lmap pin [lsort -unique [concat {*}[dict values $node_pins] {*}[dict values $pins_of]]] \
+                    {get_property $pin arrival_max_rise}]
     puts [format "ECO: core registers %.3f to %.3f ns on this extraction after %d nodes resized, aimed at %.3f to %.3f ns" \
               [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $trimmed $floor $ceiling]
     return $changed
@@ -1000,7 +1001,12 @@ if {![info exists ::env(ECO_PORT_WINDOW)]} {
 # 0.018 ns. The other cells are locked while the changed ones are legalized,
 # and the nets of the changed cells are routed again. Sign-off judges what
 # the moved registers' paths gain or lose.
-if {[info exists ::env(ECO_CORE_WINDOW)]} {
+# A round's cells are sized on the wires that their nets had before, and
+# once routed again the wrapper registers of u_wm0 read 0.04 ns later
+# (v3-22), so a second round follows on the new extraction where the first
+# changed any cell.
+set core_rounds [expr {[info exists ::env(ECO_CORE_WINDOW)] ? 2 : 0}]
+for {set core_round 0} {$core_round < $core_rounds} {incr core_round} {
     remove_fillers
     global_route -start_incremental
     set core_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
@@ -1043,8 +1049,11 @@ if {[info exists ::env(ECO_CORE_WINDOW)]} {
     filler_placement $::env(FILL_CELLS)
     check_placement
     global_connect
-    extract_and_report "after the core clock round, shift mode"
+    extract_and_report "after core clock round [expr {$core_round + 1}], shift mode"
     puts [format "ECO: %d clock cells changed, %d nets routed again" [llength $core_cells] [llength $core_nets]]
+    if {[llength $core_cells] == 0} {
+        break
+    }
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -256,6 +256,26 @@ odb::dbBlockage_create $block \
 puts [format "Floorplan: no cells under the SRAM column below y = %.1f um" $band_top]
 
 # ==========================================================================
+# Mouth under u_wm0
+# ==========================================================================
+
+# Where the register file meets the strip under u_wm0, the wrapper's buses
+# turn down into the logic. On the 3.0 layout (v3-21) global routing left
+# two gcell edges there over capacity on Metal3 and Metal5, at 15 to 30 um
+# east of the macro's west edge and 5 to 35 um below the strip. With
+# WM0_MOUTH set to a width and a depth in um, a soft blockage keeps the
+# placer's cells out of that corner of the register file's region and lets
+# repair buffers in.
+if {[info exists ::env(WM0_MOUTH)]} {
+    lassign $::env(WM0_MOUTH) mouth_width mouth_depth
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[$core xMin] + [dbu $wm0_left]}] [expr {[$core yMin] + [dbu [expr {$unit_top - $mouth_depth}]]}] \
+        [expr {[$core xMin] + [dbu [expr {$wm0_left + $mouth_width}]]}] [expr {[$core yMin] + [dbu $unit_top]}]]
+    $blockage setSoft
+    puts [format "Floorplan: mouth under u_wm0, %.1f by %.1f um at x = %.1f um" $mouth_width $mouth_depth $wm0_left]
+}
+
+# ==========================================================================
 # Routing strip
 # ==========================================================================
 
