@@ -390,7 +390,7 @@ sign-off runs and reports of the layouts after it. Layout runs are named as in
 Release 3.0 runs ``clk`` at 6.66 ns with the function, outline and pins of
 2.0. The plan was worked through before any change by timing the 2.0 layout
 at 6.66 ns on sign-off's extraction of signoff-18 (``make classes-2``),
-and then run by run on the 3.0 layouts v3-1 to v3-11 (``runs/speed.rst``).
+and then run by run on the 3.0 layouts v3-1 to v3-23 (``runs/speed.rst``).
 Every class of the table below misses by 0.35 to 0.62 ns, and in each worst
 path most of the cell delay lies in x1 cells driving long nets or fanout
 trees of x1 buffers, sized for 7.52 ns, while wire delay stays under
@@ -471,7 +471,47 @@ trees of x1 buffers, sized for 7.52 ns, while wire delay stays under
      - ``FKF_AHB_SETUP_ARC`` gives the flow each input's budget
      - ``make views-compare-3`` (``haddr[3]`` 1.945 ns)
    * - S14
-     - Without branch steps the core registers spread 2.182 to 2.502 ns on v3-10, just outside the plan's 2.20 to 2.50 ns; a branch balance in the last repair (v3-11) reached 2.196 to 2.438 ns at +0.008 ns of setup
+     - Without branch steps the core registers spread 2.182 to 2.502 ns on v3-10, just outside the plan's 2.20 to 2.50 ns: the ingress and egress branches early as a whole, a few register-file leaves late
      - Minor
-     - Open; the cap, the port window and hold are met
-     - ``make report-clock`` on signoff-20 (fails)
+     - ``ECO_CORE_WINDOW``: a core clock round at the end of the last repair, by clock cells alone (branch chains, then stock-tree nodes of every depth), aimed 0.035 ns inside the window below and 0.015 ns above
+     - ``make report-clock`` on signoff-22: core 2.259 to 2.488 ns
+   * - S15
+     - The core round ahead of the repair (v3-12) or ahead of the shift round (v3-13) changed the hold repairs that followed; each gave ``res_ready`` one more hold cell than sign-off needed (0.259 ns of hold at the fast corner with it), and setup missed by 0.009 and 0.018 ns
+     - Serious
+     - The core round runs last and changes clock cells only. The shift round's hold repair does not see the functional setup; that weakness stays, listed in the README
+     - Sign-off timing of v3-14, v3-21 and v3-23
+   * - S16
+     - Resizing the delay cell that a shared parent drives loaded the core logic buffer (434 to 490 fF) and moved every branch below it 0.023 ns later; a sequencer path into an SRAM data gate missed by 0.006 ns (v3-16)
+     - Serious
+     - That cell may change only where the other branches' registers move by 3 ps or less
+     - Sign-off timing of v3-21 and v3-23
+   * - S17
+     - The register file's branch buffer at its next strength moved the branch 0.079 ns where 0.044 ns was asked (v3-11, v3-17), which costs setup into the register file
+     - Minor
+     - A branch move is bounded by its other end; the register file's late end is brought in by its stock-tree nodes
+     - ECO logs of v3-21 and v3-23; signoff-22
+   * - S18
+     - Leaves alone could not bring the late end in: each x16 leaf loaded its parent and moved the leaves beside it later (v3-15, v3-18 to v3-20, 2.505 to 2.515 ns on the repair's extraction)
+     - Minor
+     - Nodes of every depth, top down, each judged on all registers below its parent
+     - ``make report-clock`` on signoff-22
+   * - S19
+     - ``make report-ports`` read ``res_ready`` 0.014 ns short of the neighbor: it paired v3-11's database with v3-10's extraction, and its provenance line said so without failing
+     - Serious
+     - The reports' provenance step fails on a layout that the sign-off run did not read (``--strict``); on v3-10's own database ``res_ready`` met by +0.059 ns
+     - ``make test-provenance`` (fails on another DEF); ``make report-ports`` on signoff-22
+   * - S20
+     - The core round moves some capture registers against their launch: the worst hold, ``u_lane.partial_addend_imag[12]`` to the scan input of ``u_lane.factor_addend_imag[15]`` at the fast corner, reads 0.150 ns against 2.0's 0.1515 ns, after the round resized the register file branch's stock-tree nodes (v3-21 read 0.148 ns on a scan hop in ``u_ib_b1``)
+     - Minor
+     - Accepted and explained by its path; every hold check passes
+     - signoff-22
+   * - S21
+     - Global routing of the 3.0 placement left two gcell edges over capacity inside the register file's region, under the west end of ``u_wm0`` where its buses turn down (v3-10 to v3-21; ``make report-regfile`` fails); a region density of 0.48 or 0.49 makes the regions overlap
+     - Serious
+     - ``WM0_MOUTH``: a soft blockage of 80 by 40 um in that corner
+     - ``make report-regfile`` on signoff-22: no overflow in the region, 10 edges outside it
+   * - S22
+     - The core round sizes its cells on the wires that their nets had before; once routed again, the wrapper registers of ``u_wm0`` read 0.04 ns later, 2.520 ns at sign-off (v3-22)
+     - Serious
+     - A second round on the new extraction where the first changed a cell
+     - ``make report-clock`` on signoff-22

@@ -626,3 +626,129 @@ Specification, section 11.3). Their names follow ``spare_CLUSTER_KIND_N``
 as in 1.1, and the spare flops stay out of the scan chains. The chains keep
 their ports; chains 0 to 6 hold 1,134 or 1,135 flops and chain 7
 (``hclk``) 678.
+
+10 Changes in Release 3.0
+=========================
+
+Release 3.0 is the 150 MHz speed grade of release 2.0: the function, RTL,
+outline and pins of 2.0, with ``clk`` at 6.66 ns, on a new layout of a new
+netlist, so every mask is new. Its views are in ``views/3.0``, from the
+layout of run v3-23, and ``make views-3`` writes them into
+``build/v3/views``. ``ID`` stays 0x464B_0003.
+
+10.1 What chip integration changes
+----------------------------------
+
+- ``clk`` runs at 6.66 ns (150 MHz); ``hclk`` stays at 10.0 ns, and scan
+  shift at 25 MHz on both clocks.
+- The crossings between ``clk`` and ``hclk`` are bounded by one ``clk``
+  period, now 6.66 ns in both directions, with no hold relation; the
+  ``rst_n`` wires are bounded by 6.66 ns as well.
+- The port budgets of section 4 hold in ns. In the block's SDC the stream
+  inputs' ``-max`` is raised by the DMA neighbor's offset from the
+  reference register's late arrival, and the stream outputs' ``-min``
+  lowered by its offset from the early arrival (Mahimahi-FKF
+  Specification, section 12.1). In ``views/3.0/fkf_func.sdc``, written with
+  both corners loaded, ``res_ready`` has a ``-max`` of 4.162 ns for 3.8 ns
+  and ``res_data[0]`` a ``-min`` of -0.298 ns, both from
+  ``u_work_memory.u_wm0.read_data[25]``. A top that times the
+  stream ports against the neighbor's own registers, as the flat top
+  does, uses the budgets of section 4 from the neighbor's clock.
+- The neighbor's contract is unchanged: its port registers at 2.70 ns at
+  the slow corner and 1.17 ns at the fast corner. Section 10.3 gives the
+  slack on either side.
+- The timing models moved throughout (section 10.4); a top must read
+  ``views/3.0`` and time its AHB-Lite paths with the new setup arcs.
+
+10.2 Power
+----------
+
+The table gives sign-off's power on the sustained workload at the typical
+corner (1.20 V, 25 C) and the supply current that it draws, at the period
+of each release.
+
+=========  ===========  ============  ==============  ==========
+Release    ``clk``      Power (mW)    Current (mA)    Run
+=========  ===========  ============  ==============  ==========
+2.0        7.52 ns      51.95         43.3            signoff-18
+3.0        6.66 ns      57.92         48.3            signoff-22
+=========  ===========  ============  ==============  ==========
+
+At 150 MHz the workload draws 11.5% more than 2.0 at 133 MHz, where the
+frequency alone gives 12.9%. The static drop stays far inside the 3% limit
+on each rail (0.14% on VDD and on VSS, signoff-22). The supply pins and
+straps are those of 2.0.
+
+10.3 Clocks and stream ports
+----------------------------
+
+``make report-clock`` on sign-off's extraction of v3-23 (signoff-22), at
+the slow corner, in ns:
+
+========================  =====  ===================
+Sinks                     3.0    Arrival
+========================  =====  ===================
+Stream port registers       399  2.550 to 2.662
+Core registers            7,544  2.259 to 2.488
+Spare flops, core           102  2.280 to 2.410
+Spare flops, ports            6  2.573 to 2.662
+SRAM clock pins               8  1.031 to 1.121
+``hclk`` registers          682  0.596 to 0.718
+========================  =====  ===================
+
+The stream port report (``make report-ports``, excerpt
+``runs/reports/stream_ports_signoff-22.txt``) times every stream port
+against a clock at the neighbor's arrival, 2.70 ns at the slow corner and
+1.17 ns at the fast corner. Its worst slacks, in ns:
+
+=================  =============  ============  =============  ============
+Interface          Setup (slow)   Hold (slow)   Setup (fast)   Hold (fast)
+=================  =============  ============  =============  ============
+Window in          0.566          1.243         2.319          0.450
+``win_ready``      2.009          0.883         2.871          0.312
+Tail in            0.285          1.211         1.960          0.450
+``tail_ready``     1.623          0.949         2.489          0.325
+``res_ready``      0.161          1.257         1.637          0.483
+Result out         1.042          0.713         2.007          0.216
+=================  =============  ============  =============  ============
+
+The neighbor's arrival may therefore lie from 1.658 to 2.861 ns at the
+slow corner, and from 0.720 to 1.386 ns at the fast corner.
+
+10.4 What changed in the views
+------------------------------
+
+The LEF equals 2.0's in size, pins, pin shapes, supply pins and
+obstructions; only the antenna figures of the pins differ, on up to 306
+pins, because the wires inside the block are new (``make
+views-compare-3`` lists them by kind). The timing models moved
+throughout. The largest setup arc over the bits of each input group, at
+the slow corner and the tables' first entry, in ns:
+
+==============  ===========  ===========
+Port group      Setup, 2.0   Setup, 3.0
+==============  ===========  ===========
+``haddr``       2.980        2.098
+``hresetn``     2.312        1.730
+``hwdata``      2.439        2.007
+``hsize``       2.094        1.819
+``hsel``        1.924        1.160
+``hready``      1.888        1.257
+``htrans``      1.940        1.171
+``hwrite``      1.410        0.804
+``win_data``    0.326        0.208
+``tail_data``   0.445        0.093
+``res_ready``   0.479        -0.318
+==============  ===========  ===========
+
+Every AHB-Lite input's setup arc is at most 2.098 ns (``haddr[5]``), inside
+the 2.8 ns that release 3.0 asks, since the constraints give the flow each
+input's budget (Mahimahi-FKF Specification, section 12.1).
+
+10.5 Spare cells
+----------------
+
+The spare cells are new and placed with the logic, in 2.0's plan: 728 in
+twelve unit clusters, with four ``hclk`` flops in the control cluster
+(Mahimahi-FKF Specification, section 12.4). Their names follow ``spare_CLUSTER_KIND_N``
+as in 2.0, and the spare flops stay out of the scan chains.

@@ -1006,3 +1006,80 @@ registers arrive at 2.563 to 2.685 ns and the core registers at 2.225 to
 2.433 ns, and the clock report (``make report-clock``) now fails a group
 outside its window; every stream port meets the neighbor at both corners
 (``make report-ports``, ``res_ready`` +0.237 ns at the slow corner).
+
+12 Release 3.0
+==============
+
+Release 3.0 is the 150 MHz speed grade of release 2.0: ``clk`` at 6.66 ns
+with the RTL, function, outline and pins of 2.0. Everything else of this
+specification holds as for 2.0, with the changes below.
+
+12.1 Constraints
+----------------
+
+The constraints take three options, each unset for releases 1.0 to 2.0,
+which keep their constraints unchanged.
+
+- ``FKF_CLK_PERIOD`` sets the period of ``clk`` (6.66 ns). The crossing
+  bounds and the ``rst_n`` bound follow it.
+- ``FKF_NEIGHBOR_TIMING`` times the stream ports against the DMA
+  neighbor's port registers within the reference rule of section 8.4: each
+  stream input's ``-max`` is raised by the neighbor's arrival (2.70 ns
+  slow, 1.17 ns fast) less the reference's late arrival, 1.05 times the
+  mean clock arrival, and each stream output's ``-min`` is lowered by the
+  neighbor's arrival less the reference's early arrival, 0.95 times the
+  mean. The flow's two-corner session takes the slow corner's ``-max``
+  offset and the fast corner's ``-min`` offset; sign-off takes each
+  corner's own. Before the tree the means stand for 2.24 ns and 0.97 ns.
+- ``FKF_AHB_SETUP_ARC`` (2.8 ns) gives each AHB-Lite input a ``-max`` that
+  leaves its path no more than that setup arc in the timing models: 10.0 ns
+  less the 0.3 ns uncertainty, the arc, and 1.05 times the mean ``hclk``
+  arrival, and at least the 4.0 ns of section 8.6.
+
+12.2 Floorplan
+--------------
+
+The floorplan of 2.0 holds, with one addition (``WM0_MOUTH``): a soft
+blockage of 80 by 40 um in the register file's region under the west end
+of ``u_wm0``, where that macro's buses turn down into the logic. Without
+it, global routing of the 3.0 placement (v3-21) left two gcell edges over
+capacity there on Metal3 and Metal5; the register file's region cannot
+take a lower density (0.48 or 0.49 makes the regions overlap). With it
+(v3-23), global routing leaves no overflow in the region and 10 gcell
+edges elsewhere, each one track over and with free tracks.
+
+12.3 Clock tree and last repair
+-------------------------------
+
+The tree of section 8.4 is built as in 2.0 without branch steps measured
+on an earlier layout. The stream port registers are aimed at 2.60 ns at
+the tree stage, from the step from the tree's estimate to extraction seen
+on v3-4 to v3-9. The last repair (``flow/eco.tcl``, set in
+``flow/config_3.mk``) then works from its own extraction of the layout:
+
+- Ahead of its repair round it moves the port group to the middle of the
+  2.55 to 2.70 ns window and gives delay cells to port clock nets under
+  the window less 0.02 ns, and it takes series hold cells off a stream
+  input that misses setup where hold keeps 0.05 ns.
+- At its end a core clock round brings the core registers into 2.20 to
+  2.50 ns, aimed 0.035 ns inside below and 0.015 ns above, by clock cells
+  alone: a branch past the window is moved by resizing its buffer and
+  delay cells, within its other end and without moving the other branches
+  by more than 3 ps; then each node of the stock tree whose registers lie
+  past the window takes the strength of its function that brings the
+  registers below its parent nearest the window, with its loads' slew
+  under 0.13 ns at the slow corner. Only the changed cells are legalized
+  and their nets routed again, and a second round follows on the new
+  extraction where the first changed a cell.
+
+On sign-off's extraction of v3-23 (signoff-22) the core registers arrive
+at 2.259 to 2.488 ns and the stream port registers at 2.550 to 2.662 ns.
+
+12.4 Spare cells of release 3.0
+-------------------------------
+
+The spare plan of section 11.3 holds unchanged: 728 spare cells in the
+same twelve clusters and kits, with four ``hclk`` flops in the control
+cluster (run v3-23). The core spare flops arrive at 2.280 to 2.410 ns and
+the stream port spare flops at 2.573 to 2.662 ns (``make report-clock`` on
+signoff-22), inside the windows of their groups.

@@ -89,3 +89,16 @@ v3-9,2026-12-24,80ee956,layout,0.070,0.00,0.151,,,,"flow takes the fast corner's
 v3-10,2026-12-24,0beba7f,layout,0.026,0.00,0.152,,0,1187700,"input port buffers held before the placement repair, tree aimed at 2.60 ns; DEF 5c5db6d86c"
 signoff-20,2026-12-24,0beba7f,sign-off,0.026,0.00,0.152,,0,1187700,"release 3.0 candidate (v3-10), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, period 6.66 ns, power 56.79 mW (goal 61.6); make report-clock: ports 2.577 to 2.690 ns, core 2.182 to 2.502 ns (outside 2.20 to 2.50)"
 v3-11,2026-12-24,0beba7f,layout,0.008,0.00,0.151,,,,"trial of a core branch balance in the last repair: core 2.196 to 2.438 ns, setup +0.008 ns; not kept"
+v3-12,2026-12-24,a4682df,layout,-0.009,,0.152,,,,"trial (uncommitted): core window balance ahead of the repair; the repair gave res_ready one more hold cell; core 2.220 to 2.505 ns on the repair's extraction"
+v3-13,2026-12-24,a4682df,layout,-0.018,,0.152,,,,"trial (uncommitted): core clock round after the repair, ahead of the shift round; that round's hold repair gave res_ready another hold cell"
+v3-14,2026-12-24,a4682df,layout,0.002,,0.147,,,,"trial (uncommitted): core clock round last, guard 0.035/0 ns; make report-clock core 2.203 to 2.506 ns (late end past)"
+v3-15,2026-12-24,a4682df,layout,,,,,,,"trial (uncommitted): leaves in two passes, guard 0.015 ns above; repair's extraction read 2.217 to 2.515 ns; not timed at sign-off"
+v3-16,2026-12-24,a4682df,layout,-0.006,,0.147,,,,"trial (uncommitted): branches moved at both ends; heads loaded the core logic buffer (+0.023 ns), sequencer to SRAM data gate misses; core 2.203 to 2.475 ns"
+v3-17,2026-12-24,a4682df,layout,,,,,,,"trial (uncommitted): branch heads kept; register file branch moved 0.079 ns for 0.044 asked; repair's extraction read 2.217 to 2.450 ns; not timed"
+v3-18,2026-12-24,a4682df,layout,,,,,,,"trial (uncommitted): no register file branch move, leaf slew 0.13 ns; repair's extraction read 2.228 to 2.510 ns; not timed"
+v3-19,2026-12-24,a4682df,layout,,,,,,,"trial (uncommitted): leaves judged with those sharing their parent; repair's extraction read 2.228 to 2.505 ns; not timed"
+v3-20,2026-12-24,a4682df,layout,,,,,,,"trial (uncommitted): branch moves bounded, heads only where the rest moves 3 ps or less; repair's extraction read 2.233 to 2.505 ns; not timed"
+v3-21,2026-12-24,5d8f44b,layout,0.038,0.00,0.148,5,,,"core clock round with stock-tree nodes of every depth; make report-clock core 2.203 to 2.494 ns, ports 2.577 to 2.690 ns; 2 of the 5 overflow edges in the register file region; DEF bd1d09fb69"
+signoff-21,2026-12-24,5d8f44b,sign-off,0.038,0.00,0.148,,0,1188000,"v3-21, signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, 56.97 mW; its record was not committed, since make report-regfile then found 2 overflow edges in the register file region"
+v3-22,2026-12-24,5d8f44b,layout,0.162,0.00,0.151,10,,,"trial (uncommitted): soft blockage at the mouth under u_wm0 (no overflow in the region); make report-clock core 2.259 to 2.520 ns (u_wm0 wrapper late after the core round's routing)"
+v3-23,2026-12-24,a26471c,layout,0.162,0.00,0.150,10,,,"no overflow in the register file region (10 outside); mouth blockage and a second core clock round; make report-clock core 2.259 to 2.488 ns, ports 2.550 to 2.662 ns; DEF 9049deda11"
