@@ -20,7 +20,9 @@ files. Sign-off holds each of them to the copy just built, so the views are
 built before sign-off. The GDS, the netlist and the SPEF files are not
 committed. The file names below are those of release 1.2. Section 7 lists
 what changed from release 1.0 to 1.1, and section 8 what changed from 1.1
-to 1.2.
+to 1.2. Releases 2.0 and 3.0 have their views in ``views/2.0`` and
+``views/3.0``, written by ``make views-2`` and ``make views-3``; sections 9
+and 10 list what changed in them.
 
 ==========  =================================  ===========================================
 View        File                               Source

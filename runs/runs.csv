@@ -102,3 +102,7 @@ v3-21,2026-12-24,5d8f44b,layout,0.038,0.00,0.148,5,,,"core clock round with stoc
 signoff-21,2026-12-24,5d8f44b,sign-off,0.038,0.00,0.148,,0,1188000,"v3-21, signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, 56.97 mW; its record was not committed, since make report-regfile then found 2 overflow edges in the register file region"
 v3-22,2026-12-24,5d8f44b,layout,0.162,0.00,0.151,10,,,"trial (uncommitted): soft blockage at the mouth under u_wm0 (no overflow in the region); make report-clock core 2.259 to 2.520 ns (u_wm0 wrapper late after the core round's routing)"
 v3-23,2026-12-24,a26471c,layout,0.162,0.00,0.150,10,,,"no overflow in the register file region (10 outside); mouth blockage and a second core clock round; make report-clock core 2.259 to 2.488 ns, ports 2.550 to 2.662 ns; DEF 9049deda11"
+signoff-22,2026-12-24,a26471c,sign-off,0.162,0.00,0.150,10,0,1205900,"release 3.0 (v3-23), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, period 6.66 ns, power 57.92 mW (goal 61.6); make reports-3 all pass: core 2.259 to 2.488 ns, ports 2.550 to 2.662 ns, no overflow in the register file region"
+signoff-23,2026-12-24,d02ec5b,sign-off,0.162,0.00,0.150,,0,1205900,"make signoff from a clean checkout with a new build folder: 1.0 to 2.0 rebuilt to their DEFs, 3.0 to 9049deda11, all 32 steps pass, record compared equal; run twice in the folder after the disk filled during the first"
+release-5,2026-12-24,d02ec5b,sign-off,0.162,0.00,0.150,,0,1205900,"make release (signoff run fkf_3.toml --release) in that checkout with the locked files' reference beside it: SIGNOFF PASS, 32 checks, nothing open"
+drc-extra-13,2026-12-24,a26471c,sign-off,,,,,,,"make drc-extra on v3-23 (the kit's extra rules): started, not finished when recorded; an earlier start ended when the disk filled"

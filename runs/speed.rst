@@ -164,3 +164,13 @@ The frequency alone scales 2.0's 51.95 mW to 58.66 mW. Combinational
 power grew 21% where the frequency grew 13%, for the larger cells that
 6.66 ns needs; the clock tree grew 7%, with 1,017 tree buffers against
 1,182.
+
+``make signoff`` from a clean checkout of d02ec5b with a new build folder
+(signoff-23) rebuilt 1.0, 1.1, 1.2 and 2.0 to their DEFs and 3.0 to
+9049deda11, and passed all 32 steps, its sign-off run with the record
+compared and equal. The first invocation stopped after its six layout and
+view steps when the machine's disk filled; the second, in the same folder,
+found them up to date and ran every step. ``make release`` then passed in
+that checkout with nothing open (release-5, SIGNOFF PASS, 32 checks).
+``make drc-extra`` on v3-23 (drc-extra-13) was started in the working
+build and had not finished when this record was written; it stays open.
