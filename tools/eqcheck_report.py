@@ -14,7 +14,24 @@ parser = argparse.ArgumentParser()
 parser.add_argument("status", type=int, help="exit status of eqcheck")
 parser.add_argument("report", help="report_json of the job")
 parser.add_argument("log", help="log_file of the job")
+parser.add_argument("--spares", metavar="NETLIST",
+                    help="candidate netlist whose spare flops (spare_*) may stand without a partner")
 args = parser.parse_args()
+
+# A layout's spare flops have no partner in a synthesized netlist. Each
+# one leaves one register unpaired and its data pin one-sided, and no more
+# than that may stay open.
+spares = 0
+if args.spares:
+    try:
+        with open(args.spares) as handle:
+            spares = len(re.findall(r"^\s*sg13g2_s?dfrbpq?_\d+\s+\\?spare_\w*\s*\(", handle.read(), re.M))
+    except OSError as error:
+        print(f"equivalence FAIL: no readable netlist {args.spares}: {error}")
+        sys.exit(1)
+    if spares == 0:
+        print(f"equivalence FAIL: no spare flop in {args.spares}")
+        sys.exit(1)
 
 faults = []
 
@@ -90,8 +107,9 @@ for design in designs:
         fault(f"report.json lacks compare_points of the {role}")
         continue
     for name in OPEN_COUNTS:
-        if points.get(name) != 0:
-            fault(f"{role}: {name} = {points.get(name)}")
+        allowed = spares if (name == "one_sided" and role == "candidate") else 0
+        if points.get(name) != allowed:
+            fault(f"{role}: {name} = {points.get(name)}" + (f", not the {allowed} spare flops" if allowed else ""))
     skipped = points.get("skipped")
     if not isinstance(skipped, dict):
         fault(f"report.json lacks compare_points.skipped of the {role}")
@@ -99,6 +117,11 @@ for design in designs:
     for name, count in skipped.items():
         if count != 0:
             fault(f"{role}: skipped {name} = {count}")
+
+if spares:
+    unpaired = field(report, "registers", "unpaired")
+    if unpaired != [0, spares]:
+        fault(f"registers unpaired {unpaired}, not the candidate's {spares} spare flops alone")
 
 # Log
 try:
@@ -128,4 +151,4 @@ if faults:
     print(f"equivalence FAIL: {summary}")
     sys.exit(1)
 print(f"equivalence PASS: {summary}, every one proven and the certificate "
-      f"checked")
+      f"checked" + (f", {spares} spare flops of the candidate unpaired" if spares else ""))

@@ -109,6 +109,22 @@ endef
 # Only a full proof passes.
 EQ_PROVEN = python3 $(CURDIR)/tools/eqcheck_report.py $$status report.json job.log
 
+# The same, where the netlist holds a layout's spare flops
+EQ_PROVEN_SPARES = python3 $(CURDIR)/tools/eqcheck_report.py --spares in/netlist.v $$status report.json job.log
+
+# That allowance must fail on the proof of the 3.0 mends once one spare flop
+# of its netlist is renamed, so that one unpaired register is not a spare.
+EQ_SPARES_DIR ?= $(realpath $(BUILD))/equivalence-mend-patch
+
+.PHONY: test-equivalence-spares
+test-equivalence-spares:
+	$(call need,$(EQ_SPARES_DIR)/report.json $(EQ_SPARES_DIR)/job.log $(EQ_SPARES_DIR)/in/netlist.v)
+	cd $(EQ_SPARES_DIR) && python3 $(CURDIR)/tools/eqcheck_report.py --spares in/netlist.v 0 report.json job.log
+	perl -0pe 's/(\n\s*sg13g2_s?dfrbpq?_\d+\s+)spare_/$${1}renamed_/' $(EQ_SPARES_DIR)/in/netlist.v > $(EQ_SPARES_DIR)/renamed.v
+	test $$(grep -c 'renamed_' $(EQ_SPARES_DIR)/renamed.v) -eq 1
+	cd $(EQ_SPARES_DIR) && ! python3 $(CURDIR)/tools/eqcheck_report.py --spares renamed.v 0 report.json job.log
+	@echo "the spare allowance rejects an unpaired register that is not a spare"
+
 # A run that is meant to find differences: the registers whose next state
 # differs are listed, and an undecided point fails.
 EQ_POINTS = python3 $(CURDIR)/tools/eqcheck_points.py report.json
