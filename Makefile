@@ -567,6 +567,7 @@ include eco/metal_masks.mk
 include eco/bench_guards.mk
 include flow/v2.mk
 include flow/v3.mk
+include eco/mend.mk
 include tools/equivalence_2.mk
 
 # ==========================================================================

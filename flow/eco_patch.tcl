@@ -50,6 +50,10 @@ proc find_inst {name} {
 }
 
 # A port's signal is taken behind its input buffer, never on the port net.
+# Where hold buffers and delay cells stand in series at the port (res_ready
+# and rst_n of the 3.0 base), it is taken at the end of that series, where
+# the logic reads it, and where a repair took the input buffer out
+# (test_mode), behind the first buffer that the port drives.
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -60,6 +64,29 @@ proc port_net {name} {
         if {[string match input* [$inst getName]] && [eco_is_buffer $inst]} {
             return [[$inst findITerm X] getNet]
         }
+    }
+    set net [$bterm getNet]
+    set found 0
+    while 1 {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(hold|input)} [$inst getName]]
+            || !([eco_is_buffer $inst] || [string match sg13g2_dlygate* [eco_master $inst]])} {
+            break
+        }
+        set net [[$inst findITerm X] getNet]
+        set found 1
+    }
+    if {$found} {
+        return $net
+    }
+    set buffers [lsort [lmap iterm [[$bterm getNet] getITerms] {
+        expr {[eco_is_buffer [$iterm getInst]] ? [[$iterm getInst] getName] : [continue]}}]]
+    if {[llength $buffers] > 0} {
+        return [[[[ord::get_db_block] findInst [lindex $buffers 0]] findITerm X] getNet]
     }
     error "ECO patch: port $name has no input buffer"
 }

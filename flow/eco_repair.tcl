@@ -16,9 +16,14 @@ proc say {text} {
     puts $::report $text
 }
 
+# Port budgets that follow the layout's own clock arrivals (release 3.0)
+# are measured once the wires are extracted, below. Read before that, on
+# unextracted wires, they came out 0.6 ns tight on res_ready.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+if {![info exists ::env(ECO_SDC_ON_EXTRACTION)]} {
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+}
 eco_restore_resistances $::env(TECH_LEF)
 
 # ==========================================================================
@@ -53,7 +58,7 @@ say "[llength $held_cells] cells and [llength $held_nets] nets of 1.0 held for t
 # A round buffers and sizes in an incremental route session, places the new
 # buffers in the gaps with the 1.0 cells locked, and routes what changed.
 # Slew and capacitance limits are aimed 15% short, as in the 1.0 repair.
-set setup_margin 0.05
+set setup_margin [expr {[info exists ::env(ECO_REPAIR_SETUP_MARGIN)] ? $::env(ECO_REPAIR_SETUP_MARGIN) : 0.05}]
 set limit_margin 15
 set buffers_before [llength [eco_added_insts]]
 
@@ -114,6 +119,10 @@ proc known_names {} {
 
 set fillers_removed {}
 eco_extract $stem
+if {[info exists ::env(ECO_SDC_ON_EXTRACTION)]} {
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+}
 set timing [eco_timing before func]
 
 set count [round func {

@@ -215,8 +215,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     puts "Scan: chain $index has [llength $flops] flops"
     puts $report "chain $index has [llength $flops] flops"
 }
+# Spare flops stand outside the chains until a metal change takes them.
 set registers 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match sg13g2_sdfrbp* [eco_master $inst]]} {
         incr registers
     } elseif {[eco_is_register $inst]} {

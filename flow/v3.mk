@@ -2,9 +2,10 @@
 # v3.mk: release 3.0, the 150 MHz speed grade
 # ==========================================================================
 
-# Release 3.0 runs the stages of the main flow with its own design
-# description, synthesis and flow folders and flow/config_3.mk, with clk at
-# 6.66 ns. V3_DESIGN may name another design description while the RTL is
+# Release 3.0 synthesizes its RTL with clk at 6.66 ns. Its base layout runs
+# the stages of the main flow on the 2.0 netlist with flow/config_3.mk, and
+# the mends of the 3.0 RTL go into it by ECO (eco/mend.mk), in the 3.0 flow
+# folder. V3_DESIGN may name another design description while the RTL is
 # worked on.
 V3_DIR     := $(BUILD)/v3
 V3_FLOW    := $(V3_DIR)/flow
@@ -30,23 +31,23 @@ endif
 v3-synth:
 	$(MAKE) --no-print-directory synth $(V3_VARS)
 
+# The stages of the base layout
 v3-floorplan: $(V3_PIN_DEF)
-	$(MAKE) --no-print-directory floorplan $(V3_VARS)
+	$(MAKE) --no-print-directory floorplan $(V3_BASE_VARS)
 
 v3-place: $(V3_PIN_DEF)
-	$(MAKE) --no-print-directory place $(V3_VARS)
+	$(MAKE) --no-print-directory place $(V3_BASE_VARS)
 
 v3-cts: $(V3_PIN_DEF)
-	$(MAKE) --no-print-directory cts $(V3_VARS)
+	$(MAKE) --no-print-directory cts $(V3_BASE_VARS)
 
 v3-grt: $(V3_PIN_DEF)
-	$(MAKE) --no-print-directory grt $(V3_VARS)
+	$(MAKE) --no-print-directory grt $(V3_BASE_VARS)
 
 v3-route: $(V3_PIN_DEF)
-	$(MAKE) --no-print-directory route $(V3_VARS)
+	$(MAKE) --no-print-directory route $(V3_BASE_VARS)
 
-v3-final: $(V3_PIN_DEF)
-	$(MAKE) --no-print-directory final $(V3_VARS)
+v3-final: $(V3_RESULTS)/6_final.gds
 
 # ==========================================================================
 # Path classes at 6.66 ns
@@ -82,19 +83,6 @@ classes-2:
 classes-3:
 	$(call path_classes,$(V3_RESULTS),$(BUILD)/signoff/v3,path_classes_3.0)
 
-# The targets below that read the 3.0 layout build it here, from a clean
-# checkout too, as flow/v2.mk does for 2.0.
-ifneq ($(FLOW_DIR),$(V3_FLOW))
-.PHONY: v3-layout-check
-v3-layout-check:
-
-$(V3_RESULTS)/6_final.gds: $(V3_PIN_DEF) v3-layout-check
-	$(MAKE) --no-print-directory final $(V3_VARS)
-
-$(V3_FLOW)/placed.def: $(V3_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory $@ $(V3_VARS)
-endif
-
 # ==========================================================================
 # Release 2.0 as released
 # ==========================================================================
@@ -117,28 +105,31 @@ test-v2-layout: $(V2_RESULTS)/6_final.gds
 # ==========================================================================
 
 # The steps of 2.0's sign-off pointed at the 3.0 layout and folders, with
-# the 3.0 constraints' variables, the checks that 1.0 to 2.0 rebuild
-# exactly, and the check that the 3.0 RTL is the 2.0 RTL. make signoff,
-# make release and make drc-extra judge release 3.0.
+# the 3.0 constraints' variables, the checks that 1.0 to 2.0 and the 3.0
+# base rebuild exactly, and the check that the 3.0 RTL differs from 2.0's
+# by its patch alone. make signoff, make release and make drc-extra judge
+# release 3.0.
 V3_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/fkf_3.toml SIGNOFF_LAYOUT=$(V3_RESULTS)/6_final.gds \
                   SIGNOFF_OUT=$(BUILD)/signoff/v3 VIEWS_FLOW=$(V3_FLOW) HANDOFF_DIR=$(V3_DIR)/views \
                   VIEWS_COMMITTED=views/3.0 VIEWS_REFERENCE=views/2.0/fkf.lef REPORTS_DIR=$(V3_DIR)/reports \
-                  ACCESS_DIR=$(V3_DIR)/abstract_access REGION_SOURCE_DEF=$(V3_FLOW)/placed.def \
+                  ACCESS_DIR=$(V3_DIR)/abstract_access REGION_SOURCE_DEF=$(V3_BASE_FLOW)/placed.def \
                   POWER_CONFIG=signoff/fkf_3.toml POWER_RUN=$(BUILD)/signoff/v3 POWER_FLOW=$(V3_FLOW) \
                   POWER_TABLE=$(V3_DIR)/reports/power_table.txt \
-                  FKF_CLK_PERIOD=$(V3_PERIOD) FKF_NEIGHBOR_TIMING=1 FKF_AHB_SETUP_ARC=2.8 CLOCK_SPARE_WINDOWS=1
-SIGNOFF_STEPS_V3 := base-layout eco-layout metal-layout v2-layout views views-compare-3 signoff-command \
+                  FKF_CLK_PERIOD=$(V3_PERIOD) FKF_NEIGHBOR_TIMING=1 FKF_AHB_SETUP_ARC=2.8 CLOCK_SPARE_WINDOWS=1 \
+                  VIEWS_GRT_LOG=$(V3_DIR)/congestion/global_route.log VIEWS_CONGESTION=$(V3_DIR)/congestion/congestion.rpt
+SIGNOFF_STEPS_V3 := base-layout eco-layout metal-layout v2-layout v3-base-layout views views-compare-3 signoff-command \
                     v3-equivalence-synth equivalence-3-rtl v3-scan-shift v3-xcheck v3-unit power-table \
-                    report-clock report-regfile report-ports report-setup classes-3 abstract-access \
-                    test-base-layout test-eco-layout test-metal-layout test-v2-layout test-own-checks \
+                    v3-congestion report-clock report-regfile report-ports report-setup classes-3 abstract-access \
+                    test-base-layout test-eco-layout test-metal-layout test-v2-layout test-v3-base-layout test-own-checks \
                     test-views-check test-views-compare test-abstract-access test-power-table \
-                    test-bench-guards test-equivalence-3-rtl test-compare-lef test-provenance
+                    test-bench-guards test-equivalence-3-rtl test-equivalence-spares test-compare-lef test-provenance
 
 .PHONY: signoff release drc-extra views-3 views-commit-3 reports-3 views-compare-3 v3-equivalence-synth \
         v3-scan-shift v3-xcheck v3-unit equivalence-3-rtl test-equivalence-3-rtl v3-picture
 
 signoff: $(V3_RESULTS)/6_final.gds $(V2_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
-         $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds $(FLOW_DIR)/placed.def $(V3_FLOW)/placed.def
+         $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds $(FLOW_DIR)/placed.def $(V3_BASE_FLOW)/placed.def \
+         $(V3_BASE_RESULTS)/6_final.gds
 	$(call signoff_steps,$(BUILD)/signoff/v3-steps,$(SIGNOFF_STEPS_V3),$(V3_SIGNOFF_VARS))
 
 release: $(V3_RESULTS)/6_final.gds
@@ -156,7 +147,7 @@ views-3:
 views-commit-3:
 	$(MAKE) --no-print-directory views-commit $(V3_SIGNOFF_VARS)
 
-reports-3:
+reports-3: v3-congestion
 	$(MAKE) --no-print-directory reports $(V3_SIGNOFF_VARS)
 
 # The synthesized 3.0 netlist against the 3.0 RTL
@@ -169,7 +160,7 @@ v3-equivalence-synth:
 
 v3-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(V3_RESULTS)/6_final.v \
-	    SCAN_CHAIN_LOG=$(V3_LOGS)/3_6_place_repair_setup.log CHECKS_DIR=$(V3_DIR)/checks
+	    SCAN_CHAIN_LOG=$(V3_LOGS)/eco_3_scan.log CHECKS_DIR=$(V3_DIR)/checks
 
 v3-xcheck:
 	$(call need,$(V3_DIR)/synth/fkf.v)
@@ -180,10 +171,11 @@ v3-xcheck:
 
 # Every unit testbench on the 3.0 sources
 v3-unit:
-	bash scripts/unit_benches.sh . $(V3_DIR)/unit $(ECO_JOBS)
+	bash scripts/unit_benches.sh . $(V3_DIR)/unit $(ECO_JOBS) 3.0
 
-# The 3.0 LEF against 2.0's, equal but for the antenna figures, and the
-# arcs of the 3.0 models against those of 2.0, a corner at a time
+# The 3.0 LEF against 2.0's, equal but for the antenna figures, the arcs
+# of the 3.0 models against those of 2.0, a corner at a time, and the
+# largest setup arc of each input group of the slow model
 views-compare-3:
 	$(call need,$(addprefix $(V3_DIR)/views/,fkf.lef fkf_slow.lib fkf_fast.lib))
 	status=0; \
@@ -191,17 +183,20 @@ views-compare-3:
 	for corner in slow fast; do \
 	    python3 scripts/compare_liberty.py --before views/2.0/fkf_$$corner.lib \
 	        --after $(V3_DIR)/views/fkf_$$corner.lib || status=1; \
-	done; exit $$status
+	done; \
+	python3 scripts/setup_arcs.py $(V3_DIR)/views/fkf_slow.lib || status=1; exit $$status
 
 # ==========================================================================
 # 3.0 RTL against 2.0 RTL
 # ==========================================================================
 
-# Release 3.0 changes no RTL: the speed grade comes from constraints and
-# layout alone. Every RTL file of the checkout must equal the 2.0 copy's
-# byte for byte, and the list of files must be the same.
+# Release 3.0 changes the RTL of 2.0 only by eco/3.0/rtl.patch. The files
+# that it names must differ from the 2.0 copy's, every other RTL file must
+# equal it byte for byte, and the list of files must be the same.
+V3_RTL_CHANGED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' eco/3.0/rtl.patch)
+
 equivalence-3-rtl: $(V2_SRC_DESIGN)
-	bash scripts/same_rtl.sh $(V2_SRC) .
+	bash scripts/same_rtl.sh $(V2_SRC) . $(V3_RTL_CHANGED)
 
 # The comparison must fail on a copy of the checkout with one changed line.
 test-equivalence-3-rtl: $(V2_SRC_DESIGN)
@@ -209,12 +204,12 @@ test-equivalence-3-rtl: $(V2_SRC_DESIGN)
 	cp -r design.json rtl $(V3_DIR)/bad_rtl/
 	sed -i 's/read_addr <= read_request_addr;/read_addr <= ~read_request_addr;/' $(V3_DIR)/bad_rtl/rtl/fkf_regfile_port.sv
 	! cmp -s rtl/fkf_regfile_port.sv $(V3_DIR)/bad_rtl/rtl/fkf_regfile_port.sv
-	! bash scripts/same_rtl.sh $(V2_SRC) $(V3_DIR)/bad_rtl > $(V3_DIR)/bad_rtl/compare.txt
+	! bash scripts/same_rtl.sh $(V2_SRC) $(V3_DIR)/bad_rtl $(V3_RTL_CHANGED) > $(V3_DIR)/bad_rtl/compare.txt
 	cat $(V3_DIR)/bad_rtl/compare.txt
 	grep -qx 'RTL DIFFERS: rtl/fkf_regfile_port.sv' $(V3_DIR)/bad_rtl/compare.txt
 	@echo "RTL comparison rejects a changed line"
 
-# The 3.0 layout's picture
+# The 3.0 layout's picture, with the cells of the mends marked
 v3-picture:
-	$(call need,$(V3_FLOW)/placed.def)
-	$(KLAYOUT_PYTHON) scripts/placement_picture.py $(V3_FLOW)/placed.def doc/images/fkf_v3_placed.png 1000
+	$(call need,$(V3_RESULTS)/6_final.def)
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --eco $(V3_RESULTS)/6_final.def doc/images/fkf_v3_placed.png 1000
