@@ -77,7 +77,7 @@
       "+test=fan +period_ns=6.66",
       "+test=sections +period_ns=6.66",
       "+test=notchmove +period_ns=6.66",
-      "+test=ahb +period_ns=6.66",
+      "+test=ahb +seed=2 +period_ns=6.66",
       "+test=commit +period_ns=6.66",
       "+test=rstn +period_ns=6.66",
       "+test=hresetn +period_ns=6.66",

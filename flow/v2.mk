@@ -137,7 +137,7 @@ views-compare-2:
 
 # Every unit testbench on the 2.0 sources
 v2-unit: $(V2_DESIGN)
-	bash scripts/unit_benches.sh $(V2_SRC) $(V2_DIR)/unit $(ECO_JOBS)
+	bash scripts/unit_benches.sh $(V2_SRC) $(V2_DIR)/unit $(ECO_JOBS) 2.0
 
 # The LEF comparison must fail on an abstract with clk one track off.
 .PHONY: test-compare-lef

@@ -312,6 +312,7 @@ module fkf #(
     .sample_pair        (sample_pair),
     .sample_data        (sample_data),
     .sample_scale       (sample_scale),
+    .result_taken       (res_valid & res_ready & res_last),
     .block_done         (block_done),
     .event_tail_framing (event_tail_framing),
     .event_output_sat   (event_output_sat),

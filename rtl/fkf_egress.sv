@@ -28,6 +28,7 @@ module fkf_egress (
   input  logic [3:0]         sample_pair,
   input  logic [31:0]        sample_data,
   input  logic signed [4:0]  sample_scale,
+  input  logic               result_taken,
   output logic               block_done,
   output logic               event_tail_framing,
   output logic               event_output_sat,
@@ -328,10 +329,21 @@ module fkf_egress (
     end
   end
 
-  // Saturated samples of the block on the output. The clipped flags of the
-  // last pair are still held when the last beat is taken, so sat_count adds
-  // them. No pair fires in that cycle, because the next block's header must
-  // go first, so clearing on block_done loses none.
+  // A block is completed when the result port hands its last beat on
+  // (result_taken), not when this unit hands it to the port. res_ready
+  // arrives late in the cycle, so the completion is registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_done <= 1'b0;
+    end else begin
+      block_done <= result_taken;
+    end
+  end
+
+  // Saturated samples of the block on the output. Every pair of the block
+  // has been counted by its block_done. No pair of the next block fires
+  // before it, because that block's channel pass waits for block_done and
+  // its header goes first, so clearing on block_done loses none.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clipped_pair <= 2'b00;
@@ -426,8 +438,6 @@ module fkf_egress (
       res_last <= ~header_sending & scaled_final;
     end
   end
-
-  assign block_done = res_valid & res_ready & res_last;
 
   // --------------------------------------------------------------------------
   // Assertions

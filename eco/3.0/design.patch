@@ -1,5 +1,5 @@
---- a/design.json	2026-12-24 08:02:17.441609447 +0000
-+++ b/design.json	2026-12-24 10:28:32.448695327 +0000
+--- a/design.json
++++ b/design.json
 @@ -26,8 +26,8 @@
    "clocks": [
      {
@@ -33,7 +33,7 @@
 +      "+test=fan +period_ns=6.66",
 +      "+test=sections +period_ns=6.66",
 +      "+test=notchmove +period_ns=6.66",
-+      "+test=ahb +period_ns=6.66",
++      "+test=ahb +seed=2 +period_ns=6.66",
 +      "+test=commit +period_ns=6.66",
 +      "+test=rstn +period_ns=6.66",
 +      "+test=hresetn +period_ns=6.66",

@@ -6,13 +6,16 @@
 
 module fkf_control_tb;
 
-  // Clocks and limits
-  localparam real HCLK_PERIOD       = 10.0;
-  localparam real CLK_PERIOD        = 7.52;
-  localparam real REPORT_LATENCY    = 32.0 * HCLK_PERIOD;
+  // Limits
   localparam real APPLY_NOTICE      = 2000.0;
   localparam int  COMMIT_WAIT_LIMIT = 12;
   localparam real WATCHDOG_NS       = 3.0e6;
+  localparam real TAKE_STEP         = 0.5;
+  localparam int  TAKE_SPAN         = 6;
+  localparam real TAKE_GUARD        = 0.1;
+  localparam real ALIVE_EDGE        = 16.0;
+  localparam real START_EDGE        = 17.0;
+  localparam real EDGE_GUARD        = 0.1;
 
   // Register offsets
   localparam logic [11:0] ADDR_ID          = 12'h000;
@@ -69,6 +72,11 @@ module fkf_control_tb;
     logic [7:0]   active;
     logic [11:0]  sat;
   } result_entry_t;
+
+  typedef struct {
+    real time_ns;
+    bit  pending;
+  } commit_read_t;
 
   localparam config_t RESET_CONFIG = '{
     vel_lo:       16'h0000,
@@ -167,6 +175,11 @@ module fkf_control_tb;
   int  checks;
   int  errors;
 
+  // Clock periods, +hclk_ns=P and +clk_ns=P
+  real hclk_period;
+  real clk_period;
+  real report_latency;
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0.3f ns: %s", $realtime, message);
@@ -225,33 +238,69 @@ module fkf_control_tb;
   int  cancelled_commits;
   int  rst_in_handshake;
 
+  // rst_n across a take
+  commit_read_t take_reads[$];
+  config_t      take_sets[$];
+  bit           take_watch;
+  bit           take_feed;
+  bit           take_record;
+  int           take_trials;
+  int           take_pending[2];
+  int           take_taken[2];
+  int           take_left_out;
+  int           take_window_applied;
+  real          take_low[string];
+  real          take_high[string];
+  int           take_early;
+  int           take_misses[string];
+  real          take_miss_first[string];
+  real          take_miss_last[string];
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
 
+  // Delays that come from plusargs are unknown when the bench is built
+  // verilator lint_off ZERODLY
+
+  // Every process that needs a period reads the plusargs itself, because
+  // the order of initial blocks at time zero is free.
+  task automatic read_clocks();
+    if (!$value$plusargs("hclk_ns=%f", hclk_period)) hclk_period = 10.0;
+    if (!$value$plusargs("clk_ns=%f", clk_period)) clk_period = 7.52;
+    report_latency = 32.0 * hclk_period;
+  endtask
+
   initial begin
+    read_clocks();
     hclk = 1'b0;
     #(1.3);
     forever begin
-      #(HCLK_PERIOD / 2.0);
+      #(hclk_period / 2.0);
       hclk = ~hclk;
     end
   end
 
   initial begin
+    read_clocks();
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     clk = 1'b0;
     repeat (seed % 71) #0.1;
     forever begin
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       clk = ~clk;
     end
   end
 
+  // The sweep runs 16 trials at each step
   initial begin
-    #(WATCHDOG_NS);
+    real limit;
+    read_clocks();
+    limit = WATCHDOG_NS * hclk_period / 10.0;
+    limit += TAKE_SPAN * hclk_period / TAKE_STEP * 16.0 * (APPLY_NOTICE + 100.0 * clk_period + 200.0 * hclk_period);
+    #(limit);
     fail($sformatf("watchdog expired with %0d requests outstanding", outstanding));
     $display("BENCH FAIL");
     $fatal(1, "fkf_control_tb: watchdog");
@@ -275,6 +324,28 @@ module fkf_control_tb;
     entry.active = 8'd0;
     entry.sat = 12'd0;
     results.push_back(entry);
+  end
+
+  // Edge of the compute reset flag
+  int alive_edges;
+  bit alive_failed;
+
+  // The flop is read before the edge, so it shows the result of
+  // alive_edges edges. An edge that meets a falling rst_n is left out,
+  // because the reset and the edge are ordered at will.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || test_mode !== 1'b0 || rst_sync_n !== 1'b1) begin
+      alive_edges = 0;
+      alive_failed = 1'b0;
+    end else begin
+      if (alive_edges == int'(ALIVE_EDGE)) checks++;
+      if (!alive_failed && dut.compute_alive !== (alive_edges >= int'(ALIVE_EDGE))) begin
+        fail($sformatf("compute_alive is %0d after %0d clk edges from the release, expected set on edge %0d",
+                       dut.compute_alive, alive_edges, int'(ALIVE_EDGE)));
+        alive_failed = 1'b1;
+      end
+      alive_edges++;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -337,16 +408,24 @@ module fkf_control_tb;
   function automatic int expected_pending(input real tr);
     if (!commit_seen) return 0;
     if (tr - commit_time < 0.01) return 1;
-    if (in_reset_since(commit_time - 40.0)) return 1;
-    if (running_since(tr) && tr > max_real(commit_time, rst_rise_time) + 200.0) return 0;
+    if (in_reset_since(commit_time - 4.0 * hclk_period)) return 1;
+    if (running_since(tr) && tr > max_real(commit_time, rst_rise_time + START_EDGE * clk_period) + 20.0 * hclk_period) return 0;
     return -1;
   endfunction
 
-  // Compute reset flag: 1, 0, or -1
+  // Compute reset flag: 1, 0, or -1. The flop is set on clk edge
+  // ALIVE_EDGE after the release. A read whose address is sampled less
+  // than two hclk cycles after that edge still shows it clear, and one
+  // sampled three or more cycles after shows it set. EDGE_GUARD leaves out
+  // an hclk edge that meets a bound, because the simulator orders the two
+  // at will.
   function automatic int expected_compute_reset(input real tr);
-    if (tr < hreset_release_time + 25.0) return 1;
-    if (in_reset_since(tr - 35.0)) return 1;
-    if (running_since(tr - 45.0) && tr > hreset_release_time + 35.0) return 0;
+    real alive_time;
+    alive_time = rst_rise_time + ALIVE_EDGE * clk_period;
+    if (tr < hreset_release_time + 2.5 * hclk_period) return 1;
+    if (in_reset_since(tr - 3.5 * hclk_period)) return 1;
+    if (running_since(tr) && rst_fall_time <= tr - 3.5 * hclk_period && tr < alive_time + 2.0 * hclk_period - EDGE_GUARD) return 1;
+    if (running_since(tr) && tr > alive_time + 3.0 * hclk_period + EDGE_GUARD && tr > hreset_release_time + 3.5 * hclk_period) return 0;
     return -1;
   endfunction
 
@@ -356,11 +435,11 @@ module fkf_control_tb;
     real live_end;
     bit  recent;
     bit  overdue;
-    window_start = max_real(last_clear[bit_index], hreset_assert_time) - REPORT_LATENCY;
+    window_start = max_real(last_clear[bit_index], hreset_assert_time) - report_latency;
     live_start = max_real(max_real(last_clear[bit_index], hreset_release_time), rst_rise_time);
-    live_end = tr - REPORT_LATENCY;
+    live_end = tr - report_latency;
     if (rst_fall_time > rst_rise_time) begin
-      live_end = min_real(live_end, rst_fall_time - REPORT_LATENCY);
+      live_end = min_real(live_end, rst_fall_time - report_latency);
     end
     recent = 1'b0;
     overdue = 1'b0;
@@ -392,15 +471,15 @@ module fkf_control_tb;
     bit  fresh;
     bit  after_hreset;
     bit  reported;
-    after_hreset = tr < hreset_release_time + REPORT_LATENCY;
+    after_hreset = tr < hreset_release_time + report_latency;
     reported = 1'b0;
     for (int n = results.size() - 1; n >= 0; n--) begin
       if (results[n].time_ns > tr) continue;
       reported = 1'b1;
       next_time = (n + 1 < results.size()) ? results[n+1].time_ns : 1.0e12;
-      fresh = next_time > tr - REPORT_LATENCY;
-      fresh |= after_hreset && next_time > hreset_assert_time - REPORT_LATENCY;
-      fresh |= (rst_fall_time <= tr) && next_time > rst_fall_time - REPORT_LATENCY && (rst_fall_time > rst_rise_time || tr < rst_rise_time + REPORT_LATENCY);
+      fresh = next_time > tr - report_latency;
+      fresh |= after_hreset && next_time > hreset_assert_time - report_latency;
+      fresh |= (rst_fall_time <= tr) && next_time > rst_fall_time - report_latency && (rst_fall_time > rst_rise_time || tr < rst_rise_time + START_EDGE * clk_period + report_latency);
       if (!fresh) break;
       if (result_field(results[n], field) == value) return 1'b1;
     end
@@ -473,6 +552,7 @@ module fkf_control_tb;
         expected = expected_pending(tr);
         if (data[31:1] != 0) fail($sformatf("COMMIT unused bits %h", data));
         if (expected >= 0 && data[0] != expected[0]) fail($sformatf("COMMIT read %0d, expected %0d", data[0], expected));
+        if (take_watch) take_reads.push_back('{time_ns: tr, pending: data[0]});
       end
       2: begin
         if (data[31:7] != 0) fail($sformatf("STATUS unused bits %h", data));
@@ -854,7 +934,7 @@ module fkf_control_tb;
         if (apply_seen) begin
           // Every commit made well before a block start must be in use
           reset_time = max_real(hreset_assert_time, rst_fall_time);
-          apply_time = $realtime - CLK_PERIOD / 2.0;
+          apply_time = $realtime - clk_period / 2.0;
           latest = -1;
           foreach (commit_times[n]) begin
             if (max_real(commit_times[n], rst_rise_time) <= apply_time - APPLY_NOTICE) latest = n;
@@ -1006,6 +1086,200 @@ module fkf_control_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // rst_n across the take of a commit
+  // --------------------------------------------------------------------------
+
+  // Back-to-back COMMIT reads while take_feed is set
+  always @(posedge hclk) begin
+    if (take_feed && request_queue.size() < 2) read(ADDR_COMMIT);
+  end
+
+  // Working sets after the release
+  always @(negedge clk) begin
+    config_t now;
+    if (take_record && rst_sync_n === 1'b1) begin
+      now = {cfg_vel_lo, cfg_vel_hi, cfg_smooth_shift, cfg_threshold, cfg_notch_enable, cfg_notch_f, cfg_notch_k};
+      if (take_sets.size() == 0 || take_sets[take_sets.size() - 1] != now) take_sets.push_back(now);
+    end
+  end
+
+  task automatic take_range(input string name, input real value);
+    if (!take_low.exists(name)) begin
+      take_low[name] = value;
+      take_high[name] = value;
+    end
+    take_low[name] = min_real(take_low[name], value);
+    take_high[name] = max_real(take_high[name], value);
+  endtask
+
+  // A rule miss is counted for every trial, printed for the first few
+  task automatic take_miss(input string rule, input real offset, input real width);
+    errors++;
+    if (!take_misses.exists(rule)) begin
+      take_misses[rule] = 0;
+      take_miss_first[rule] = offset;
+      take_miss_last[rule] = offset;
+    end
+    take_misses[rule]++;
+    take_miss_first[rule] = min_real(take_miss_first[rule], offset);
+    take_miss_last[rule] = max_real(take_miss_last[rule], offset);
+    if (take_misses[rule] <= 4) begin
+      $display("ERROR %0.3f ns: rst_n %0.2f ns from the take, %0.2f ns wide: %s", $realtime, offset, width, rule);
+    end
+  endtask
+
+  // One trial. A set with every slot enabled is committed during a
+  // handshake, so that the COMMIT write completes as it ends and the next
+  // handshake takes it. rst_n falls delay ns after that handshake's request
+  // rises. The read of COMMIT whose address phase holds the fall tells
+  // whether the commit was pending or taken.
+  task automatic reset_across_take(input real delay, input real width, input bit commit_after);
+    logic [31:0] data;
+    int          first;
+    int          covering;
+    int          clear;
+    int          class_index;
+    real         fall_time;
+    real         release_time;
+    real         take_time;
+    real         settle_time;
+    real         offset;
+    bit          pending;
+    bit          decided;
+    bit          held_seen;
+    bit          later_seen;
+    config_t     held;
+    config_t     later;
+    config_t     last;
+
+    // Quiet start, no commit pending, nothing applied until the release
+    drain();
+    apply_hold = 1'b1;
+    for (int n = 0; n < 20; n++) begin
+      read_now(ADDR_COMMIT, data);
+      if (data[0] === 1'b0) break;
+      hclk_cycles(20);
+    end
+    commit_serial++;
+    write(ADDR_VEL_LO, 32'(16'h0100 + 16'($urandom_range(16'h7E00))));
+    write(ADDR_VEL_HI, $urandom);
+    write(ADDR_NOTCH_CTRL, $urandom);
+    write(ADDR_THRESHOLD, {16'(commit_serial), 16'($urandom)});
+    for (int slot = 0; slot < 8; slot++) write(ADDR_NOTCH_BIN + 12'(4 * slot), random_bin() | 32'h8000_0000);
+    drain();
+
+    // Commit during a handshake, then rst_n from the next request
+    while (dut.acknowledge !== 1'b1) @(negedge hclk);
+    first = commit_sets.size();
+    take_reads.delete();
+    take_sets.delete();
+    take_watch = 1'b1;
+    write(ADDR_COMMIT, 32'h1);
+    take_feed = 1'b1;
+    wait (dut.request === 1'b0);
+    @(posedge dut.request);
+    #(delay);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    #(width);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    if (commit_after) begin
+      write(ADDR_VEL_LO, 32'(fabric_model.vel_lo ^ 16'h8000));
+      write(ADDR_COMMIT, 32'h1);
+    end
+    wait (rst_sync_n === 1'b1);
+    take_record = 1'b1;
+    apply_hold = 1'b0;
+    #(APPLY_NOTICE + apply_max * clk_period + 40.0 * hclk_period);
+    take_record = 1'b0;
+    take_feed = 1'b0;
+    drain();
+    take_watch = 1'b0;
+    take_trials++;
+
+    // Take edge: the state shown by the first read of 0 is set on the edge
+    // one hclk cycle before its address is sampled
+    covering = -1;
+    clear = -1;
+    foreach (take_reads[n]) begin
+      if (take_reads[n].time_ns - hclk_period <= fall_time && fall_time < take_reads[n].time_ns) covering = n;
+      if (clear < 0 && !take_reads[n].pending) clear = n;
+    end
+    checks++;
+    if (commit_sets.size() != first + 1 + int'(commit_after)) begin
+      fail($sformatf("trial made %0d commits", commit_sets.size() - first));
+      return;
+    end
+    if (clear < 1 || take_reads[clear - 1].time_ns < take_reads[clear].time_ns - hclk_period - 0.01) begin
+      fail("COMMIT reads around the take are not back to back");
+      return;
+    end
+    take_time = take_reads[clear].time_ns - hclk_period;
+    offset = fall_time - take_time;
+    if (covering < 0) begin
+      if (fall_time < commit_times[first] + hclk_period) begin
+        take_early++;
+        return;
+      end
+      fail("no COMMIT read covers the fall of rst_n");
+      return;
+    end
+
+    // In the cycle after the take edge the read in its address phase shows
+    // 0 while the read in its data phase still returns 1, so a fall there
+    // decides neither way. The rules that do not rest on it still hold.
+    decided = !(fall_time > take_time - TAKE_GUARD && fall_time < take_time + hclk_period + TAKE_GUARD);
+    pending = take_reads[covering].pending;
+    class_index = int'(commit_after);
+    if (!decided) take_left_out++;
+    else if (pending) take_pending[class_index]++;
+    else take_taken[class_index]++;
+
+    // Working sets after the release
+    held = canonical(commit_sets[first]);
+    later = commit_after ? canonical(commit_sets[first + 1]) : held;
+    last = take_sets[take_sets.size() - 1];
+    held_seen = 1'b0;
+    later_seen = 1'b0;
+    foreach (take_sets[n]) begin
+      checks++;
+      if (take_sets[n] == later && commit_after) later_seen = 1'b1;
+      if (take_sets[n] == held) begin
+        if (decided && !pending) take_miss("commit taken before rst_n applied after the release", offset, width);
+        else if (later_seen) take_miss("commit pending at rst_n applied after the later commit", offset, width);
+        held_seen = 1'b1;
+      end else if (take_sets[n] != RESET_CONFIG && !(commit_after && take_sets[n] == later)) begin
+        take_miss($sformatf("working set after the release matches no commit: threshold %h", take_sets[n].threshold), offset, width);
+      end
+    end
+    checks++;
+    if (commit_after) begin
+      if (last != later) take_miss("commit written after the release not applied", offset, width);
+    end else if (decided && pending) begin
+      if (last != held) take_miss("commit pending at rst_n not applied after the release", offset, width);
+    end else if (decided) begin
+      if (last != RESET_CONFIG) take_miss("working set left the reset values without a commit", offset, width);
+    end
+    if (!decided && held_seen) take_window_applied++;
+
+    // Ranges covered, by outcome, and the last read of a pending commit
+    settle_time = release_time;
+    foreach (take_reads[n]) begin
+      if (take_reads[n].pending) settle_time = max_real(settle_time, take_reads[n].time_ns);
+    end
+    take_range("ns from the release to the last read of COMMIT as 1", settle_time - release_time);
+    if (!decided) begin
+      take_range("left out, ns after the take edge", offset);
+    end else if (pending) begin
+      take_range("pending, ns after the request rose", delay);
+    end else begin
+      take_range("taken, ns after the request rose", delay);
+      take_range("taken, ns after the take edge", offset);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test sequence
   // --------------------------------------------------------------------------
 
@@ -1013,6 +1287,7 @@ module fkf_control_tb;
     logic [31:0] data;
     int edges;
     int id;
+    real widths[8];
 
     void'($urandom(seed));
     checks = 0;
@@ -1078,7 +1353,10 @@ module fkf_control_tb;
     end
     checks++;
     if (edges != 2) fail($sformatf("reset released on edge %0d", edges));
-    hclk_cycles(10);
+
+    // STATUS in every hclk cycle until COMPUTE_RESET must read 0
+    repeat (int'(ALIVE_EDGE * clk_period / hclk_period) + 4) read(ADDR_STATUS);
+    drain();
     read_now(ADDR_STATUS, data);
     checks++;
     if (data[0] !== 1'b0) fail("COMPUTE_RESET still set after release");
@@ -1364,6 +1642,33 @@ module fkf_control_tb;
       drain();
     end
     event_rate = 0;
+    hclk_cycles(400);
+
+    // rst_n swept across the take of a commit, with and without a commit
+    // written at once after the release
+    section("rst_n across the take of a commit");
+    apply_min = 20;
+    apply_max = 60;
+    widths = '{0.5, 0.7, 1.0, 2.0, 3.0, clk_period, 2.0 * clk_period, 4.0 * clk_period};
+    for (int step = 0; step < int'(TAKE_SPAN * hclk_period / TAKE_STEP); step++) begin
+      foreach (widths[w]) begin
+        reset_across_take(TAKE_STEP * step, widths[w], 1'b0);
+        reset_across_take(TAKE_STEP * step, widths[w], 1'b1);
+      end
+    end
+    apply_min = 20;
+    apply_max = 200;
+    $display("fkf_control_tb: rst_n across the take: %0d trials, %0d and %0d with the commit pending, %0d and %0d taken (without and with a later commit), %0d left out at the take edge, %0d before the commit",
+             take_trials, take_pending[0], take_pending[1], take_taken[0], take_taken[1], take_left_out, take_early);
+    foreach (take_low[name]) begin
+      $display("fkf_control_tb: rst_n across the take: %s: %0.2f to %0.2f", name, take_low[name], take_high[name]);
+    end
+    $display("fkf_control_tb: rst_n across the take: %0d of the trials left out applied the commit", take_window_applied);
+    foreach (take_misses[rule]) begin
+      $display("fkf_control_tb: rst_n across the take: %0d trials, rst_n %0.2f to %0.2f ns from the take: %s", take_misses[rule], take_miss_first[rule], take_miss_last[rule], rule);
+    end
+    checks++;
+    if (take_pending[0] == 0 || take_pending[1] == 0 || take_taken[0] == 0 || take_taken[1] == 0) fail("the sweep did not reach both sides of the take");
     hclk_cycles(400);
 
     // Reset synchronizer bypass in test mode

@@ -109,6 +109,7 @@ module fkf_egress_tb;
   logic [3:0]         sample_pair;
   logic [31:0]        sample_data;
   logic signed [4:0]  sample_scale;
+  logic               result_taken;
   logic               block_done;
   logic               event_tail_framing;
   logic               event_output_sat;
@@ -154,6 +155,7 @@ module fkf_egress_tb;
     .sample_pair        (sample_pair),
     .sample_data        (sample_data),
     .sample_scale       (sample_scale),
+    .result_taken       (result_taken),
     .block_done         (block_done),
     .event_tail_framing (event_tail_framing),
     .event_output_sat   (event_output_sat),
@@ -161,7 +163,8 @@ module fkf_egress_tb;
   );
 
   fkf_skid #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .READY_LATE (1'b1)
   ) u_res_port (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -173,6 +176,9 @@ module fkf_egress_tb;
     .out_ready (res_ready),
     .out_data  (res_port_data)
   );
+
+  // Last beat taken at the port, as the top level drives it
+  assign result_taken = res_valid & res_ready & res_port_data[64];
 
   // --------------------------------------------------------------------------
   // Vectors
@@ -327,6 +333,8 @@ module fkf_egress_tb;
       errors++;
     end
     check_header(record, "at release");
+    // The channel pass of a block waits for the completion of the one before
+    while (done_record < record) @(negedge clk);
     @(posedge clk);
     header_release <= 1'b1;
     @(posedge clk);
@@ -360,6 +368,7 @@ module fkf_egress_tb;
   int result_beat   = 0;
   int results_done  = 0;
   int done_pulses   = 0;
+  bit done_expected = 1'b0;
   int sat_pulses    = 0;
   int done_record   = 0;
   int tail_events   = 0;
@@ -374,9 +383,19 @@ module fkf_egress_tb;
   assign res_ready = rst_n & ~sink_stall;
 
   always @(posedge clk) begin
+    done_expected <= rst_n & result_taken;
     if (rst_n) begin
+      // One block_done, in the cycle after the last beat is taken at the port
+      if (block_done !== done_expected) begin
+        $display("fkf_egress_tb: block_done is %b in cycle %0d, expected %b", block_done, cycle, done_expected);
+        errors++;
+      end
       if (block_done) begin
         done_pulses <= done_pulses + 1;
+        if (done_pulses + 1 != results_done) begin
+          $display("fkf_egress_tb: block_done pulse %0d after %0d results", done_pulses + 1, results_done);
+          errors++;
+        end
         done_record <= done_record + 1;
         // The count of the block is held in its block_done cycle
         if (sat_count !== 12'(saturating_samples(done_record))) begin
@@ -411,10 +430,6 @@ module fkf_egress_tb;
           if (stall == 0 && cycle - start_cycle > 1024 + 24) begin
             $display("fkf_egress_tb: block %0d took %0d cycles from result_start without stalls", result_record,
                      cycle - start_cycle);
-            errors++;
-          end
-          if (done_pulses != results_done + 1) begin
-            $display("fkf_egress_tb: block %0d ended with %0d block_done pulses", result_record, done_pulses);
             errors++;
           end
           sat_pulses    <= 0;
@@ -516,6 +531,11 @@ module fkf_egress_tb;
           @(negedge clk);
         end
         repeat (8) @(posedge clk);
+        if (done_pulses != results_done) begin
+          $display("fkf_egress_tb: %0d block_done pulses for %0d results after blocks %0d to %0d", done_pulses,
+                   results_done, first, record);
+          errors++;
+        end
         if (results_done != expected_results) begin
           $display("fkf_egress_tb: %0d results after blocks %0d to %0d, expected %0d", results_done, first, record, expected_results);
           errors++;

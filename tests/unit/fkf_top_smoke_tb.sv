@@ -10,7 +10,8 @@ module fkf_top_smoke_tb #(
 
   // Vector layout: 12 register values, the window lengths, the expected
   // STATUS bits 5:2 and NOTCH_ACTIVE, then window, tail and result beats
-  // of each block
+  // of each block. The +hold vectors add SAT_COUNT and NOTCH_ACTIVE after
+  // each block.
   localparam int BLOCKS        = 2;
   localparam int LENGTH_WORD   = 12;
   localparam int STATUS_WORD   = LENGTH_WORD + BLOCKS;
@@ -21,9 +22,13 @@ module fkf_top_smoke_tb #(
   localparam int RESULT_BEATS  = 518;
   localparam int BLOCK_WORDS   = WINDOW_BEATS + TAIL_BEATS + RESULT_BEATS;
   localparam int TOTAL_WORDS   = CONFIG_WORDS + BLOCKS * BLOCK_WORDS;
+  localparam int HOLD_WORDS    = TOTAL_WORDS + 2 * BLOCKS;
   localparam int WATCHDOG      = 400000;
+  localparam real HCLK_PERIOD  = 10.0;
+  localparam int HOLD_CYCLES   = 3000;
+  localparam int REPORT_CYCLES = 32;
 
-  logic [63:0] vectors [TOTAL_WORDS];
+  logic [63:0] vectors [HOLD_WORDS];
 
   // --------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -35,7 +40,7 @@ module fkf_top_smoke_tb #(
   logic hresetn = 1'b0;
 
   always #3.76 clk = ~clk;
-  always #5.0 hclk = ~hclk;
+  always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
   logic        win_valid;
   logic        win_ready;
@@ -107,6 +112,8 @@ module fkf_top_smoke_tb #(
   int errors = 0;
   int cycle = 0;
   int last_beat_cycle [BLOCKS];
+  real last_beat_time [BLOCKS];
+  bit block_finished [BLOCKS];
 
   // Window beats are counted per block, since a window may end early
   int window_block = 0;
@@ -133,16 +140,25 @@ module fkf_top_smoke_tb #(
   logic window_offer = 1'b0;
   logic tail_offer = 1'b0;
 
+  // With +hold, res_ready falls once 516 beats of a result are taken
+  bit   hold = 1'b0;
+  int   hold_left = 0;
+  logic hold_start;
+
+  assign hold_start = hold && res_valid && res_ready && (result_count % RESULT_BEATS == RESULT_BEATS - 3);
+
   // With +stalls=1 each stream idles at random, and +stalls=2 throttles
   // the tail and result streams until they hold up the sequencer
   always @(posedge clk) begin
+    hold_left <= hold_start ? HOLD_CYCLES : ((hold_left > 0) ? hold_left - 1 : 0);
     if (!window_offer || (win_valid && win_ready)) begin
       window_offer <= (stalls == 0) || ($urandom_range(3) != 0);
     end
     if (!tail_offer || (tail_valid && tail_ready)) begin
       tail_offer <= (stalls == 0) || ((stalls == 1) ? ($urandom_range(3) != 0) : ($urandom_range(15) == 0));
     end
-    res_ready <= (stalls == 0) || ((stalls == 1) ? ($urandom_range(1) != 0) : ($urandom_range(31) == 0));
+    res_ready <= !hold_start && hold_left <= 1 &&
+                 ((stalls == 0) || ((stalls == 1) ? ($urandom_range(1) != 0) : ($urandom_range(31) == 0)));
   end
 
   assign win_valid  = streams_on && window_offer && (window_block < BLOCKS);
@@ -184,6 +200,8 @@ module fkf_top_smoke_tb #(
         end
         if ((result_count % RESULT_BEATS) == RESULT_BEATS - 1) begin
           last_beat_cycle[result_count / RESULT_BEATS] <= cycle;
+          last_beat_time[result_count / RESULT_BEATS] <= $realtime;
+          block_finished[result_count / RESULT_BEATS] <= 1'b1;
           $display("block %0d: last result beat in cycle %0d", result_count / RESULT_BEATS, cycle);
         end
       end
@@ -226,14 +244,95 @@ module fkf_top_smoke_tb #(
   endtask
 
   // --------------------------------------------------------------------------
+  // Registers around a held last beat
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] WATCHED [5] = '{12'h00C, 12'h064, 12'h008, 12'h040, 12'h060};
+  localparam string       WATCHED_NAME [5] = '{"BLOCK_COUNT", "SAT_COUNT", "STATUS.BLOCK_DONE", "NOTCH_POWER0", "NOTCH_ACTIVE"};
+
+  int hold_reads [BLOCKS];
+
+  // Value of a watched register once a number of blocks have completed.
+  // BLOCK_DONE is cleared before each block, so it is 1 only once the
+  // watched block has completed.
+  function automatic logic [31:0] watched_value(int field, int block, int completed);
+    if (field == 0) return 32'(completed);
+    if (field == 2) return 32'(completed > block);
+    if (completed == 0) return 32'd0;
+    if (field == 1) return vectors[TOTAL_WORDS + 2 * (completed - 1)][31:0];
+    if (field == 3) return vectors[result_word((completed - 1) * RESULT_BEATS)][31:0];
+    return vectors[TOTAL_WORDS + 2 * (completed - 1) + 1][31:0];
+  endfunction
+
+  // Reads one watched register every five hclk cycles. Each must keep the
+  // previous block's value until beat 517 is taken, and show the new one
+  // from 32 hclk cycles after it.
+  task automatic watch_block(int block);
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [31:0] moved;
+    real         sampled;
+    real         first_new;
+    bit          late [5];
+    int          field;
+    ahb_write(12'h008, 32'h0000_0040);
+    field = 0;
+    first_new = 0.0;
+    late = '{default: 1'b0};
+    while (!(late[0] && late[1] && late[2] && late[3] && late[4])) begin
+      ahb_read(WATCHED[field], value);
+      // The address was sampled on the rising edge half a cycle back
+      sampled = $realtime - HCLK_PERIOD / 2.0;
+      if (field == 2) value = 32'(value[6]);
+      held = watched_value(field, block, block);
+      moved = watched_value(field, block, block + 1);
+      if (hold_left > 0) hold_reads[block]++;
+      if (!block_finished[block] || sampled < last_beat_time[block]) begin
+        if (value != held) begin
+          if (errors < 20) begin
+            $display("mismatch: %s read %0h at %0.1f ns with beat %0d of block %0d next, expected %0h", WATCHED_NAME[field], value,
+                     sampled, result_count % RESULT_BEATS, block, held);
+          end
+          errors++;
+        end
+      end else if (sampled >= last_beat_time[block] + REPORT_CYCLES * HCLK_PERIOD) begin
+        late[field] = 1'b1;
+        if (value != moved) begin
+          if (errors < 20) begin
+            $display("mismatch: %s read %0h %0.1f ns after the last beat of block %0d, expected %0h", WATCHED_NAME[field], value,
+                     sampled - last_beat_time[block], block, moved);
+          end
+          errors++;
+        end
+      end else if (value != held && value != moved) begin
+        $display("mismatch: %s read %0h after the last beat of block %0d, expected %0h or %0h", WATCHED_NAME[field], value, block,
+                 held, moved);
+        errors++;
+      end
+      if (block_finished[block] && sampled >= last_beat_time[block] && value == moved && first_new == 0.0) first_new = sampled;
+      field = (field + 1) % 5;
+      repeat (3) @(negedge hclk);
+    end
+    $display("block %0d: %0d register reads while res_ready was held, first new value %0.1f ns after the last beat", block,
+             hold_reads[block], first_new - last_beat_time[block]);
+    if (hold_reads[block] < HOLD_CYCLES / 100) begin
+      $display("mismatch: block %0d had %0d reads in the hold", block, hold_reads[block]);
+      errors++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
   initial begin
     logic [31:0] value;
     int          expected_power;
+    hold = $test$plusargs("hold");
     if ($test$plusargs("faulty")) begin
       $readmemh("tests/cases/unit_top_faulty.mem", vectors);
+    end else if (hold) begin
+      $readmemh("tests/cases/unit_top_hold.mem", vectors);
     end else begin
       $readmemh("tests/cases/unit_top.mem", vectors);
     end
@@ -259,6 +358,9 @@ module fkf_top_smoke_tb #(
 
     fork
       begin
+        if (hold) begin
+          for (int block = 0; block < BLOCKS; block++) watch_block(block);
+        end
         wait (result_count == BLOCKS * RESULT_BEATS);
       end
       begin
