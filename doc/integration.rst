@@ -244,8 +244,10 @@ the block (``signoff-7``).
 3.1 Clocks
 ----------
 
-``clk`` and ``hclk`` are asynchronous, and the block needs no relation
-between them. The insertion delay of ``clk`` is at most 2.7 ns to every flop
+``clk`` and ``hclk`` are asynchronous, and either may stop. They need no
+fixed relation, but ``STATUS.BLOCK_DONE`` can miss a block while ``hclk``
+runs at less than 1/16 of the rate of ``clk`` (Mahimahi-FKF Interface,
+section 5). The insertion delay of ``clk`` is at most 2.7 ns to every flop
 and SRAM clock pin at the slow corner. The DMA neighbor balances its own
 stream port registers to 2.7 ns, and the block's stream port registers are
 built to an arrival of 2.55 to 2.7 ns, close to the neighbor's.
@@ -382,10 +384,10 @@ registers of that clock at both corners. The view SDCs of 1.1 name
 5 Streams
 =========
 
-The DMA neighbor must serve the tail stream independently of the window
-stream. A tail queued behind a window that waits for a free window buffer
-deadlocks the pair, because the block frees the buffer only after its forward
-time pass and needs its tail to finish the block.
+The DMA neighbor may send windows and tails from one queue. The tail of
+block *n* may be queued behind windows *n* + 1 and *n* + 2, not behind a
+later one, because window *n* + 3 waits for the buffer that block *n* + 1
+frees after block *n* has completed (Mahimahi-FKF Interface, section 2.3).
 
 6 Test
 ======
@@ -632,11 +634,12 @@ their ports; chains 0 to 6 hold 1,134 or 1,135 flops and chain 7
 10 Changes in Release 3.0
 =========================
 
-Release 3.0 is the 150 MHz speed grade of release 2.0: the function, RTL,
+Release 3.0 is the 150 MHz speed grade of release 2.0: the function,
 outline and pins of 2.0, with ``clk`` at 6.66 ns, on a new layout of a new
-netlist, so every mask is new. Its views are in ``views/3.0``, from the
-layout of run v3-23, and ``make views-3`` writes them into
-``build/v3/views``. ``ID`` stays 0x464B_0003.
+netlist, so every mask is new, and two mends of the RTL that section 10.6
+gives, wired into the layout of run v3-23 by functional ECO. Its views are
+in ``views/3.0``, from the mended layout (run signoff-24), and ``make
+views-3`` writes them into ``build/v3/views``. ``ID`` stays 0x464B_0003.
 
 10.1 What chip integration changes
 ----------------------------------
@@ -651,9 +654,9 @@ layout of run v3-23, and ``make views-3`` writes them into
   reference register's late arrival, and the stream outputs' ``-min``
   lowered by its offset from the early arrival (Mahimahi-FKF
   Specification, section 12.1). In ``views/3.0/fkf_func.sdc``, written with
-  both corners loaded, ``res_ready`` has a ``-max`` of 4.162 ns for 3.8 ns
+  both corners loaded, ``res_ready`` has a ``-max`` of 4.161 ns for 3.8 ns
   and ``res_data[0]`` a ``-min`` of -0.298 ns, both from
-  ``u_work_memory.u_wm0.read_data[25]``. A top that times the
+  ``u_work_memory.u_wm0.read_data[30]``. A top that times the
   stream ports against the neighbor's own registers, as the flat top
   does, uses the budgets of section 4 from the neighbor's clock.
 - The neighbor's contract is unchanged: its port registers at 2.70 ns at
@@ -673,49 +676,49 @@ of each release.
 Release    ``clk``      Power (mW)    Current (mA)    Run
 =========  ===========  ============  ==============  ==========
 2.0        7.52 ns      51.95         43.3            signoff-18
-3.0        6.66 ns      57.92         48.3            signoff-22
+3.0        6.66 ns      57.98         48.3            signoff-24
 =========  ===========  ============  ==============  ==========
 
-At 150 MHz the workload draws 11.5% more than 2.0 at 133 MHz, where the
+At 150 MHz the workload draws 11.6% more than 2.0 at 133 MHz, where the
 frequency alone gives 12.9%. The static drop stays far inside the 3% limit
-on each rail (0.14% on VDD and on VSS, signoff-22). The supply pins and
+on each rail (0.14% on VDD and on VSS, signoff-24). The supply pins and
 straps are those of 2.0.
 
 10.3 Clocks and stream ports
 ----------------------------
 
-``make report-clock`` on sign-off's extraction of v3-23 (signoff-22), at
-the slow corner, in ns:
+``make report-clock`` on sign-off's extraction of the 3.0 layout
+(signoff-24), at the slow corner, in ns:
 
 ========================  =====  ===================
 Sinks                     3.0    Arrival
 ========================  =====  ===================
-Stream port registers       399  2.550 to 2.662
-Core registers            7,544  2.259 to 2.488
-Spare flops, core           102  2.280 to 2.410
-Spare flops, ports            6  2.573 to 2.662
+Stream port registers       399  2.559 to 2.670
+Core registers            7,549  2.259 to 2.488
+Spare flops, core           102  2.283 to 2.421
+Spare flops, ports            6  2.584 to 2.670
 SRAM clock pins               8  1.031 to 1.121
-``hclk`` registers          682  0.596 to 0.718
+``hclk`` registers          684  0.596 to 0.718
 ========================  =====  ===================
 
 The stream port report (``make report-ports``, excerpt
-``runs/reports/stream_ports_signoff-22.txt``) times every stream port
+``runs/reports/stream_ports_signoff-24.txt``) times every stream port
 against a clock at the neighbor's arrival, 2.70 ns at the slow corner and
 1.17 ns at the fast corner. Its worst slacks, in ns:
 
 =================  =============  ============  =============  ============
 Interface          Setup (slow)   Hold (slow)   Setup (fast)   Hold (fast)
 =================  =============  ============  =============  ============
-Window in          0.566          1.243         2.319          0.450
-``win_ready``      2.009          0.883         2.871          0.312
-Tail in            0.285          1.211         1.960          0.450
-``tail_ready``     1.623          0.949         2.489          0.325
-``res_ready``      0.161          1.257         1.637          0.483
-Result out         1.042          0.713         2.007          0.216
+Window in          0.562          1.235         2.319          0.446
+``win_ready``      2.001          0.890         2.867          0.316
+Tail in            0.292          1.203         1.965          0.445
+``tail_ready``     1.615          0.957         2.484          0.329
+``res_ready``      0.149          1.243         1.634          0.477
+Result out         0.923          0.721         2.002          0.220
 =================  =============  ============  =============  ============
 
-The neighbor's arrival may therefore lie from 1.658 to 2.861 ns at the
-slow corner, and from 0.720 to 1.386 ns at the fast corner.
+The neighbor's arrival may therefore lie from 1.777 to 2.849 ns at the
+slow corner, and from 0.725 to 1.390 ns at the fast corner.
 
 10.4 What changed in the views
 ------------------------------
@@ -730,22 +733,23 @@ the slow corner and the tables' first entry, in ns:
 ==============  ===========  ===========
 Port group      Setup, 2.0   Setup, 3.0
 ==============  ===========  ===========
-``haddr``       2.980        2.098
-``hresetn``     2.312        1.730
+``haddr``       2.980        2.097
+``hresetn``     2.312        1.731
 ``hwdata``      2.439        2.007
-``hsize``       2.094        1.819
-``hsel``        1.924        1.160
-``hready``      1.888        1.257
-``htrans``      1.940        1.171
-``hwrite``      1.410        0.804
-``win_data``    0.326        0.208
-``tail_data``   0.445        0.093
-``res_ready``   0.479        -0.318
+``hsize``       2.094        1.818
+``hsel``        1.924        1.163
+``hready``      1.888        1.260
+``htrans``      1.940        1.174
+``hwrite``      1.410        0.807
+``win_data``    0.326        0.212
+``tail_data``   0.445        0.088
+``res_ready``   0.479        -0.288
 ==============  ===========  ===========
 
-Every AHB-Lite input's setup arc is at most 2.098 ns (``haddr[5]``), inside
+Every AHB-Lite input's setup arc is at most 2.097 ns (``haddr[5]``), inside
 the 2.8 ns that release 3.0 asks, since the constraints give the flow each
-input's budget (Mahimahi-FKF Specification, section 12.1).
+input's budget (Mahimahi-FKF Specification, section 12.1). ``make
+views-compare-3`` prints the 3.0 column from the slow model.
 
 10.5 Spare cells
 ----------------
@@ -753,4 +757,29 @@ input's budget (Mahimahi-FKF Specification, section 12.1).
 The spare cells are new and placed with the logic, in 2.0's plan: 728 in
 twelve unit clusters, with four ``hclk`` flops in the control cluster
 (Mahimahi-FKF Specification, section 12.4). Their names follow ``spare_CLUSTER_KIND_N``
-as in 2.0, and the spare flops stay out of the scan chains.
+as in 2.0, and the spare flops stay out of the scan chains. The mends took
+no spare cell.
+
+10.6 The mends
+--------------
+
+Two behaviors at the ports differ from 2.0, both as the interface has
+always given them (Mahimahi-FKF Interface, sections 3.3 to 4):
+
+- ``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn``, ``NOTCH_ACTIVE`` and
+  ``STATUS.BLOCK_DONE`` move once the last result beat is taken at
+  ``res_valid`` and ``res_ready``, not when it enters the block's result
+  port buffer. A DMA that holds ``res_ready`` low before the last beat
+  therefore holds the report back. With streams that never stall the
+  block period is unchanged.
+- After a pulse of ``rst_n`` of any width, a commit taken before the pulse
+  is discarded and one still pending is taken after the release, and a
+  commit written after the release always reaches the compute domain. The
+  ``COMPUTE_RESET`` reads 0 once the compute domain has run 16 ``clk``
+  cycles after the release, and its first handshake starts on the next
+  edge. This holds while ``hclk`` runs at
+  least 1/7 as fast as ``clk``.
+
+The mends add 83 cells (seven flops, spliced into chains 2, 6 and 7) and
+21 buffers to the v3-23 layout, inside the units that they change, and
+take out 63 cells of the old logic (``runs/mends.rst``).

@@ -83,10 +83,11 @@ A 64-bit sample beat holds four signed 16-bit samples, sample ``i`` in bits
 A window is 32 channels by 64 time samples, sent in time order. It takes 512
 beats. Beat ``8t + j`` carries time sample ``t`` of channels ``4j`` to
 ``4j+3``, channel ``4j+i`` in sample ``i``. ``win_last`` is high on beat 511
-only. The block accepts a window beat in at most one cycle of four, because
-each beat is written to the input buffer one sample at a time. A window is
-accepted only while one of the two window buffers is free, and a buffer is
-freed once the block's forward time pass has read it.
+only. The port's two-entry buffer takes up to two beats at once, also of a
+window that waits for a window buffer. Beyond those, the block takes one
+beat in four cycles, because each beat is written to the input buffer one
+sample at a time, and only while one of the two window buffers is free. A
+buffer is freed once the block's forward time pass has read it.
 
 2.3 Tail stream
 ---------------
@@ -116,11 +117,14 @@ After the header come 256 sample beats, channel-major. Beat ``6 + 8c + i``
 holds tail samples ``4i`` to ``4i+3`` of channel ``c``.
 
 The tail stream is served independently of the window stream. Its ready
-never depends on ``win_valid`` or on the state of the window buffers, so a
-DMA that queues a tail behind a window cannot deadlock the block. The block
-takes the header of its tail before its channel pass, and each channel's
-eight sample beats during its inverse time pass, so the tail of block *n*
-can be sent at any time after the result header of block *n* - 1.
+never depends on ``win_valid`` or on the state of the window buffers. The
+block takes the header of its tail before its channel pass, and each
+channel's eight sample beats during its inverse time pass, so the tail of
+block *n* can be sent at any time after the result header of block *n* - 1.
+It may be offered earlier, and its beats then wait at the port. The tail of
+block *n* may be queued behind windows *n* + 1 and *n* + 2, not behind a
+later one, because window *n* + 3 waits for the buffer that block *n* + 1
+frees after block *n* has completed.
 
 2.4 Result stream
 -----------------
@@ -210,15 +214,14 @@ its bit 6 of ``STATUS`` reads 0.
 ---------------------
 
 A write with bit 0 set to ``COMMIT`` copies every RW configuration register
-into the held set and marks a commit as pending. A write with bit 0 clear has
-no effect. ``COMMIT`` bit 0 reads 1 while a commit is pending. ``STATUS`` holds
-the bits below.
+into the held set and marks a commit as pending. A write with bit 0 clear
+leaves the held set and a pending commit as they are. ``COMMIT`` bit 0 reads
+1 while a commit is pending. ``STATUS`` holds the bits below.
 
 =====  ===================  ==================================================
 Bit    Name                 Meaning
 =====  ===================  ==================================================
-0      ``COMPUTE_RESET``    The compute domain is in reset (RO, reads 1 from
-                            ``hresetn`` until the compute domain reports)
+0      ``COMPUTE_RESET``    The compute domain is in reset (RO)
 1      ``COMMIT_PENDING``   A commit waits to be taken (RO)
 2      ``WIN_FRAMING``      A window had a framing error (W1C)
 3      ``TAIL_FRAMING``     A tail had a framing error (W1C)
@@ -232,14 +235,24 @@ The W1C bits are set by events in the compute domain and are seen in
 clears it, and writing 0 leaves it. When a clear and a new report meet in one
 cycle, the bit stays set.
 
+``COMPUTE_RESET`` reads a flop of the compute domain through a two-stage
+``hclk`` synchronizer. The compute reset clears the flop, and the 16th
+rising edge of ``clk`` after the compute logic leaves reset (section 4) sets
+it, one edge before the compute domain raises its first request.
+``COMPUTE_RESET`` therefore reads 1 within three ``hclk`` cycles of
+``rst_n`` falling, and 0 within three ``hclk`` cycles of that ``clk`` edge.
+After ``hresetn`` rises it reads 1 for up to three ``hclk`` cycles, until the
+synchronizer holds the flop's value. The flop stays clear for at least 16
+``clk`` cycles, so every compute reset is seen while ``hclk`` runs at least
+1/7 as fast as ``clk``.
+
 ``BLOCK_DONE`` lets software wait for a block without comparing
 ``BLOCK_COUNT`` values. It is set when a status report changes bit 0 of
 ``BLOCK_COUNT``, and it reads 1 from the first cycle in which
 ``BLOCK_COUNT`` reads the new value, one cycle before the event bits of that
-report. In operation a report moves ``BLOCK_COUNT`` by at most one, because a
-block takes far longer than a report (section 5), so every step changes bit
-0 and sets ``BLOCK_DONE``. The resets are the exceptions, as section 4
-gives.
+report. Under the clock condition of section 5 a report moves
+``BLOCK_COUNT`` by at most one, so every step changes bit 0 and sets
+``BLOCK_DONE``. The resets are the exceptions, as section 4 gives.
 
 3.4 Fan and notch settings
 --------------------------
@@ -263,12 +276,13 @@ factor 2^-SMOOTH_SHIFT. ``NOTCH_THRESHOLD`` is compared with the smoothed power.
 ------------------------
 
 ``NOTCH_POWERn`` holds slot n's smoothed power after the last completed block,
-whatever section it came from. ``NOTCH_ACTIVE`` bit n is 1 when slot n was
-notched in that block. ``BLOCK_COUNT`` counts blocks whose last result beat
-was taken since ``rst_n``, modulo 2^16. ``SAT_COUNT`` holds the number of
-samples of the last completed block that the output stage saturated, that
-is, the samples that set ``STATUS.OUTPUT_SAT`` (specification, section 4.8).
-Each of the block's 1,024 hop samples and 1,024 new tail samples counts at
+whatever section it came from. A slot that was disabled in that block reads
+0. ``NOTCH_ACTIVE`` bit n is 1 when slot n was notched in that block.
+``BLOCK_COUNT`` counts blocks whose last result beat was taken since
+``rst_n``, modulo 2^16. ``SAT_COUNT`` holds the number of samples of the
+last completed block that the output stage saturated, that is, the samples
+that set ``STATUS.OUTPUT_SAT`` (specification, section 4.8). Each of the
+block's 1,024 hop samples and 1,024 new tail samples counts at
 most once, so the field holds 0 to 2,048 in 12 bits. No mask gain exceeds 1,
 so the new tail of a block holds no more energy than its windowed input,
 and at most 768 new tail samples can saturate. The count therefore stays at
@@ -298,10 +312,20 @@ After the release the compute domain runs on the reset values of the
 configuration until it takes a commit. A commit that still reads as pending
 when ``rst_n`` is asserted is taken after the release. A commit already taken
 but not yet applied is discarded, and events reported in the last 16 ``hclk``
-cycles before ``rst_n`` can be lost. While the compute domain is in reset,
-``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn`` and ``NOTCH_ACTIVE`` keep their values, and
-they read the compute domain's reset values within 32 ``hclk`` cycles of the
-release. The report that brings ``BLOCK_COUNT`` back to 0 sets
+cycles before ``rst_n`` can be lost. These rules hold for a pulse of
+``rst_n`` of any width while ``hclk`` runs at least 1/7 as fast as ``clk``.
+
+The compute domain starts its first handshake 17 ``clk`` cycles after the
+release, so that it first sees any handshake that the fabric domain still
+runs or answers from before the reset. A request raised just before
+``rst_n`` falls can still start a handshake in the fabric domain up to two
+``hclk`` cycles later. That handshake returns its commit to pending when
+its request falls, so ``COMMIT`` can read 0 for up to two ``hclk`` cycles
+after ``rst_n`` falls and then 1 until the commit is taken after the
+release. While the compute domain is in reset, ``BLOCK_COUNT``,
+``SAT_COUNT``, ``NOTCH_POWERn`` and ``NOTCH_ACTIVE`` keep their values, and
+they read the compute domain's reset values within 17 ``clk`` and 32
+``hclk`` cycles of the release. The report that brings ``BLOCK_COUNT`` back to 0 sets
 ``STATUS.BLOCK_DONE`` when the count was odd. The DMA neighbor must reset its
 own stream state with ``rst_n``.
 
@@ -338,17 +362,24 @@ copies the held set into its staged set when the take flag is set, and
 applies the staged set at the start of the next channel pass. A block thus
 runs its mask and notches on exactly one committed set.
 
-A write to ``COMMIT`` while a handshake runs is held with ``hreadyout`` low
-until the handshake ends, which takes at most 12 ``hclk`` cycles with both
-clocks running. The write then copies its set and marks the commit as
-pending, so no commit is lost or torn. A commit that completes at least 2 us
-before a block's channel pass starts is applied in that block.
+A write to ``COMMIT``, with bit 0 set or clear, while a handshake runs is
+held with ``hreadyout`` low until the handshake ends. The handshake takes at
+most 12 ``hclk`` cycles with both clocks running, and the write waits while
+``clk`` is stopped. A write with bit 0 set then copies its set and marks the
+commit as pending, so no commit is lost or torn. A commit that completes at
+least 2 us before a block's channel pass starts is applied in that block.
+The channel pass starts no fewer than 6,202 ``clk`` cycles (3,153 with
+LANES = 2) after the last beat of the block's window is taken (runs period1
+and period2 of the unit testbench ``fkf_top_period_tb``), so a commit that
+completes before the last beat of a window is taken is applied in that
+window's block at the latest.
 
-A result takes 518 beats, so two blocks complete at least 518 ``clk`` cycles
-(3.9 us) apart, while a report follows the previous one within 32 ``hclk``
-cycles (0.32 us) with both clocks running. A report therefore moves
-``BLOCK_COUNT`` by 0 or 1 outside the resets of section 4, and
-``STATUS.BLOCK_DONE`` rests on that.
+Either clock may stop. A result takes 518 beats, so two blocks complete at
+least 518 ``clk`` cycles apart, and a report follows the previous one within
+32 ``hclk`` cycles while both clocks run. ``STATUS.BLOCK_DONE`` therefore
+marks every block as long as ``hclk`` runs at least 1/16 as fast as ``clk``.
+With a slower or stopped ``hclk`` a report can move ``BLOCK_COUNT`` by two or
+more, and a move by two leaves ``BLOCK_DONE`` unchanged.
 
 6 Outcomes Where Requests Meet
 ==============================
@@ -362,7 +393,7 @@ Case                                  Outcome
 Configuration write during a          The write goes to the configuration register and
 handshake                             completes with no wait state
 ``COMMIT`` write during a handshake   Held with wait states until the handshake ends,
-                                      then committed
+                                      then committed if bit 0 is set
 Two commits before a handshake        The later set is taken, and both writes complete
 Read after write, same register,      Returns the new value
 next cycle

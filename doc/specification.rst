@@ -80,8 +80,8 @@ computes.
 2.3 Cycle budget
 ----------------
 
-The budget below is for LANES = 1 with no stream stalls. It is met when the
-sustained-workload run of the testbench prints a figure within it.
+The budget below is for LANES = 1 with no stream stalls and no notch slot
+enabled. The measurements of the slots come on top of it.
 
 ===============================  ===================================  ========
 Pass                             Cycles per transform                 Cycles
@@ -93,13 +93,28 @@ Pass changes and drain           3 x 50                               150
 Total                                                                 26,326
 ===============================  ===================================  ========
 
-The requirement is 32,768 cycles per block, so the budget keeps 20% in
-reserve. The schedule is fixed: with streams that never stall, every block
-takes exactly 26,174 cycles with LANES = 1 and 13,306 with LANES = 2, as
-measured in the testbench's sustained workload, and the workload run holds
-the design to these figures. The sizing parameter LANES (1 or 2) replicates the lane and its
-register file. The lanes take alternate transforms of each pass, and the mask
-phases keep ascending frequency order.
+The block period is the spacing of successive block completions, a block
+being completed in the cycle in which its last result beat is taken. With
+streams that never stall and no slot enabled it is 26,126 cycles with
+LANES = 1 and 13,258 with LANES = 2 (runs period1 and period2 of the unit
+testbench ``fkf_top_period_tb``).
+
+The mask unit measures the power of each enabled slot serially, at the
+slot's frequency, and the channel pass waits for it. A measurement takes 40
+cycles, plus 18 - 2E scaling steps (2E - 20 from E = 10, where E is the
+bin's number of halvings of section 4.7), plus ``SMOOTH_SHIFT``, so at most
+73 cycles. Each one adds its length to the block period, which therefore
+moves from block to block with the data. Eight slots on one frequency with
+``SMOOTH_SHIFT`` = 15 and zero windows give the longest period, 26,710
+cycles with LANES = 1 and 13,842 with LANES = 2 (runs period1 and
+period2). The configuration of the testbench's workload run gives 26,174
+and 13,306 cycles, and that run holds the design to these figures. The
+requirement of 32,768 cycles per block is met in every case, with 18% in
+reserve at the longest period.
+
+The sizing parameter LANES (1 or 2) replicates the lane and its register
+file. The lanes take alternate transforms of each pass, and the mask phases
+keep ascending frequency order.
 
 3 Units
 =======
@@ -287,16 +302,21 @@ beat is taken. The count is kept in 12 bits, since a block has 2,048 output
 samples. The mask never raises a bin, so at most 768 new tail samples of a
 full-scale window can saturate and the count stays at or below 1,792 (model
 check ``output_energy``). The egress counts the saturated samples of each
-pair as they are summed and adds the flags of the last pair when the last
-beat is taken. No pair of the next block is summed before its header has
-left, so the count of one block never takes a sample of the next.
+pair as they are summed. A block is completed when its last result beat
+is taken at the result port, behind the port's two-entry buffer, and the
+egress registers that as ``block_done`` in the next cycle, which loads the
+count into the report and clears it. No pair of the next block is summed
+before its header has left, so the count of one block never takes a
+sample of the next.
 
 4.9 Accuracy
 ------------
 
 With the pass-through configuration (``VEL_LO`` = 0, ``VEL_HI`` = 0xFFFF, no
 notches), the hop equals the input samples within 24 LSB, with an RMS error
-below 4 LSB, for signals of up to -8 dBFS (model check ``passthrough``).
+below 4 LSB, for signals whose peak is at most -8 dBFS (13,045). The model
+check ``passthrough`` holds these bounds on two plane waves in noise with a
+peak of 14,654.
 
 5 Memories
 ==========
@@ -357,6 +377,20 @@ an enable from a two-stage synchronizer. The request, acknowledge and
 no reset, so a reset in one domain cannot change data that the other domain
 is capturing.
 
+Two rules keep the handshake in step across a pulse of ``rst_n`` of any
+width. The compute side raises its first request after the release only
+once ``settle_count`` has run 16 ``clk`` cycles and set ``compute_alive``
+(the flop behind ``COMPUTE_RESET``), so that its acknowledge
+synchronizer has left its reset value and any handshake that the fabric
+side still runs or answers from before the reset is seen, and waited for,
+first. This holds while ``hclk`` runs at least 1/7 as fast as ``clk``. The
+compute side keeps a request up until it has seen the acknowledge, so in
+operation the fabric side sees each request for at least two cycles after
+the start of its handshake. A request that falls sooner was raised before
+a compute reset, and the fabric side returns that handshake's take flag to
+the pending commit (``handshake_void``), since the commit still read as
+pending when ``rst_n`` fell (interface, section 4).
+
 ``rst_n`` is asserted asynchronously and released through ``fkf_reset_sync``.
 ``hresetn`` is released in step with ``hclk`` by the system, so the fabric
 domain uses it directly and its release is timed as an input (recovery and
@@ -377,7 +411,8 @@ captured copy of ``BLOCK_COUNT``, so it adds no crossing. A flop
 flag is set in any cycle in which the two differ. This rests on a report
 moving ``BLOCK_COUNT`` by at most one outside the resets, because a result
 takes 518 ``clk`` cycles and a report follows the last within 32 ``hclk``
-cycles (interface, section 5). The testbench asserts in every run that
+cycles while ``hclk`` runs at least 1/16 as fast as ``clk`` (interface,
+section 5). The testbench asserts in every run that
 blocks complete more than 40 ``hclk`` periods apart, and its register reads
 40 ``hclk`` cycles after each block end check the report side. A reset that returns the count to 0 sets the flag when the count
 was odd, and the first report after ``hresetn`` sets it when the count is
@@ -1011,8 +1046,9 @@ outside its window; every stream port meets the neighbor at both corners
 ==============
 
 Release 3.0 is the 150 MHz speed grade of release 2.0: ``clk`` at 6.66 ns
-with the RTL, function, outline and pins of 2.0. Everything else of this
-specification holds as for 2.0, with the changes below.
+with the function, outline and pins of 2.0 and two mends of its RTL
+(section 12.5). Everything else of this specification holds as for 2.0,
+with the changes below.
 
 12.1 Constraints
 ----------------
@@ -1072,14 +1108,40 @@ on v3-4 to v3-9. The last repair (``flow/eco.tcl``, set in
   and their nets routed again, and a second round follows on the new
   extraction where the first changed a cell.
 
-On sign-off's extraction of v3-23 (signoff-22) the core registers arrive
-at 2.259 to 2.488 ns and the stream port registers at 2.550 to 2.662 ns.
+On sign-off's extraction of the 3.0 layout, v3-23 with the mends of
+section 12.5 (signoff-24), the core registers arrive at 2.259 to 2.488 ns
+and the stream port registers at 2.559 to 2.670 ns.
 
 12.4 Spare cells of release 3.0
 -------------------------------
 
 The spare plan of section 11.3 holds unchanged: 728 spare cells in the
 same twelve clusters and kits, with four ``hclk`` flops in the control
-cluster (run v3-23). The core spare flops arrive at 2.280 to 2.410 ns and
-the stream port spare flops at 2.573 to 2.662 ns (``make report-clock`` on
-signoff-22), inside the windows of their groups.
+cluster (run v3-23), and the mends take none. The core spare flops arrive
+at 2.283 to 2.421 ns and the stream port spare flops at 2.584 to 2.670 ns
+(``make report-clock`` on signoff-24), inside the windows of their groups.
+
+12.5 Mends
+----------
+
+The 3.0 RTL differs from 2.0's by ``eco/3.0/rtl.patch`` alone (``make
+equivalence-3-rtl``), in three files:
+
+- ``fkf_egress`` registers the block's completion (``block_done``) from
+  the handshake of the result port behind ``u_res_port``, which the top
+  level passes in as ``result_taken``, in place of its own handshake with
+  that buffer (section 4.8).
+- ``fkf_control`` sets ``compute_alive`` 16 ``clk`` cycles after the
+  compute reset ends (``settle_count``), and the first request waits for
+  it; the fabric side voids a handshake whose request falls within two
+  cycles of its start (section 7).
+
+The layout is that of v3-23 with these mends wired in by functional ECO
+(``eco/mend.mk``): the 2.0 netlist is laid out by the 3.0 flow as the base
+and held to v3-23's DEF, and the ECO stages of release 1.1 copy the cones of
+the seven new registers, the four registers and two clock gate enables that
+change, prove the patched netlist equal to the 3.0 netlist, splice the new
+flops into chains 2, 6 and 7 behind their nearest chain flops, place and
+route the 83 new cells and repair their nets alone with 21 buffers. No
+clock tree cell changes, and each new flop takes a leaf of its unit's
+branch.

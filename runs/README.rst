@@ -43,6 +43,11 @@ Record                          Subject
 ``release_1_1.rst``             Sign-off of release 1.1, setup paths before
                                 and after the ECO, the setup lost from
                                 route-7 to route-9
+``speed.rst``                   Release 3.0, the 150 MHz speed grade:
+                                path classes, constraints, clock rounds
+``mends.rst``                   Release 3.0 mends: completion at the result
+                                port, the commit handshake across a short
+                                ``rst_n``, and their ECO on v3-23
 ==============================  ============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded with ``--record``.

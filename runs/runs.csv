@@ -106,3 +106,11 @@ signoff-22,2026-12-24,a26471c,sign-off,0.162,0.00,0.150,10,0,1205900,"release 3.
 signoff-23,2026-12-24,d02ec5b,sign-off,0.162,0.00,0.150,,0,1205900,"make signoff from a clean checkout with a new build folder: 1.0 to 2.0 rebuilt to their DEFs, 3.0 to 9049deda11, all 32 steps pass, record compared equal; run twice in the folder after the disk filled during the first"
 release-5,2026-12-24,d02ec5b,sign-off,0.162,0.00,0.150,,0,1205900,"make release (signoff run fkf_3.toml --release) in that checkout with the locked files' reference beside it: SIGNOFF PASS, 32 checks, nothing open"
 drc-extra-13,2026-12-24,a26471c,sign-off,,,,,,,"make drc-extra on v3-23 (the kit's extra rules): started, not finished when recorded; an earlier start ended when the disk filled"
+v3-24,2026-12-25,1ed1ce2,layout,0.05,0.00,0.14,,,,"the 3.0 flow from synthesis on the mended netlist, last repair's own extraction: core registers 2.270 to 2.578 ns after two core rounds (window 2.20 to 2.50), register file branch 2.366 to 2.554 ns with its chain at x16; a hold cell put back flipped one row off failed the placement check; left for the ECO on v3-23"
+mend-1,2026-12-25,1ed1ce2,sign-off,-0.031,-0.087,0.150,,,,"ECO of the mends on the 3.0 base (v3-23), signoff run --only timing: res_ready to u_res_port.out_data[18] misses, the port tapped behind its first x1 hold buffer"
+mend-2,2026-12-25,1ed1ce2,sign-off,0.005,0.00,0.150,,,,"ports tapped at the end of their hold series; worst u_lane.result_tag[2] to u_control.event_accum[2], a lane cone copied to the control unit in x1 cells; res_ready +0.099"
+mend-3,2026-12-25,1ed1ce2,sign-off,0.005,0.00,0.150,,,,"repair reads the port budgets on its extraction, 0.1 ns setup margin: unchanged, RSZ-0062 on event_accum[2]; a 300 um bound on new nets left ten cells overlapping"
+mend-4,2026-12-25,1ed1ce2,sign-off,0.149,0.00,0.150,,,,"compute_alive carries the 16-cycle wait, so the request's and the report's cones stay: 83 patch cells, 63 removed, 21 repair buffers; worst res_ready to u_res_port.out_data[23]"
+ahb-seeds,2026-12-25,1ed1ce2,function,,,,,,,"testbench ahb run at 6.66 ns on the mended RTL, seeds 1 to 6: seeds 1 and 3 see no BLOCK_DONE clear meet a set (0 of 2 bursts) and fail, seeds 2 (2 of 2), 4, 5 and 6 (1 of 2) pass"
+signoff-24,2026-12-25,d63bb3b,sign-off,0.149,0.00,0.150,5,0,1206820,"release 3.0 with the mends (v3-23 base and ECO, mend-4), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, period 6.66 ns, power 57.98 mW (goal 61.6), clock slew 113.25 ps, IR 0.14%; make reports-3 all pass: core 2.259 to 2.488 ns, ports 2.559 to 2.670 ns, res_ready +0.149 ns against the neighbor, no overflow in the register file region (5 in the design); classes-3 no failing endpoint"
+unit-3,2026-12-25,1a8e481,function,,,,,,,"scripts/unit_benches.sh on the 3.0 sources (release 3.0 set): 20 of 20 runs pass, control at hclk 10, 13 and 20 ns, smoke +hold, period1 and period2"
