@@ -6,9 +6,6 @@
 # v3-23). The two mends of the 3.0 RTL (eco/3.0/rtl.patch) are wired into
 # its routed database by the ECO stages of release 1.1, and the result, in
 # $(V3_FLOW), is the 3.0 layout.
-V3_BASE_DIR     := $(V3_DIR)/base
-V3_BASE_FLOW    := $(V3_BASE_DIR)/flow
-V3_BASE_RESULTS := $(V3_BASE_FLOW)/results/ihp-sg13g2/fkf/base
 V3_BASE_VARS     = FLOW_DESIGN=$(V2_SRC_DESIGN) SYNTH_DIR=$(V3_BASE_DIR)/synth FLOW_DIR=$(V3_BASE_FLOW) \
                    FLOW_CONFIG=flow/config_3.mk FKF_CLK_PERIOD=$(V3_PERIOD) FKF_NEIGHBOR_TIMING=1 FKF_AHB_SETUP_ARC=2.8
 

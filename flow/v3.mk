@@ -13,6 +13,11 @@ V3_RESULTS := $(V3_FLOW)/results/ihp-sg13g2/fkf/base
 V3_LOGS    := $(V3_FLOW)/logs/ihp-sg13g2/fkf/base
 V3_REPORTS := $(V3_FLOW)/reports/ihp-sg13g2/fkf/base
 V3_DESIGN  ?= design.json
+
+# The base layout of eco/mend.mk, which the targets below read too
+V3_BASE_DIR     := $(V3_DIR)/base
+V3_BASE_FLOW    := $(V3_BASE_DIR)/flow
+V3_BASE_RESULTS := $(V3_BASE_FLOW)/results/ihp-sg13g2/fkf/base
 V3_PERIOD  := 6.66
 V3_VARS     = FLOW_DESIGN=$(V3_DESIGN) SYNTH_DIR=$(V3_DIR)/synth FLOW_DIR=$(V3_FLOW) FLOW_CONFIG=flow/config_3.mk \
               FKF_CLK_PERIOD=$(V3_PERIOD) FKF_NEIGHBOR_TIMING=1 FKF_AHB_SETUP_ARC=2.8
