@@ -114,3 +114,6 @@ mend-4,2026-12-25,1ed1ce2,sign-off,0.149,0.00,0.150,,,,"compute_alive carries th
 ahb-seeds,2026-12-25,1ed1ce2,function,,,,,,,"testbench ahb run at 6.66 ns on the mended RTL, seeds 1 to 6: seeds 1 and 3 see no BLOCK_DONE clear meet a set (0 of 2 bursts) and fail, seeds 2 (2 of 2), 4, 5 and 6 (1 of 2) pass"
 signoff-24,2026-12-25,d63bb3b,sign-off,0.149,0.00,0.150,5,0,1206820,"release 3.0 with the mends (v3-23 base and ECO, mend-4), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks, period 6.66 ns, power 57.98 mW (goal 61.6), clock slew 113.25 ps, IR 0.14%; make reports-3 all pass: core 2.259 to 2.488 ns, ports 2.559 to 2.670 ns, res_ready +0.149 ns against the neighbor, no overflow in the register file region (5 in the design); classes-3 no failing endpoint"
 unit-3,2026-12-25,1a8e481,function,,,,,,,"scripts/unit_benches.sh on the 3.0 sources (release 3.0 set): 20 of 20 runs pass, control at hclk 10, 13 and 20 ns, smoke +hold, period1 and period2"
+drc-extra-14,2026-12-25,d63bb3b,sign-off,,,,,0,,"make drc-extra on the mended 3.0 layout (signoff-24's): 862 rules of the kit, main and extra, no marker; 3,931 s at 3 threads; density not checked, the SRAMs black boxes"
+release-6,2026-12-25,d63bb3b,sign-off,0.149,0.00,0.150,,0,1206820,"make release (signoff run fkf_3.toml --release) in the working build on the mended layout: SIGNOFF PASS, 32 checks, nothing open, lock and record compared"
+signoff-25,2026-12-25,496db97,sign-off,0.149,0.00,0.150,5,0,1206820,"make signoff from a clean checkout with a new build folder: 1.0, 1.1, 1.2, 2.0 and the 3.0 base rebuilt to their DEFs, 3.0 to 392847372e (the working build's), all 37 steps pass, sign-off's run with lock and record compared"
