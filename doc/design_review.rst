@@ -388,7 +388,8 @@ sign-off runs and reports of the layouts after it. Layout runs are named as in
 =============
 
 Release 3.0 runs ``clk`` at 6.66 ns with the function, outline and pins of
-2.0, and two mends of its RTL (S23 to S29). The plan was worked through before any change by timing the 2.0 layout
+2.0, and two mends of its RTL (S23 to S29); S30 is a limit that the
+interface states. The plan was worked through before any change by timing the 2.0 layout
 at 6.66 ns on sign-off's extraction of signoff-18 (``make classes-2``),
 and then run by run on the 3.0 layouts v3-1 to v3-23 (``runs/speed.rst``).
 Every class of the table below misses by 0.35 to 0.62 ns, and in each worst
@@ -550,3 +551,8 @@ trees of x1 buffers, sized for 7.52 ns, while wire delay stays under
      - Minor
      - The 3.0 ahb run uses seed 2 (2 of 2 bursts meet); seeds 1 and 3 at 6.66 ns stay listed as misses
      - Run ahb-seeds (seeds 1 to 6) and signoff-24
+   * - S30
+     - After ``hresetn`` the fabric side's request synchronizer sees a request left from the handshake that ``hresetn`` cut as new, and starts a handshake that takes a ``COMMIT`` written in the first two transfers; when the request falls later than two ``hclk`` cycles after that start, as it can while ``clk`` is stopped or runs slower than ``hclk``, ``handshake_void`` does not return the take and the compute side drops the request without staging the set, so the block runs on the configuration from before the reset
+     - Minor
+     - None in the RTL: the rated clocks (``clk`` faster than ``hclk``) let the request fall inside the void's window; the interface states the limit and asks software to let the first two ``hclk`` cycles after the release pass without a ``COMMIT`` write (Mahimahi-FKF Interface, section 4)
+     - None; not run here. The case rests on a reading of ``fkf_control``'s handshake against the sequence of the failing case

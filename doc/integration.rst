@@ -245,9 +245,11 @@ the block (``signoff-7``).
 ----------
 
 ``clk`` and ``hclk`` are asynchronous, and either may stop. They need no
-fixed relation, but ``STATUS.BLOCK_DONE`` can miss a block while ``hclk``
-runs at less than 1/16 of the rate of ``clk`` (Mahimahi-FKF Interface,
-section 5). The insertion delay of ``clk`` is at most 2.7 ns to every flop
+fixed relation, with two limits: ``STATUS.BLOCK_DONE`` can miss a block
+while ``hclk`` runs at less than 1/16 of the rate of ``clk``, and a
+``COMMIT`` write among the first two transfers after ``hresetn`` rises can
+be lost while ``clk`` is stopped or runs no faster than ``hclk``
+(Mahimahi-FKF Interface, sections 4 and 5). The insertion delay of ``clk`` is at most 2.7 ns to every flop
 and SRAM clock pin at the slow corner. The DMA neighbor balances its own
 stream port registers to 2.7 ns, and the block's stream port registers are
 built to an arrival of 2.55 to 2.7 ns, close to the neighbor's.
@@ -332,9 +334,13 @@ Reset        Ports               While asserted                    After release
                                                                    cycles.
 ``hresetn``  AHB-Lite            ``hreadyout`` high, ``hresp``     The first transfer, in the first
                                  OKAY. Every register, a pending   ``hclk`` cycle, is served
-                                 commit included, is held at its   normally.
-                                 reset value, so no transfer       ``STATUS.COMPUTE_RESET`` reads 1
-                                 takes effect.                     until the compute domain
+                                 commit included, is held at its   normally. While ``clk`` is
+                                 reset value, so no transfer       stopped or no faster than
+                                 takes effect.                     ``hclk``, a ``COMMIT`` write in
+                                                                   the first two cycles can be
+                                                                   lost.
+                                                                   ``STATUS.COMPUTE_RESET`` reads 1
+                                                                   until the compute domain
                                                                    reports.
 ``hresetn``  Streams             Served as usual, on the           Served as usual
                                  configuration last taken
@@ -763,8 +769,8 @@ no spare cell.
 10.6 The mends
 --------------
 
-Two behaviors at the ports differ from 2.0, both as the interface has
-always given them (Mahimahi-FKF Interface, sections 3.3 to 4):
+Two behaviors at the ports differ from 2.0 (Mahimahi-FKF Interface,
+sections 3.3 to 4):
 
 - ``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn``, ``NOTCH_ACTIVE`` and
   ``STATUS.BLOCK_DONE`` move once the last result beat is taken at
@@ -774,8 +780,8 @@ always given them (Mahimahi-FKF Interface, sections 3.3 to 4):
   block period is unchanged.
 - After a pulse of ``rst_n`` of any width, a commit taken before the pulse
   is discarded and one still pending is taken after the release, and a
-  commit written after the release always reaches the compute domain. The
-  ``COMPUTE_RESET`` reads 0 once the compute domain has run 16 ``clk``
+  commit written after the release always reaches the compute domain.
+  ``STATUS.COMPUTE_RESET`` reads 0 once the compute domain has run 16 ``clk``
   cycles after the release, and its first handshake starts on the next
   edge. This holds while ``hclk`` runs at
   least 1/7 as fast as ``clk``.

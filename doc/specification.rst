@@ -103,8 +103,10 @@ The mask unit measures the power of each enabled slot serially, at the
 slot's frequency, and the channel pass waits for it. A measurement takes 40
 cycles, plus 18 - 2E scaling steps (2E - 20 from E = 10, where E is the
 bin's number of halvings of section 4.7), plus ``SMOOTH_SHIFT``, so at most
-73 cycles. Each one adds its length to the block period, which therefore
-moves from block to block with the data. Eight slots on one frequency with
+73 cycles. With LANES = 1 each one adds its length to the block period.
+With LANES = 2 a measurement can overlap the other lane's transforms, so
+each adds at most its length. The block period therefore moves from block
+to block with the data. Eight slots on one frequency with
 ``SMOOTH_SHIFT`` = 15 and zero windows give the longest period, 26,710
 cycles with LANES = 1 and 13,842 with LANES = 2 (runs period1 and
 period2). The configuration of the testbench's workload run gives 26,174
@@ -395,7 +397,14 @@ pending when ``rst_n`` fell (interface, section 4).
 ``hresetn`` is released in step with ``hclk`` by the system, so the fabric
 domain uses it directly and its release is timed as an input (recovery and
 removal) against ``hclk``. This lets the slave take an address phase in the
-first cycle after reset.
+first cycle after reset. ``hresetn`` also resets ``u_request_sync``, so a
+request left from a handshake that ``hresetn`` cut is seen as new after the
+release and starts a handshake two cycles later, which takes a commit
+written in the first two transfers. ``handshake_void`` returns that take
+only when the request falls within two cycles of the start, which a
+running ``clk`` faster than ``hclk`` ensures. While ``clk`` is stopped or
+slower, such a commit can be lost; the interface, section 4, states the
+limit.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``clk`` and ``hclk`` both
 run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, the reset
