@@ -153,7 +153,8 @@ set_output_delay {*}$hclk_reference -min 0.0 $ahb_outputs
 
 # The two clocks are asynchronous. Only the held configuration and status
 # sets and the request and acknowledge flags cross, the flags through
-# two-flop synchronizers. Each direction is bounded by the faster period so
+# two-flop synchronizers, and the compute reset, which joins hresetn at the
+# fabric side's handshake registers. Each direction is bounded by the faster period so
 # that a held set settles well inside the handshake.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 # Same bound from the fabric side.

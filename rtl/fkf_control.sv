@@ -103,6 +103,7 @@ module fkf_control (
   logic         request_seen;
   logic         acknowledge;
   logic         acknowledge_next;
+  logic         handshake_rst_n;
   logic         handshake_start;
   logic [1:0]   handshake_age;
   logic         handshake_void;
@@ -347,11 +348,22 @@ module fkf_control (
   // Commit and handshake, fabric side
   // --------------------------------------------------------------------------
 
+  // The fabric side's half of the handshake is reset only while both
+  // resets are asserted, so that hresetn alone never cuts a handshake: one
+  // that runs when hresetn falls runs to its end, and the two sides stay in
+  // step whatever clk does and however long the pulse is. The join is a
+  // library cell, so that it stays one glitch-free gate.
+  sg13g2_or2_1 u_handshake_reset (
+    .X (handshake_rst_n),
+    .A (hresetn),
+    .B (rst_sync_n)
+  );
+
   fkf_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (handshake_rst_n),
     .d     (request),
     .q     (request_seen)
   );
@@ -376,13 +388,23 @@ module fkf_control (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      acknowledge    <= 1'b0;
       commit_pending <= 1'b0;
-      handshake_age  <= 2'b00;
     end else begin
-      acknowledge    <= acknowledge_next;
       commit_pending <= commit_pending_next;
-      handshake_age  <= {handshake_age[0], handshake_start};
+    end
+  end
+
+  // While hresetn is low, an acknowledge stays until its request falls, and
+  // no new one rises, so a request waits for the release. handshake_start
+  // then loads only registers that hresetn holds, and take, which the
+  // compute side reads only under an acknowledge.
+  always_ff @(posedge hclk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      acknowledge   <= 1'b0;
+      handshake_age <= 2'b00;
+    end else begin
+      acknowledge   <= acknowledge_next & (hresetn | acknowledge);
+      handshake_age <= {handshake_age[0], handshake_start};
     end
   end
 

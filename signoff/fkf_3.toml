@@ -110,6 +110,13 @@ scheme = "qualified"
 from   = ["u_control.held_*", "u_control.take", "u_control.report_*"]
 reason = "held configuration, take flag and status report, held stable while the handshake that enables their capture runs"
 
+[[crossing]]
+scheme = "other"
+from   = ["u_reset_sync.release_n"]
+to     = ["u_control.acknowledge", "u_control.handshake_age", "u_control.u_request_sync.q", "u_control.u_request_sync.stage"]
+modes  = ["func"]
+reason = "the compute reset joins hresetn (u_handshake_reset) at the fabric side's handshake registers, which it resets only while hresetn is also low; when it releases them the request has been low since the reset and stays low for 16 clk cycles, so each register already holds its reset value at its input"
+
 # ==========================================================================
 # Decks
 # ==========================================================================

@@ -11,19 +11,21 @@ index 1be5f39..52f8df7 100644
      .event_tail_framing (event_tail_framing),
      .event_output_sat   (event_output_sat),
 diff --git a/rtl/fkf_control.sv b/rtl/fkf_control.sv
-index 96ff6c6..8b2849b 100644
+index 96ff6c6..83044dc 100644
 --- a/rtl/fkf_control.sv
 +++ b/rtl/fkf_control.sv
-@@ -104,6 +104,8 @@ module fkf_control (
+@@ -103,7 +103,10 @@ module fkf_control (
+   logic         request_seen;
    logic         acknowledge;
    logic         acknowledge_next;
++  logic         handshake_rst_n;
    logic         handshake_start;
 +  logic [1:0]   handshake_age;
 +  logic         handshake_void;
    logic         take;
    logic         compute_alive_seen;
  
-@@ -155,6 +157,8 @@ module fkf_control (
+@@ -155,6 +158,8 @@ module fkf_control (
    logic         staged_valid;
    logic         working_load;
    logic         compute_alive;
@@ -32,7 +34,31 @@ index 96ff6c6..8b2849b 100644
  
    logic [3:0]   compute_events;
    logic [3:0]   event_accum;
-@@ -361,15 +365,24 @@ module fkf_control (
+@@ -343,11 +348,22 @@ module fkf_control (
+   // Commit and handshake, fabric side
+   // --------------------------------------------------------------------------
+ 
++  // The fabric side's half of the handshake is reset only while both
++  // resets are asserted, so that hresetn alone never cuts a handshake: one
++  // that runs when hresetn falls runs to its end, and the two sides stay in
++  // step whatever clk does and however long the pulse is. The join is a
++  // library cell, so that it stays one glitch-free gate.
++  sg13g2_or2_1 u_handshake_reset (
++    .X (handshake_rst_n),
++    .A (hresetn),
++    .B (rst_sync_n)
++  );
++
+   fkf_sync #(
+     .WIDTH (1)
+   ) u_request_sync (
+     .clk   (hclk),
+-    .rst_n (hresetn),
++    .rst_n (handshake_rst_n),
+     .d     (request),
+     .q     (request_seen)
+   );
+@@ -361,18 +377,37 @@ module fkf_control (
    // back-to-back COMMIT writes hold it off.
    assign commit_set = write_commit & hwdata[0];
    assign commit_waiting = commit_pending | commit_set;
@@ -48,17 +74,32 @@ index 96ff6c6..8b2849b 100644
  
    always_ff @(posedge hclk or negedge hresetn) begin
      if (!hresetn) begin
-       acknowledge    <= 1'b0;
+-      acknowledge    <= 1'b0;
        commit_pending <= 1'b0;
-+      handshake_age  <= 2'b00;
      end else begin
-       acknowledge    <= acknowledge_next;
+-      acknowledge    <= acknowledge_next;
        commit_pending <= commit_pending_next;
-+      handshake_age  <= {handshake_age[0], handshake_start};
      end
    end
  
-@@ -525,9 +538,15 @@ module fkf_control (
++  // While hresetn is low, an acknowledge stays until its request falls, and
++  // no new one rises, so a request waits for the release. handshake_start
++  // then loads only registers that hresetn holds, and take, which the
++  // compute side reads only under an acknowledge.
++  always_ff @(posedge hclk or negedge handshake_rst_n) begin
++    if (!handshake_rst_n) begin
++      acknowledge   <= 1'b0;
++      handshake_age <= 2'b00;
++    end else begin
++      acknowledge   <= acknowledge_next & (hresetn | acknowledge);
++      handshake_age <= {handshake_age[0], handshake_start};
++    end
++  end
++
+   // Take flag crosses as held data, without reset
+   always_ff @(posedge hclk) begin
+     if (handshake_start) begin
+@@ -525,9 +560,15 @@ module fkf_control (
      .q     (acknowledge_seen)
    );
  
@@ -77,7 +118,7 @@ index 96ff6c6..8b2849b 100644
    assign report_load = compute_alive & ~request & ~acknowledge_seen;
    assign take_load = request & acknowledge_seen & ~take_sampled;
    assign request_drop = request & acknowledge_seen & take_sampled;
-@@ -539,10 +558,12 @@ module fkf_control (
+@@ -539,10 +580,12 @@ module fkf_control (
        request       <= 1'b0;
        take_sampled  <= 1'b0;
        compute_alive <= 1'b0;
