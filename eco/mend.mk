@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # The 3.0 base layout is the 2.0 netlist laid out by the 3.0 flow (run
-# v3-23). The two mends of the 3.0 RTL (eco/3.0/rtl.patch) are wired into
+# v3-23). The three mends of the 3.0 RTL (eco/3.0/rtl.patch) are wired into
 # its routed database by the ECO stages of release 1.1, and the result, in
 # $(V3_FLOW), is the 3.0 layout.
 V3_BASE_VARS     = FLOW_DESIGN=$(V2_SRC_DESIGN) SYNTH_DIR=$(V3_BASE_DIR)/synth FLOW_DIR=$(V3_BASE_FLOW) \
@@ -67,8 +67,12 @@ $(V3_RESULTS)/eco_1_start.odb: $(V3_BASE_RESULTS)/6_final.odb $(V3_BASE_RESULTS)
 # Registers and clock gates of the base whose next state or enable the
 # mends change. The proof of the patched netlist against the 3.0 netlist
 # shows that no other point changed.
-MEND_CHANGED := u_egress.sat_running[*] u_sequencer.result_pending u_control.commit_pending u_control.compute_alive
+MEND_CHANGED := u_egress.sat_running[*] u_sequencer.result_pending u_control.commit_pending u_control.compute_alive \
+                u_control.acknowledge
 MEND_GATES   := u_egress.u_count_gate.u_cell u_control.u_result_gate.u_cell
+
+# Registers of the base whose asynchronous reset the mends change
+MEND_RESETS  := u_control.acknowledge u_control.u_request_sync.*
 MEND_PATCH   := $(MEND_DIR)/patch.txt
 
 $(MEND_PATCH): $(MEND_NETLIST) $(V3_BASE_RESULTS)/6_final.v scripts/eco_patch.py eco/mend.mk
@@ -77,6 +81,7 @@ $(MEND_PATCH): $(MEND_NETLIST) $(V3_BASE_RESULTS)/6_final.v scripts/eco_patch.py
 	    --liberty $(SLOW_CELLS) --liberty $(SLOW_SRAM) --spare 'spare_*' \
 	    $(foreach register,$(MEND_CHANGED),--changed '$(register)') \
 	    $(foreach gate,$(MEND_GATES),--changed-gate '$(gate)') \
+	    $(foreach register,$(MEND_RESETS),--changed-reset '$(register)') --reuse-resets \
 	    --out $@ > $(dir $@)/patch.log || (cat $(dir $@)/patch.log; exit 1)
 	cat $(dir $@)/patch.log
 
@@ -119,13 +124,15 @@ $(V3_RESULTS)/eco_6_route.odb: $(V3_RESULTS)/eco_4_place.odb flow/eco_route.tcl 
 	$(call mend_stage,flow/eco_route.tcl,eco_6_route,ECO_REPORT=$(abspath $(V3_REPORTS))/eco_6_route.txt)
 	test -f $@
 
-# The repair reads the port budgets on its extraction, and repairs new
-# paths that keep less than 0.1 ns of setup.
+# The repair reads the port budgets on its extraction and repairs new
+# paths that keep less than 0.1 ns of setup. Its shift round pads new scan
+# hops to 0.16 ns of hold, above 2.0's worst hold slack, since the routed
+# hops come out tighter than the functional round saw them.
 $(V3_RESULTS)/6_1_fill.odb: $(V3_RESULTS)/eco_6_route.odb flow/eco_repair.tcl $(ECO_COMMON) \
                             constraints/fkf_func.sdc constraints/fkf_shift.sdc
 	rm -f $@
 	$(call mend_stage,flow/eco_repair.tcl,eco_7_repair,ECO_REPORT=$(abspath $(V3_REPORTS))/eco_7_repair.txt \
-	    ECO_SDC_ON_EXTRACTION=1 ECO_REPAIR_SETUP_MARGIN=0.1)
+	    ECO_SDC_ON_EXTRACTION=1 ECO_REPAIR_SETUP_MARGIN=0.1 ECO_SHIFT_HOLD_MARGIN=0.16)
 	test -f $@
 
 # The stock final step takes its SDC from the routed stage's, so the

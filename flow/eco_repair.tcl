@@ -143,8 +143,9 @@ orfs_write_sdc $stem.sdc
 read_sdc -mode shift $::env(SHIFT_SDC)
 eco_read_spef $stem
 lappend timing {*}[eco_timing before shift]
+set shift_hold_margin [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(SHIFT_HOLD_MARGIN)}]
 set count [round shift {
-    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $shift_hold_margin -skip_cell_moves -skip_placing_again
 }]
 say "shift round: $count cells added"
 eco_extract $stem

@@ -191,6 +191,13 @@ class Patch:
         self.masters = collections.Counter()
         self.boundaries = collections.Counter()
         self.net_count = 0
+        self.reset_nets = {}
+
+    def reuse_resets(self, excluded):
+        """Reset roots of the new netlist that registers of the old one share."""
+        for name, (master, kind, pins) in sorted(self.new.insts.items()):
+            if kind == "register" and name in self.old.insts and name not in excluded and "RESET_B" in pins:
+                self.reset_nets.setdefault(self.reset_root(pins["RESET_B"]), []).append(name)
 
     def new_net(self, source):
         if source not in self.nets:
@@ -209,6 +216,17 @@ class Patch:
         driver = self.new.drivers.get(net)
         if driver is None:
             fail(f"net {net} has no driver in the 1.1 netlist")
+
+        # A reset is taken from a register of the same unit where one has
+        # it, so the patch joins the layout's reset tree near by.
+        if self.reset_nets:
+            registers = self.reset_nets.get(self.reset_root(net))
+            if registers:
+                unit = pin_owner.split(".", 1)[0]
+                local = [register for register in registers if register.split(".", 1)[0] == unit]
+                self.boundaries["reset"] += 1
+                return ["register", (local or registers)[0], "RESET_B"]
+
         inst, pin = driver
         if inst == "port":
             self.boundaries["port"] += 1
@@ -296,6 +314,12 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--changed", action="append", default=[],
                         help="1.0 register whose next state changes, by name without the $ suffix; * matches any text")
+    parser.add_argument("--changed-reset", action="append", default=[],
+                        help="1.0 register whose asynchronous reset changes, by name without the $ suffix; "
+                             "* matches any text")
+    parser.add_argument("--reuse-resets", action="store_true",
+                        help="take a net that resets registers of the old netlist from one of them, "
+                             "rather than copying the logic before it")
     parser.add_argument("--changed-gate", action="append", default=[],
                         help="clock gate whose enable changes, by instance name; * matches any text. The tree's "
                              "copies of the gate take the same enable")
@@ -326,8 +350,19 @@ def main():
         changed += matched
     changed = sorted(set(changed))
 
+    changed_resets = []
+    for pattern in args.changed_reset:
+        regex = pattern_regex(pattern)
+        matched = sorted(name for name in old_registers if regex.match(base_name(name)))
+        if not matched:
+            fail(f"--changed-reset {pattern} matches no 1.0 register")
+        changed_resets += matched
+    changed_resets = sorted(set(changed_resets))
+
     lines = []
     patch = Patch(new, old, changed, lines)
+    if args.reuse_resets:
+        patch.reuse_resets(set(changed_resets))
 
     # New flops are placed as the scan twin of their 1.1 type.
     for register in added:
@@ -352,6 +387,14 @@ def main():
             fail(f"changed register {register} is not in the 1.1 netlist")
         pins = new.insts[register][2]
         lines.append(["rewire", register, "D"] + patch.source_of(pins["D"], f"{register}/D"))
+
+    # A new flop that shares a changed reset refers to one of these
+    # registers, and takes its net once the rewire is done.
+    for register in changed_resets:
+        if register not in new.insts or "RESET_B" not in new.insts[register][2]:
+            fail(f"register {register} with a changed reset has no reset in the {args.release} netlist")
+        pins = new.insts[register][2]
+        lines.append(["rewire", register, "RESET_B"] + patch.source_of(pins["RESET_B"], f"{register}/RESET_B"))
 
     # A gate's enable cone is copied once, and the gate and each of its
     # copies in the layout take it.
@@ -381,7 +424,8 @@ def main():
         for line in lines:
             stream.write(" ".join(quoted(word) for word in line) + "\n")
 
-    print(f"ECO patch: {len(added)} new registers, {len(changed)} changed registers, {gates} changed clock gates")
+    print(f"ECO patch: {len(added)} new registers, {len(changed)} changed registers, "
+          f"{len(changed_resets)} changed resets, {gates} changed clock gates")
     print(f"ECO patch: {sum(patch.masters.values())} new cells, {patch.net_count} new nets")
     for master, count in sorted(patch.masters.items()):
         print(f"ECO patch: {count:5d} {master}")
