@@ -34,6 +34,7 @@ case $release in
         needed="$needed tests/unit/fkf_top_period_tb.sv tests/cases/unit_top_hold.mem"
         runs+=("control +clk_ns=6.66" "control +hclk_ns=13" "control +hclk_ns=20"
                "control +hclk_ns=13 +clk_ns=6.66" "control +hclk_ns=20 +clk_ns=6.66"
+               "control +cut" "control +cut +clk_ns=6.66" "control +cut +clk_ns=21.75"
                "smoke1 +hold" "smoke2 +hold" "period1" "period2")
         ;;
     *)

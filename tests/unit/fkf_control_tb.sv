@@ -197,6 +197,10 @@ module fkf_control_tb;
     return (a < b) ? a : b;
   endfunction
 
+  function automatic real abs_real(input real a);
+    return (a < 0.0) ? -a : a;
+  endfunction
+
   // Request queue of the master
   request_t    request_queue[$];
   int          next_id;
@@ -256,6 +260,46 @@ module fkf_control_tb;
   real          take_miss_first[string];
   real          take_miss_last[string];
 
+  // hresetn inside a commit handshake, +cut
+  typedef struct {
+    bit  running;
+    bit  taken;
+    int  stop_edge;
+    real stop_fraction;
+    real fall_delay;
+    int  width;
+    int  restart;
+    real phase;
+    int  position;
+    int  first_edge;
+  } round_t;
+
+  typedef struct {
+    real offset;
+    int  delay;
+    int  write_delay;
+    real width;
+  } compute_round_t;
+
+  bit  cut_run;
+  bit  clk_stop;
+  bit  commit_feed;
+  real clk_rise;
+  real clk_rise_before;
+  int  cut_rounds;
+  int  cut_planned;
+  int  cut_stopped;
+  int  cut_taken;
+  int  cut_running;
+  int  cut_compute;
+  int  compute_releases;
+  bit  fast_clk;
+
+  // Release of the handshake half through rst_sync_n
+  int  half_releases;
+  real request_rise;
+  real hclk_rise;
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
@@ -290,8 +334,19 @@ module fkf_control_tb;
     repeat (seed % 71) #0.1;
     forever begin
       #(clk_period / 2.0);
+      // A stopped clk is held low and restarts with a rising edge
+      if (clk_stop && !clk) wait (!clk_stop);
       clk = ~clk;
     end
+  end
+
+  always @(posedge clk) begin
+    clk_rise_before = clk_rise;
+    clk_rise = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_rise = $realtime;
   end
 
   // The sweep runs 16 trials at each step
@@ -347,6 +402,53 @@ module fkf_control_tb;
       alive_edges++;
     end
   end
+
+  // Release of the handshake half
+  always @(posedge dut.request) begin
+    request_rise = $realtime;
+  end
+
+  task automatic half_at_release(input string name, input logic value, input real release_time);
+    checks++;
+    if (value !== 1'b0) fail($sformatf("%s is %b at the release of handshake_rst_n at %0.3f ns, expected 0", name, value, release_time));
+  endtask
+
+  // A unit whose half is reset by hresetn alone has no handshake_rst_n.
+  // Build such a unit with +define+NO_HANDSHAKE_RESET, which leaves this
+  // check out, so that the +cut runs fail on the release count.
+`ifndef NO_HANDSHAKE_RESET
+  always @(posedge dut.handshake_rst_n) begin
+    real release_time;
+    real second_edge;
+    int  edges;
+    if (hresetn === 1'b0) begin
+      release_time = $realtime;
+      half_releases++;
+      half_at_release("dut.request", dut.request, release_time);
+      half_at_release("dut.u_request_sync.stage", dut.u_request_sync.stage[0], release_time);
+      half_at_release("dut.u_request_sync.q", dut.u_request_sync.q[0], release_time);
+      half_at_release("dut.acknowledge", dut.acknowledge, release_time);
+      half_at_release("dut.handshake_age[0]", dut.handshake_age[0], release_time);
+      half_at_release("dut.handshake_age[1]", dut.handshake_age[1], release_time);
+
+      // An hclk edge that meets the release is not counted
+      if (dut.request === 1'b0) begin
+        edges = 0;
+        while (edges < 2) begin
+          @(posedge hclk);
+          if ($realtime > release_time) edges++;
+        end
+        second_edge = $realtime;
+        #0.001;
+        checks++;
+        if (request_rise >= release_time && request_rise <= second_edge) begin
+          fail($sformatf("dut.request rose at %0.3f ns, %0.3f ns after the release of handshake_rst_n at %0.3f ns, by the second hclk edge at %0.3f ns",
+                         request_rise, request_rise - release_time, release_time, second_edge));
+        end
+      end
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Expected values
@@ -1067,9 +1169,7 @@ module fkf_control_tb;
     end
   endtask
 
-  task automatic fabric_reset(input int cycles);
-    @(posedge hclk);
-    #2;
+  task automatic assert_hresetn();
     hresetn = 1'b0;
     hreset_assert_time = $realtime;
     // A commit still pending is withdrawn and must never be applied
@@ -1079,6 +1179,12 @@ module fkf_control_tb;
     end
     fabric_model = RESET_CONFIG;
     commit_seen = 1'b0;
+  endtask
+
+  task automatic fabric_reset(input int cycles);
+    @(posedge hclk);
+    #2;
+    assert_hresetn();
     repeat (cycles) @(posedge hclk);
     #0.5;
     hresetn = 1'b1;
@@ -1280,6 +1386,540 @@ module fkf_control_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // hresetn inside a commit handshake
+  // --------------------------------------------------------------------------
+
+  // Back-to-back COMMIT writes with bit 0 clear while commit_feed is set
+  always @(posedge hclk) begin
+    if (commit_feed && request_queue.size() < 2) write(ADDR_COMMIT, 32'hFFFF_FFFE);
+  end
+
+  function automatic config_t working_set();
+    return {cfg_vel_lo, cfg_vel_hi, cfg_smooth_shift, cfg_threshold, cfg_notch_enable, cfg_notch_f, cfg_notch_k};
+  endfunction
+
+  // Time of t after the last hclk edge, counted from a known edge
+  function automatic real hclk_phase(input real t, input real edge_time);
+    return t - edge_time - hclk_period * $floor((t - edge_time) / hclk_period);
+  endfunction
+
+  // First rising clk edge after a time, which may have passed already
+  task automatic first_clk_edge(input real after, output real edge_time, output bit missed);
+    missed = clk_rise_before > after;
+    if (clk_rise > after) begin
+      edge_time = clk_rise;
+    end else begin
+      @(posedge clk);
+      edge_time = $realtime;
+    end
+  endtask
+
+  task automatic plan_miss(input int number, input string message, inout bit planned);
+    fail($sformatf("hresetn round %0d not run as planned: %s", number, message));
+    planned = 1'b0;
+  endtask
+
+  // Lift the hold for exactly one cfg_apply and return the set it loads
+  task automatic apply_once(output config_t applied, output bit seen);
+    seen = 1'b0;
+    apply_hold = 1'b0;
+    for (int n = 0; n < 200 && !seen; n++) begin
+      @(negedge clk);
+      seen = (cfg_apply === 1'b1);
+    end
+    apply_hold = 1'b1;
+    @(negedge clk);
+    applied = working_set();
+  endtask
+
+  // Commit C after a release. COMMIT reads 0 from the release to the
+  // write, then 1 until it first reads 0, within 32 hclk cycles, and 0
+  // from then on. C is the working set after the first cfg_apply let
+  // through 16 hclk cycles after the take edge. read_slack is the number of
+  // hclk cycles after the write by which the first COMMIT read may come.
+  task automatic check_commit_reads(input int number, input real release_time, input real write_time, input config_t later_set,
+                                    input int read_slack, inout bit planned, output real taken_cycles);
+    config_t applied;
+    bit      seen;
+    int      clear;
+    int      early_ones;
+    int      ones_after;
+    int      gaps;
+    real     take_time;
+    real     first_read;
+    real     last_read;
+    real     first_one;
+    real     previous;
+    string   trace;
+
+    // First read of 0 after the write, then the next cfg_apply
+    clear = -1;
+    for (int n = 0; n < 200 && clear < 0; n++) begin
+      @(negedge hclk);
+      foreach (take_reads[r]) begin
+        if (clear < 0 && take_reads[r].time_ns > write_time - 0.01 && !take_reads[r].pending) clear = r;
+      end
+    end
+    if (clear >= 0) begin
+      take_time = take_reads[clear].time_ns - hclk_period;
+      if ($realtime < take_time + 16.0 * hclk_period) #(take_time + 16.0 * hclk_period - $realtime);
+      apply_once(applied, seen);
+      checks++;
+      if (!seen) begin
+        plan_miss(number, "no cfg_apply after the take", planned);
+      end else if (applied != later_set) begin
+        fail($sformatf("hresetn round %0d: the commit written at %0.1f ns is not in the working set after the first cfg_apply from its take: threshold %h, expected %h",
+                       number, write_time, applied.threshold, later_set.threshold));
+      end
+    end
+    if ($realtime < write_time + 210.0 * hclk_period) #(write_time + 210.0 * hclk_period - $realtime);
+    take_feed = 1'b0;
+    drain();
+    take_watch = 1'b0;
+
+    // COMMIT reads from the release on
+    clear = -1;
+    early_ones = 0;
+    ones_after = 0;
+    gaps = 0;
+    first_read = -1.0;
+    last_read = -1.0;
+    first_one = 0.0;
+    previous = -1.0;
+    trace = "";
+    foreach (take_reads[n]) begin
+      if (take_reads[n].time_ns < release_time) continue;
+      if (take_reads[n].time_ns < write_time - 0.01) begin
+        if (take_reads[n].pending) early_ones++;
+        continue;
+      end
+      if (first_read < 0.0) first_read = take_reads[n].time_ns;
+      if (previous >= 0.0 && (take_reads[n].time_ns - previous > hclk_period + 0.01)) gaps++;
+      previous = take_reads[n].time_ns;
+      last_read = previous;
+      if (trace.len() < 48) trace = {trace, take_reads[n].pending ? " 1" : " 0"};
+      if (!take_reads[n].pending && clear < 0) clear = n;
+      if (take_reads[n].pending && clear >= 0) begin
+        if (ones_after == 0) first_one = take_reads[n].time_ns;
+        ones_after++;
+      end
+    end
+    checks += 4;
+    if (early_ones > 0) fail($sformatf("hresetn round %0d: COMMIT read 1 %0d times between the release and the commit", number, early_ones));
+    if (first_read < 0.0 || first_read > write_time + read_slack * hclk_period + 0.01 || gaps > 0) plan_miss(number, "COMMIT was not read in every hclk cycle from the commit", planned);
+    if (last_read < write_time + 200.0 * hclk_period) plan_miss(number, "COMMIT was read for less than 200 hclk cycles", planned);
+    if (clear < 0) begin
+      fail($sformatf("hresetn round %0d: the commit written at %0.1f ns never read as taken, COMMIT read%s", number, write_time, trace));
+    end else if (take_reads[clear].time_ns > write_time + 32.0 * hclk_period + 0.01) begin
+      fail($sformatf("hresetn round %0d: the commit written at %0.1f ns read as taken %0.0f hclk cycles later, over 32",
+                     number, write_time, (take_reads[clear].time_ns - write_time) / hclk_period));
+    end
+    if (ones_after > 0) begin
+      fail($sformatf("hresetn round %0d: COMMIT read 1 %0d times after it read 0 at %0.1f ns, first at %0.1f ns, COMMIT read%s",
+                     number, ones_after, take_reads[clear].time_ns, first_one, trace));
+    end
+    taken_cycles = (clear >= 0) ? (take_reads[clear].time_ns - write_time) / hclk_period : -1.0;
+  endtask
+
+  // One round. H is the hclk edge that raises acknowledge, found from the
+  // first COMMIT write held in its first data cycle, or from the unit's
+  // acknowledge when a commit is to be taken on H. clk stops after rising
+  // edge stop_edge from H, or keeps running, and hresetn falls fall_delay
+  // ns later. A commit C is written after the release and COMMIT is read in
+  // every hclk cycle. cfg_apply is held off except when a set is checked.
+  task automatic hresetn_round(input int number, input round_t plan);
+    logic [31:0] data;
+    config_t     applied;
+    config_t     held_set;
+    config_t     later_set;
+    bit          planned;
+    bit          seen;
+    bit          held;
+    bit          address_commit;
+    logic        acknowledge_before;
+    bit          acknowledge_rose;
+    bit          chosen;
+    bit          missed;
+    int          unheld;
+    int          first;
+    int          later;
+    int          edges;
+    int          other;
+    int          clear;
+    real         hold_edge;
+    real         edge_time;
+    real         clk_edge;
+    real         stop_edge_time;
+    real         stop_time;
+    real         fall_time;
+    real         release_time;
+    real         restart_time;
+    real         write_time;
+    real         taken_cycles;
+    string       trace;
+    string       kind;
+    string       note;
+
+    planned = 1'b1;
+    stop_time = 0.0;
+    restart_time = 0.0;
+
+    // Compute reset, then a first set committed and applied
+    drain();
+    rst_n = 1'b0;
+    hclk_cycles(4);
+    #0.3;
+    rst_n = 1'b1;
+    repeat (int'(START_EDGE) + 4) @(posedge clk);
+    write_random_config(3);
+    write(ADDR_COMMIT, 32'h1);
+    drain();
+    hclk_cycles(40);
+    apply_once(applied, seen);
+    if (!seen || applied != canonical(commit_sets[commit_sets.size() - 1])) plan_miss(number, "the first set was not applied", planned);
+    hclk_cycles(200);
+    read_now(ADDR_COMMIT, data);
+    if (data[0] !== 1'b0) plan_miss(number, "a commit is pending before the handshake", planned);
+    if (plan.taken) begin
+      write_random_config(3);
+      drain();
+    end
+
+    // Edge H
+    first = commit_sets.size();
+    take_reads.delete();
+    take_watch = 1'b1;
+    held = 1'b0;
+    if (plan.taken) begin
+      for (int n = 0; n < 400 && dut.acknowledge !== 1'b1; n++) @(negedge hclk);
+      for (int n = 0; n < 400 && dut.acknowledge !== 1'b0; n++) @(negedge hclk);
+      if (dut.acknowledge !== 1'b0) plan_miss(number, "no handshake ended before the commit", planned);
+      write(ADDR_COMMIT, 32'h1);
+      take_feed = 1'b1;
+      for (int n = 0; n < 400 && !held; n++) begin
+        @(negedge hclk);
+        held = (dut.acknowledge === 1'b1);
+      end
+      hold_edge = $realtime - hclk_period / 2.0;
+      if (!held) plan_miss(number, "no handshake followed the commit", planned);
+      if (commit_sets.size() != first + 1 || commit_times[first] > hold_edge - 0.01) plan_miss(number, "the commit did not complete before H", planned);
+    end else begin
+      // The first held write whose c1 lies in the planned half of a clk
+      // period from H. The choice is made only with clk slower than hclk,
+      // the case these rounds are for, because at 7.52 ns no handshake of
+      // the stream was seen with a late c1.
+      commit_feed = 1'b1;
+      chosen = 1'b0;
+      for (int attempt = 0; attempt < 16 && !chosen; attempt++) begin
+        held = 1'b0;
+        unheld = 0;
+        address_commit = 1'b0;
+        acknowledge_before = 1'bx;
+        for (int n = 0; n < 400 && !held; n++) begin
+          @(negedge hclk);
+          if (address_commit && hreadyout === 1'b0 && unheld > 0) begin
+            held = 1'b1;
+          end else begin
+            if (address_commit && hreadyout === 1'b1) unheld++;
+            address_commit = hsel === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b1 && haddr == ADDR_COMMIT && hready === 1'b1;
+            acknowledge_before = dut.acknowledge;
+          end
+        end
+        hold_edge = $realtime - hclk_period / 2.0;
+        acknowledge_rose = (acknowledge_before === 1'b0 && dut.acknowledge === 1'b1);
+        if (!held) break;
+        first_clk_edge(hold_edge, clk_edge, missed);
+        chosen = plan.first_edge == 0 || clk_period <= hclk_period || (plan.first_edge == 2) == (clk_edge - hold_edge > clk_period / 2.0);
+      end
+      if (!held) plan_miss(number, "no COMMIT write was held", planned);
+      else if (!chosen) plan_miss(number, "c1 never came in the planned half of a clk period", planned);
+      else if (!acknowledge_rose) plan_miss(number, "acknowledge did not rise on the edge that held the COMMIT write", planned);
+    end
+    if (plan.taken) first_clk_edge(hold_edge, clk_edge, missed);
+    if (missed) plan_miss(number, "two clk edges passed before H was seen", planned);
+
+    // Rising clk edges from H
+    edges = 1;
+    edge_time = clk_edge;
+    while (edges < plan.stop_edge) begin
+      @(posedge clk);
+      edges++;
+      edge_time = $realtime;
+    end
+    stop_edge_time = edge_time;
+
+    // Stop and fall. The fall is kept 0.6 ns or more after a rising hclk
+    // edge and 0.3 ns or more before one, so that a pulse of width extra
+    // cycles is low for less than width + 1 hclk cycles, and 0.3 ns or more
+    // from a falling edge, where the master checks hreadyout during hresetn.
+    // With a taken commit the fall waits for the read that shows the take.
+    if (plan.running) begin
+      fall_time = edge_time + plan.fall_delay;
+    end else begin
+      stop_time = edge_time + plan.stop_fraction * clk_period;
+      fall_time = stop_time + plan.fall_delay;
+      if (plan.taken) fall_time = max_real(fall_time, hold_edge + 2.0 * hclk_period + plan.fall_delay);
+      if (stop_time <= $realtime) plan_miss(number, "the stop point passed before it was reached", planned);
+      else #(stop_time - $realtime);
+      clk_stop = 1'b1;
+    end
+    if (hclk_phase(fall_time, hold_edge) < 0.6) fall_time += 0.6;
+    else if (hclk_phase(fall_time, hold_edge) > hclk_period - 0.3) fall_time += 0.9;
+    else if (abs_real(hclk_phase(fall_time, hold_edge) - hclk_period / 2.0) < 0.3) fall_time += 0.6;
+    #(fall_time - $realtime);
+    if (plan.taken) begin
+      clear = -1;
+      foreach (take_reads[n]) begin
+        if (clear < 0 && !take_reads[n].pending) clear = n;
+      end
+      if (clear < 1 || take_reads[clear - 1].time_ns < hold_edge - 0.01 || take_reads[clear].time_ns > hold_edge + hclk_period + 0.01) begin
+        plan_miss(number, "COMMIT did not read 0 from edge H before hresetn fell", planned);
+      end
+      held_set = canonical(commit_sets[first]);
+    end
+    assert_hresetn();
+    commit_feed = 1'b0;
+    take_feed = 1'b0;
+    outstanding -= request_queue.size();
+    request_queue.delete();
+    take_reads.delete();
+
+    // Transfers after the release, then COMMIT reads
+    if (plan.running) begin
+      other = 0;
+      for (int slot = 1; slot <= 3; slot++) begin
+        if (slot == plan.position) begin
+          write(ADDR_COMMIT, 32'h1);
+        end else begin
+          read((other == 0) ? ADDR_ID : ADDR_STATUS);
+          other++;
+        end
+      end
+    end else begin
+      read(ADDR_ID);
+      read(ADDR_STATUS);
+      write_random_config(3);
+    end
+    take_feed = 1'b1;
+
+    // Release after edge R
+    @(posedge hclk);
+    repeat (plan.width) @(posedge hclk);
+    edge_time = $realtime;
+    #0.5;
+    hresetn = 1'b1;
+    hreset_release_time = $realtime;
+    release_time = $realtime;
+    if (release_time - fall_time < plan.width * hclk_period || release_time - fall_time > (plan.width + 1) * hclk_period) begin
+      plan_miss(number, $sformatf("hresetn was low for %0.2f ns", release_time - fall_time), planned);
+    end
+
+    // Restart, and the set taken before the fall
+    if (!plan.running) begin
+      // The seed moves the restart by up to 0.4 ns, and with it the clk
+      // phase of the rounds that follow
+      restart_time = edge_time + (plan.restart + plan.phase) * hclk_period + 0.1 * ((seed + number) % 5);
+      #(restart_time - $realtime);
+      if (clk_rise > stop_time) plan_miss(number, "clk rose while stopped", planned);
+      clk_stop = 1'b0;
+    end
+    if (plan.taken) begin
+      repeat (16) @(posedge clk);
+      hclk_cycles(12);
+      apply_once(applied, seen);
+      checks++;
+      if (!seen) begin
+        plan_miss(number, "no cfg_apply after the restart", planned);
+      end else if (applied != held_set) begin
+        fail($sformatf("hresetn round %0d: the commit taken on H was not applied after the restart: working set threshold %h, expected %h",
+                       number, applied.threshold, held_set.threshold));
+      end
+    end
+
+    // Commit C
+    later = plan.taken ? first + 1 : first;
+    if (!plan.running) begin
+      if ($realtime < release_time + 60.0 * hclk_period) #(release_time + 60.0 * hclk_period - $realtime);
+      write(ADDR_COMMIT, 32'h1);
+    end
+    for (int n = 0; n < 100 && commit_sets.size() <= later; n++) @(posedge hclk);
+    if (commit_sets.size() <= later) begin
+      fail($sformatf("hresetn round %0d: the COMMIT write after the release did not complete", number));
+      plan_miss(number, "no commit after the release", planned);
+      take_feed = 1'b0;
+      drain();
+      take_watch = 1'b0;
+      cut_rounds++;
+      return;
+    end
+    write_time = commit_times[later];
+    later_set = canonical(commit_sets[later]);
+
+    check_commit_reads(number, release_time, write_time, later_set, plan.running ? 3 - plan.position : 0, planned, taken_cycles);
+
+    // Round record, times from H
+    trace = $sformatf("c1 %0.2f, c%0d %0.2f", clk_edge - hold_edge, plan.stop_edge, stop_edge_time - hold_edge);
+    if (plan.running) begin
+      trace = $sformatf("%s, fall %0.2f, release %0.2f, C written in transfer %0d", trace, fall_time - hold_edge,
+                        release_time - hold_edge, plan.position);
+    end else begin
+      trace = $sformatf("%s, stop %0.2f, fall %0.2f, release %0.2f, restart %0.2f", trace, stop_time - hold_edge,
+                        fall_time - hold_edge, release_time - hold_edge, restart_time - hold_edge);
+    end
+    kind = plan.running ? "clk running" : (plan.taken ? "clk stopped, a commit taken on H" : "clk stopped");
+    note = planned ? "" : ", not as planned";
+    $display("fkf_control_tb: hresetn round %0d: H %0.2f ns, %s, %s ns from H, C read as taken %0.0f hclk cycles after its write%s",
+             number, hold_edge, kind, trace, taken_cycles, note);
+    cut_rounds++;
+    if (planned) cut_planned++;
+    if (plan.running) cut_running++;
+    else cut_stopped++;
+    if (plan.taken) cut_taken++;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n inside hresetn
+  // --------------------------------------------------------------------------
+
+  // One round. hresetn falls with no commit pending, and rst_n pulses once
+  // a request waits for its acknowledge. rst_n rises so that rst_sync_n
+  // rises offset ns from the nearest rising hclk edge. The pulse is width
+  // ns wide, or at least two hclk cycles where width is 0. hresetn is
+  // released 0.5 ns after the delay-th hclk edge from the rise, and commit
+  // C is written write_delay hclk cycles after the release.
+  task automatic compute_release_round(input int number, input compute_round_t plan);
+    logic [31:0] data;
+    config_t     later_set;
+    bit          planned;
+    int          first;
+    int          edges;
+    int          releases;
+    real         edge_time;
+    real         rise_target;
+    real         rise_time;
+    real         rise_phase;
+    real         fall_time;
+    real         release_time;
+    real         write_time;
+    real         taken_cycles;
+    real         phase;
+    string       note;
+
+    planned = 1'b1;
+    releases = half_releases;
+
+    // Quiet start
+    drain();
+    hclk_cycles(40);
+    read_now(ADDR_COMMIT, data);
+    if (data[0] !== 1'b0) plan_miss(number, "a commit is pending before hresetn", planned);
+
+    // hresetn, then a request left without its acknowledge
+    @(posedge hclk);
+    #2;
+    assert_hresetn();
+    for (int n = 0; n < 400 && !(dut.request === 1'b1 && dut.acknowledge === 1'b0 && dut.acknowledge_seen === 1'b0); n++) @(posedge clk);
+    hclk_cycles(2);
+
+    // rst_n pulse. With clk slower than hclk, clk is set to 0.713 hclk
+    // periods while rst_n is low, so that these rounds run with clk faster
+    // than hclk in every run, and the bench keeps that period to its end.
+    // At hclk 10 ns the ratio puts clk edges at every phase of hclk, 10 ps
+    // apart.
+    #0.7;
+    if (plan.width == 0.0) begin
+      if (!(dut.request === 1'b1 && dut.acknowledge === 1'b0)) plan_miss(number, "no request waited for its acknowledge at the fall of rst_n", planned);
+      rst_n = 1'b0;
+      fall_time = $realtime;
+      if (clk_period >= hclk_period) begin
+        clk_period = 0.713 * hclk_period;
+        fast_clk = 1'b1;
+      end
+      hclk_cycles(2);
+    end
+    repeat (2) @(posedge clk);
+    edge_time = $realtime;
+
+    // First clk edge within 0.05 ns of the planned phase, which releases
+    // rst_sync_n if rst_n rises 1.4 clk periods before it
+    rise_target = -1.0;
+    for (int k = 3; k < 4000 && rise_target < 0.0; k++) begin
+      phase = hclk_phase(edge_time + k * clk_period, hclk_rise);
+      if (phase > hclk_period / 2.0) phase -= hclk_period;
+      if (abs_real(phase - plan.offset) < 0.05) rise_target = edge_time + k * clk_period;
+    end
+    if (rise_target < 0.0) begin
+      plan_miss(number, "no clk edge came at the planned phase", planned);
+      rise_target = edge_time + 3.0 * clk_period;
+    end
+    if (plan.width > 0.0) begin
+      #(rise_target - 1.4 * clk_period - plan.width - $realtime);
+      if (!(dut.request === 1'b1 && dut.acknowledge === 1'b0)) plan_miss(number, "no request waited for its acknowledge at the fall of rst_n", planned);
+      rst_n = 1'b0;
+      fall_time = $realtime;
+    end
+    #(rise_target - 1.4 * clk_period - $realtime);
+    rst_n = 1'b1;
+    wait (rst_sync_n === 1'b1);
+    rise_time = $realtime;
+    rise_phase = hclk_phase(rise_time, hclk_rise);
+    if (rise_phase > hclk_period / 2.0) rise_phase -= hclk_period;
+    if (abs_real(rise_time - rise_target) > 0.002) plan_miss(number, $sformatf("rst_sync_n rose at %0.3f ns, planned %0.3f ns", rise_time, rise_target), planned);
+    if (hresetn !== 1'b0) plan_miss(number, "hresetn was high when rst_sync_n rose", planned);
+    else compute_releases++;
+    if (clk_period >= hclk_period) plan_miss(number, "clk was not faster than hclk", planned);
+
+    // Transfers after the release, then COMMIT reads
+    first = commit_sets.size();
+    take_reads.delete();
+    take_watch = 1'b1;
+    read(ADDR_ID);
+    read(ADDR_STATUS);
+    write_random_config(2);
+    take_feed = 1'b1;
+
+    // Release of hresetn
+    edges = 0;
+    while (edges < plan.delay) begin
+      @(posedge hclk);
+      if ($realtime > rise_time) edges++;
+    end
+    #0.5;
+    hresetn = 1'b1;
+    hreset_release_time = $realtime;
+    release_time = $realtime;
+
+    // Commit C
+    hclk_cycles(plan.write_delay);
+    write(ADDR_COMMIT, 32'h1);
+    for (int n = 0; n < 100 && commit_sets.size() <= first; n++) @(posedge hclk);
+    if (commit_sets.size() <= first) begin
+      fail($sformatf("hresetn round %0d: the COMMIT write after the release did not complete", number));
+      plan_miss(number, "no commit after the release", planned);
+      take_feed = 1'b0;
+      drain();
+      take_watch = 1'b0;
+      cut_rounds++;
+      return;
+    end
+    write_time = commit_times[first];
+    later_set = canonical(commit_sets[first]);
+    check_commit_reads(number, release_time, write_time, later_set, 0, planned, taken_cycles);
+
+    // Round record, times from the rise of rst_sync_n
+`ifndef NO_HANDSHAKE_RESET
+    checks++;
+    if (half_releases != releases + 1) plan_miss(number, $sformatf("%0d releases of handshake_rst_n were checked", half_releases - releases), planned);
+`endif
+    note = planned ? "" : ", not as planned";
+    $display("fkf_control_tb: hresetn round %0d: rst_n inside hresetn, clk %0.3f ns, rst_sync_n rose %0.3f ns from an hclk edge at %0.3f ns, rst_n fell %0.2f ns before, hresetn released %0.2f ns after, C written %0.2f ns after and read as taken %0.0f hclk cycles after its write%s",
+             number, clk_period, rise_phase, rise_time, rise_time - fall_time, release_time - rise_time, write_time - rise_time, taken_cycles, note);
+    cut_rounds++;
+    cut_compute++;
+    if (planned) cut_planned++;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test sequence
   // --------------------------------------------------------------------------
 
@@ -1288,8 +1928,11 @@ module fkf_control_tb;
     int edges;
     int id;
     real widths[8];
+    round_t rounds[18];
+    compute_round_t compute_rounds[8];
 
     void'($urandom(seed));
+    cut_run = $test$plusargs("cut");
     checks = 0;
     errors = 0;
     next_id = 0;
@@ -1360,6 +2003,66 @@ module fkf_control_tb;
     read_now(ADDR_STATUS, data);
     checks++;
     if (data[0] !== 1'b0) fail("COMPUTE_RESET still set after release");
+
+    // +cut runs the hresetn rounds alone. $finish lets this process run on
+    // to its next wait, so the block is left at once.
+    if (cut_run) begin
+      section("hresetn inside a commit handshake");
+      apply_min = 20;
+      apply_max = 60;
+      apply_hold = 1'b1;
+      //          running  taken  edge  fraction  fall  width  restart  phase  position  c1
+      rounds = '{'{1'b0,   1'b0,  2,    0.45,     1.6,  0,     1,       0.75,  0,        0},
+                 '{1'b0,   1'b0,  2,    0.15,     1.6,  1,     1,       0.55,  0,        0},
+                 '{1'b0,   1'b1,  2,    0.60,     1.6,  0,     1,       0.10,  0,        0},
+                 '{1'b0,   1'b0,  2,    0.85,     0.8,  2,     2,       0.05,  0,        0},
+                 '{1'b0,   1'b0,  2,    0.30,     2.5,  3,     6,       0.40,  0,        0},
+                 '{1'b0,   1'b1,  2,    0.20,     1.6,  1,     4,       0.80,  0,        0},
+                 '{1'b0,   1'b0,  2,    0.70,     1.6,  0,     5,       0.20,  0,        0},
+                 '{1'b0,   1'b0,  1,    0.90,     1.6,  1,     1,       0.90,  0,        0},
+                 '{1'b0,   1'b1,  2,    0.90,     0.8,  3,     2,       0.30,  0,        0},
+                 '{1'b0,   1'b0,  3,    0.40,     1.6,  0,     1,       0.80,  0,        0},
+                 '{1'b0,   1'b1,  1,    0.85,     2.5,  2,     6,       0.60,  0,        0},
+                 '{1'b0,   1'b1,  3,    0.50,     1.6,  0,     3,       0.95,  0,        0},
+                 '{1'b1,   1'b0,  2,    0.0,      5.5,  0,     0,       0.0,   3,        2},
+                 '{1'b1,   1'b0,  2,    0.0,      1.5,  0,     0,       0.0,   3,        1},
+                 '{1'b1,   1'b0,  2,    0.0,      3.0,  0,     0,       0.0,   3,        2},
+                 '{1'b1,   1'b0,  2,    0.0,      9.5,  0,     0,       0.0,   3,        2},
+                 '{1'b1,   1'b0,  2,    0.0,      8.5,  0,     0,       0.0,   1,        0},
+                 '{1'b1,   1'b0,  2,    0.0,      2.5,  0,     0,       0.0,   2,        0}};
+      foreach (rounds[n]) hresetn_round(n, rounds[n]);
+
+      // rst_n inside hresetn, rst_sync_n at eight phases from hclk
+      //                 offset  delay  write  width
+      compute_rounds = '{'{ 0.1,   1,     4,     0.0},
+                         '{-0.1,   2,     4,     0.0},
+                         '{ 0.4,   3,     30,    0.0},
+                         '{-0.4,   6,     4,     0.0},
+                         '{ 2.5,   20,    4,     0.0},
+                         '{-2.5,   40,    30,    0.0},
+                         '{ 0.2,   1,     4,     0.5},
+                         '{-0.2,   3,     30,    0.5}};
+      foreach (compute_rounds[n]) begin
+        compute_release_round($size(rounds) + n, compute_rounds[n]);
+      end
+      $display("fkf_control_tb: hresetn in a handshake: %0d rounds, %0d as planned, %0d with clk stopped (%0d with a commit taken on H), %0d with clk running, %0d with rst_n inside hresetn%s",
+               cut_rounds, cut_planned, cut_stopped, cut_taken, cut_running, cut_compute, fast_clk ? $sformatf(" at clk %0.3f ns", clk_period) : "");
+      checks++;
+      if (cut_rounds != $size(rounds) + $size(compute_rounds) || cut_planned != cut_rounds) begin
+        fail($sformatf("hresetn in a handshake: %0d of %0d rounds ran as planned", cut_planned, $size(rounds) + $size(compute_rounds)));
+      end
+      $display("fkf_control_tb: %0d releases of handshake_rst_n with hresetn low checked, of %0d rises of rst_sync_n with hresetn low", half_releases, compute_releases);
+      checks++;
+      if (half_releases == 0 || half_releases != compute_releases) fail($sformatf("%0d releases of handshake_rst_n with hresetn low checked, expected %0d", half_releases, compute_releases));
+      $display("fkf_control_tb: seed %0d, %0d checks, %0d errors", seed, checks, errors);
+      if (errors != 0) begin
+        $display("BENCH FAIL");
+        $fatal(1, "fkf_control_tb: %0d errors", errors);
+      end
+      $display("BENCH PASS");
+      $finish;
+      disable main;
+    end
 
     // Register access, back-to-back read after write
     section("register access");
@@ -1703,6 +2406,7 @@ module fkf_control_tb;
     $display("fkf_control_tb: %0d commits, %0d working-set changes, %0d stalled COMMIT writes (longest %0d cycles)", commit_sets.size(), applied_commits, commit_stalls, commit_wait_max);
     $display("fkf_control_tb: %0d clear and report collisions, %0d hresetn and %0d rst_n assertions during a handshake, %0d commits withdrawn", collisions, hreset_in_handshake, rst_in_handshake, cancelled_commits);
     $display("fkf_control_tb: BLOCK_DONE set %0d times, %0d in the cycle of a clear", done_sets, done_meets);
+    $display("fkf_control_tb: %0d releases of handshake_rst_n with hresetn low checked", half_releases);
     checks++;
     if (commit_stalls == 0) fail("no COMMIT write met a handshake");
     checks++;
