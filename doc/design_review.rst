@@ -388,8 +388,7 @@ sign-off runs and reports of the layouts after it. Layout runs are named as in
 =============
 
 Release 3.0 runs ``clk`` at 6.66 ns with the function, outline and pins of
-2.0, and two mends of its RTL (S23 to S29); S30 is a limit that the
-interface states. The plan was worked through before any change by timing the 2.0 layout
+2.0, and three mends of its RTL (S23 to S31). The plan was worked through before any change by timing the 2.0 layout
 at 6.66 ns on sign-off's extraction of signoff-18 (``make classes-2``),
 and then run by run on the 3.0 layouts v3-1 to v3-23 (``runs/speed.rst``).
 Every class of the table below misses by 0.35 to 0.62 ns, and in each worst
@@ -552,7 +551,12 @@ trees of x1 buffers, sized for 7.52 ns, while wire delay stays under
      - The 3.0 ahb run uses seed 2 (2 of 2 bursts meet); seeds 1 and 3 at 6.66 ns stay listed as misses
      - Run ahb-seeds (seeds 1 to 6) and signoff-24
    * - S30
-     - After ``hresetn`` the fabric side's request synchronizer sees a request left from the handshake that ``hresetn`` cut as new, and starts a handshake that takes a ``COMMIT`` written in the first two transfers; when the request falls later than two ``hclk`` cycles after that start, as it can while ``clk`` is stopped or runs slower than ``hclk``, ``handshake_void`` does not return the take and the compute side drops the request without staging the set, so the block runs on the configuration from before the reset
-     - Minor
-     - None in the RTL: the rated clocks (``clk`` faster than ``hclk``) let the request fall inside the void's window; the interface states the limit and asks software to let the first two ``hclk`` cycles after the release pass without a ``COMMIT`` write (Mahimahi-FKF Interface, section 4)
-     - None; not run here. The case rests on a reading of ``fkf_control``'s handshake against the sequence of the failing case
+     - After ``hresetn`` the fabric side's request synchronizer saw a request left from the handshake that ``hresetn`` cut as new, and started a handshake that could take a ``COMMIT`` written in the first two transfers; when the request fell later than two ``hclk`` cycles after that start, as it can while ``clk`` is stopped or runs slower than ``hclk``, ``handshake_void`` did not return the take and the commit was lost
+     - Serious
+     - The fabric side's half of the handshake is reset only while both resets are asserted (``u_handshake_reset``), and while ``hresetn`` is low no acknowledge rises, so ``hresetn`` alone never cuts a handshake (Mahimahi-FKF Specification, section 7)
+     - ``control +cut +clk_ns=21.75`` (a ``COMMIT`` write as the third transfer after the release)
+   * - S31
+     - ``hresetn`` inside a commit handshake, with ``clk`` stopped between the compute side's sight of the acknowledge and its take, left the two sides out of step: each request was answered by the acknowledge of the handshake before it, every handshake was voided, ``COMMIT`` read 1 again every three ``hclk`` cycles and every ``COMMIT`` write waited, until the next ``rst_n``
+     - Serious
+     - As S30
+     - ``control +cut`` at ``clk`` 7.52 ns and 6.66 ns (fail on the RTL before the mend)

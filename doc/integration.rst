@@ -245,11 +245,11 @@ the block (``signoff-7``).
 ----------
 
 ``clk`` and ``hclk`` are asynchronous, and either may stop. They need no
-fixed relation, with two limits: ``STATUS.BLOCK_DONE`` can miss a block
-while ``hclk`` runs at less than 1/16 of the rate of ``clk``, and a
-``COMMIT`` write among the first two transfers after ``hresetn`` rises can
-be lost while ``clk`` is stopped or runs no faster than ``hclk``
-(Mahimahi-FKF Interface, sections 4 and 5). The insertion delay of ``clk`` is at most 2.7 ns to every flop
+fixed relation, with these limits: the rules of a compute reset, and
+``STATUS.COMPUTE_RESET``'s view of it, hold while ``hclk`` runs at least 1/7
+as fast as ``clk``, and ``STATUS.BLOCK_DONE`` can miss a block while
+``hclk`` runs at less than 1/16 of the rate of ``clk`` (Mahimahi-FKF
+Interface, sections 3.3, 4 and 5). The insertion delay of ``clk`` is at most 2.7 ns to every flop
 and SRAM clock pin at the slow corner. The DMA neighbor balances its own
 stream port registers to 2.7 ns, and the block's stream port registers are
 built to an arrival of 2.55 to 2.7 ns, close to the neighbor's.
@@ -334,14 +334,11 @@ Reset        Ports               While asserted                    After release
                                                                    cycles.
 ``hresetn``  AHB-Lite            ``hreadyout`` high, ``hresp``     The first transfer, in the first
                                  OKAY. Every register, a pending   ``hclk`` cycle, is served
-                                 commit included, is held at its   normally. While ``clk`` is
-                                 reset value, so no transfer       stopped or no faster than
-                                 takes effect.                     ``hclk``, a ``COMMIT`` write in
-                                                                   the first two cycles can be
-                                                                   lost.
-                                                                   ``STATUS.COMPUTE_RESET`` reads 1
-                                                                   until the compute domain
-                                                                   reports.
+                                 commit included, is held at its   normally. The next handshake
+                                 reset value, so no transfer       starts. ``STATUS.COMPUTE_RESET``
+                                 takes effect. A running           reads 1 until the compute domain
+                                 handshake goes on to its end,     reports.
+                                 and no new one starts.
 ``hresetn``  Streams             Served as usual, on the           Served as usual
                                  configuration last taken
 ===========  ==================  ================================  ================================
@@ -642,9 +639,9 @@ their ports; chains 0 to 6 hold 1,134 or 1,135 flops and chain 7
 
 Release 3.0 is the 150 MHz speed grade of release 2.0: the function,
 outline and pins of 2.0, with ``clk`` at 6.66 ns, on a new layout of a new
-netlist, so every mask is new, and two mends of the RTL that section 10.6
+netlist, so every mask is new, and three mends of the RTL that section 10.6
 gives, wired into the layout of run v3-23 by functional ECO. Its views are
-in ``views/3.0``, from the mended layout (run signoff-24), and ``make
+in ``views/3.0``, from the mended layout (run signoff-26), and ``make
 views-3`` writes them into ``build/v3/views``. ``ID`` stays 0x464B_0003.
 
 10.1 What chip integration changes
@@ -682,49 +679,49 @@ of each release.
 Release    ``clk``      Power (mW)    Current (mA)    Run
 =========  ===========  ============  ==============  ==========
 2.0        7.52 ns      51.95         43.3            signoff-18
-3.0        6.66 ns      57.98         48.3            signoff-24
+3.0        6.66 ns      57.98         48.3            signoff-26
 =========  ===========  ============  ==============  ==========
 
 At 150 MHz the workload draws 11.6% more than 2.0 at 133 MHz, where the
 frequency alone gives 12.9%. The static drop stays far inside the 3% limit
-on each rail (0.14% on VDD and on VSS, signoff-24). The supply pins and
+on each rail (0.14% on VDD and on VSS, signoff-26). The supply pins and
 straps are those of 2.0.
 
 10.3 Clocks and stream ports
 ----------------------------
 
 ``make report-clock`` on sign-off's extraction of the 3.0 layout
-(signoff-24), at the slow corner, in ns:
+(signoff-26), at the slow corner, in ns:
 
 ========================  =====  ===================
 Sinks                     3.0    Arrival
 ========================  =====  ===================
-Stream port registers       399  2.559 to 2.670
-Core registers            7,549  2.259 to 2.488
-Spare flops, core           102  2.283 to 2.421
-Spare flops, ports            6  2.584 to 2.670
+Stream port registers       399  2.551 to 2.662
+Core registers            7,549  2.260 to 2.488
+Spare flops, core           102  2.282 to 2.414
+Spare flops, ports            6  2.578 to 2.663
 SRAM clock pins               8  1.031 to 1.121
 ``hclk`` registers          684  0.596 to 0.718
 ========================  =====  ===================
 
 The stream port report (``make report-ports``, excerpt
-``runs/reports/stream_ports_signoff-24.txt``) times every stream port
+``runs/reports/stream_ports_signoff-26.txt``) times every stream port
 against a clock at the neighbor's arrival, 2.70 ns at the slow corner and
 1.17 ns at the fast corner. Its worst slacks, in ns:
 
 =================  =============  ============  =============  ============
 Interface          Setup (slow)   Hold (slow)   Setup (fast)   Hold (fast)
 =================  =============  ============  =============  ============
-Window in          0.562          1.235         2.319          0.446
-``win_ready``      2.001          0.890         2.867          0.316
-Tail in            0.292          1.203         1.965          0.445
-``tail_ready``     1.615          0.957         2.484          0.329
-``res_ready``      0.149          1.243         1.634          0.477
-Result out         0.923          0.721         2.002          0.220
+Window in          0.554          1.243         2.315          0.450
+``win_ready``      2.009          0.883         2.871          0.312
+Tail in            0.285          1.211         1.960          0.449
+``tail_ready``     1.623          0.950         2.489          0.325
+``res_ready``      0.117          1.250         1.622          0.481
+Result out         0.954          0.713         2.007          0.216
 =================  =============  ============  =============  ============
 
-The neighbor's arrival may therefore lie from 1.777 to 2.849 ns at the
-slow corner, and from 0.725 to 1.390 ns at the fast corner.
+The neighbor's arrival may therefore lie from 1.746 to 2.817 ns at the
+slow corner, and from 0.721 to 1.386 ns at the fast corner.
 
 10.4 What changed in the views
 ------------------------------
@@ -739,23 +736,25 @@ the slow corner and the tables' first entry, in ns:
 ==============  ===========  ===========
 Port group      Setup, 2.0   Setup, 3.0
 ==============  ===========  ===========
-``haddr``       2.980        2.097
-``hresetn``     2.312        1.731
-``hwdata``      2.439        2.007
+``haddr``       2.980        2.103
+``hresetn``     2.312        1.885
+``hwdata``      2.439        2.010
 ``hsize``       2.094        1.818
 ``hsel``        1.924        1.163
 ``hready``      1.888        1.260
 ``htrans``      1.940        1.174
-``hwrite``      1.410        0.807
-``win_data``    0.326        0.212
-``tail_data``   0.445        0.088
-``res_ready``   0.479        -0.288
+``hwrite``      1.410        0.810
+``win_data``    0.326        0.219
+``tail_data``   0.445        0.093
+``res_ready``   0.479        -0.273
 ==============  ===========  ===========
 
-Every AHB-Lite input's setup arc is at most 2.097 ns (``haddr[5]``), inside
+Every AHB-Lite input's setup arc is at most 2.103 ns (``haddr[5]``), inside
 the 2.8 ns that release 3.0 asks, since the constraints give the flow each
-input's budget (Mahimahi-FKF Specification, section 12.1). ``make
-views-compare-3`` prints the 3.0 column from the slow model.
+input's budget (Mahimahi-FKF Specification, section 12.1). ``hresetn``
+also enters the next state of the handshake's acknowledge since the third
+mend, which lengthens its arc. ``make views-compare-3`` prints the 3.0
+column from the slow model.
 
 10.5 Spare cells
 ----------------
@@ -769,7 +768,7 @@ no spare cell.
 10.6 The mends
 --------------
 
-Two behaviors at the ports differ from 2.0 (Mahimahi-FKF Interface,
+Three behaviors at the ports differ from 2.0 (Mahimahi-FKF Interface,
 sections 3.3 to 4):
 
 - ``BLOCK_COUNT``, ``SAT_COUNT``, ``NOTCH_POWERn``, ``NOTCH_ACTIVE`` and
@@ -785,7 +784,11 @@ sections 3.3 to 4):
   cycles after the release, and its first handshake starts on the next
   edge. This holds while ``hclk`` runs at
   least 1/7 as fast as ``clk``.
+- A pulse of ``hresetn`` of any width inside a commit handshake leaves the
+  two domains in step, with ``clk`` at any rate or stopped. The handshake
+  runs to its end, a commit that it has taken is applied, and a ``COMMIT``
+  write after the release is never lost.
 
-The mends add 83 cells (seven flops, spliced into chains 2, 6 and 7) and
-21 buffers to the v3-23 layout, inside the units that they change, and
-take out 63 cells of the old logic (``runs/mends.rst``).
+The mends add 81 cells (seven flops, spliced into chains 2, 6 and 7) and
+20 repair cells to the v3-23 layout, inside the units that they change,
+and take out 63 cells of the old logic (``runs/mends.rst``).

@@ -343,11 +343,11 @@ the release, and the first report sets it when ``BLOCK_COUNT`` is odd.
 Software that waits for blocks therefore writes 1 to ``BLOCK_DONE`` once
 ``STATUS.COMPUTE_RESET`` reads 0 after a fabric reset. The
 first transfer after ``hresetn`` rises, in its first ``hclk`` cycle, is served
-normally. While ``clk`` is stopped or runs no faster than ``hclk``, a
-``COMMIT`` write among the first two transfers after ``hresetn`` rises can
-be lost, because a handshake that ``hresetn`` cut can start again and take
-it. Software that commits after a fabric reset therefore lets the first two
-``hclk`` cycles after the release pass without a ``COMMIT`` write.
+normally. A handshake that runs when ``hresetn`` falls runs to its end, and
+a commit that it has taken is applied. While ``hresetn`` is low the fabric
+domain answers no new request, so the next handshake starts after the
+release. This holds for a pulse of any width, with ``clk`` running at any
+rate or stopped.
 
 Neither reset clears the held configuration set or the reported status that
 cross between the domains, so a reset of one domain never changes data that
@@ -370,8 +370,8 @@ A write to ``COMMIT``, with bit 0 set or clear, while a handshake runs is
 held with ``hreadyout`` low until the handshake ends. The handshake takes at
 most 12 ``hclk`` cycles with both clocks running, and the write waits while
 ``clk`` is stopped. A write with bit 0 set then copies its set and marks the
-commit as pending, so no commit is lost or torn, except within the limit
-after ``hresetn`` that section 4 gives. A commit that completes at
+commit as pending, so no commit is lost or torn, except within the limits
+that section 4 gives. A commit that completes at
 least 2 us before a block's channel pass starts is applied in that block.
 The channel pass starts no fewer than 6,202 ``clk`` cycles (3,153 with
 LANES = 2) after the last beat of the block's window is taken (runs period1
@@ -379,8 +379,7 @@ and period2 of the unit testbench ``fkf_top_period_tb``), so a commit that
 completes before the last beat of a window is taken is applied in that
 window's block at the latest.
 
-Either clock may stop; while ``clk`` is stopped, section 4 limits a
-``COMMIT`` write just after ``hresetn``. A result takes 518 beats, so two blocks complete at
+Either clock may stop. A result takes 518 beats, so two blocks complete at
 least 518 ``clk`` cycles apart, and a report follows the previous one within
 32 ``hclk`` cycles while both clocks run. ``STATUS.BLOCK_DONE`` therefore
 marks every block as long as ``hclk`` runs at least 1/16 as fast as ``clk``.
@@ -413,11 +412,9 @@ Result stalled                        The inverse time pass waits; window beats 
                                       still accepted while a buffer is free
 ``rst_n`` alone in mid-traffic        See section 4; the fabric domain is unaffected
 ``hresetn`` alone in mid-traffic      See section 4; streams and blocks are unaffected
+``hresetn`` during a handshake        The handshake runs to its end, and a commit that
+                                      it has taken is applied (section 4)
 Access in the first cycle after       The first ``hclk`` cycle serves a transfer; the
 a reset                               streams accept no beat until the compute logic
                                       leaves reset
-``COMMIT`` write in the first two     Can be taken by a handshake that ``hresetn`` cut
-transfers after ``hresetn``, with     and that starts again, and lost (section 4)
-``clk`` stopped or no faster than
-``hclk``
 ====================================  ===================================================

@@ -397,14 +397,22 @@ pending when ``rst_n`` fell (interface, section 4).
 ``hresetn`` is released in step with ``hclk`` by the system, so the fabric
 domain uses it directly and its release is timed as an input (recovery and
 removal) against ``hclk``. This lets the slave take an address phase in the
-first cycle after reset. ``hresetn`` also resets ``u_request_sync``, so a
-request left from a handshake that ``hresetn`` cut is seen as new after the
-release and starts a handshake two cycles later, which takes a commit
-written in the first two transfers. ``handshake_void`` returns that take
-only when the request falls within two cycles of the start, which a
-running ``clk`` faster than ``hclk`` ensures. While ``clk`` is stopped or
-slower, such a commit can be lost; the interface, section 4, states the
-limit.
+first cycle after reset.
+
+The fabric side's half of the handshake (``u_request_sync``,
+``acknowledge`` and ``handshake_age``) is reset only while both resets are
+asserted, through an sg13g2_or2_1 (``u_handshake_reset``) that joins
+``hresetn`` and ``rst_sync_n``. While ``hresetn`` alone is low,
+``acknowledge`` follows a falling request but does not rise. A handshake
+that runs when ``hresetn`` falls therefore runs to its end on both sides,
+and a request raised during the reset waits for the release, so the two
+sides stay in step with ``clk`` at any rate or stopped and for a pulse of
+any width. In that time ``handshake_start`` loads only registers that
+``hresetn`` holds, and ``take``, which the compute side reads only under an
+acknowledge. The join's release by ``rst_sync_n`` is asynchronous to
+``hclk`` and bounded only as a crossing. It is safe because the request
+stays low for 16 ``clk`` cycles after it, so each register of the half
+already holds the value at its input.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``clk`` and ``hclk`` both
 run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, the reset
@@ -1118,8 +1126,8 @@ on v3-4 to v3-9. The last repair (``flow/eco.tcl``, set in
   extraction where the first changed a cell.
 
 On sign-off's extraction of the 3.0 layout, v3-23 with the mends of
-section 12.5 (signoff-24), the core registers arrive at 2.259 to 2.488 ns
-and the stream port registers at 2.559 to 2.670 ns.
+section 12.5 (signoff-26), the core registers arrive at 2.260 to 2.488 ns
+and the stream port registers at 2.551 to 2.662 ns.
 
 12.4 Spare cells of release 3.0
 -------------------------------
@@ -1127,8 +1135,8 @@ and the stream port registers at 2.559 to 2.670 ns.
 The spare plan of section 11.3 holds unchanged: 728 spare cells in the
 same twelve clusters and kits, with four ``hclk`` flops in the control
 cluster (run v3-23), and the mends take none. The core spare flops arrive
-at 2.283 to 2.421 ns and the stream port spare flops at 2.584 to 2.670 ns
-(``make report-clock`` on signoff-24), inside the windows of their groups.
+at 2.282 to 2.414 ns and the stream port spare flops at 2.578 to 2.663 ns
+(``make report-clock`` on signoff-26), inside the windows of their groups.
 
 12.5 Mends
 ----------
@@ -1144,13 +1152,20 @@ equivalence-3-rtl``), in three files:
   compute reset ends (``settle_count``), and the first request waits for
   it; the fabric side voids a handshake whose request falls within two
   cycles of its start (section 7).
+- ``fkf_control`` resets the fabric side's half of the handshake only
+  while both resets are asserted (``u_handshake_reset``), and raises no
+  acknowledge while ``hresetn`` is low (section 7).
 
 The layout is that of v3-23 with these mends wired in by functional ECO
 (``eco/mend.mk``): the 2.0 netlist is laid out by the 3.0 flow as the base
 and held to v3-23's DEF, and the ECO stages of release 1.1 copy the cones of
-the seven new registers, the four registers and two clock gate enables that
-change, prove the patched netlist equal to the 3.0 netlist, splice the new
-flops into chains 2, 6 and 7 behind their nearest chain flops, place and
-route the 83 new cells and repair their nets alone with 21 buffers. No
-clock tree cell changes, and each new flop takes a leaf of its unit's
-branch.
+the seven new registers, the five registers and two clock gate enables that
+change, and the join of the two resets, which three registers of the base
+take as their reset. A net that resets registers of the base, such as
+``hresetn`` or ``rst_sync_n`` in a copied cone, is taken from a register
+of the same unit instead of being copied. The stages then prove the
+patched netlist equal to the 3.0 netlist, splice the new flops into chains
+2, 6 and 7 behind their nearest chain flops, place and route the 81 new
+cells and repair their nets alone with 20 cells, two of which pad the hold
+of the new scan hop behind ``u_egress.block_done``. No clock tree cell
+changes, and each new flop takes a leaf of its unit's branch.
