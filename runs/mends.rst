@@ -1,15 +1,17 @@
 .. ==========================================================================
-.. mends.rst: the two mends of release 3.0 and their ECO
+.. mends.rst: the three mends of release 3.0 and their ECO
 .. ==========================================================================
 
 ##########################
 Release 3.0 Mends and ECO
 ##########################
 
-Two defects of the 2.0 RTL, which release 3.0 had laid out unchanged, were
+Three defects of the 2.0 RTL, which release 3.0 had laid out unchanged, were
 mended in the RTL (``eco/3.0/rtl.patch``) and wired into the routed 3.0
-layout of v3-23 by functional ECO (``eco/mend.mk``). The figures are
-sign-off's, at the slow corner unless stated.
+layout of v3-23 by functional ECO (``eco/mend.mk``). Sections 1 to 5 give
+the first two mends and the layout of signoff-24, and section 6 the third,
+which the same ECO now wires in with them. The figures are sign-off's, at
+the slow corner unless stated.
 
 1 Completion before the last beat left
 ======================================
@@ -138,3 +140,104 @@ was not separated from other causes. Sign-off's
 RTL check leaves two points of ``u_ingress.product_part3`` on random
 cycles, where it left one for v3-23. The excerpts are
 ``runs/reports/*_signoff-24.txt``.
+
+6 hresetn inside the commit handshake
+=====================================
+
+``hresetn`` reset the fabric side's half of the handshake
+(``u_request_sync``, ``acknowledge``, ``handshake_age``) but not the
+compute side's. When it came after the compute side had seen the
+acknowledge, and ``clk`` stopped before the compute side dropped its
+request, the fabric side saw that request as new after the release. Each
+request was then answered by the acknowledge of the handshake before it,
+every handshake was voided, and ``COMMIT`` read 1 again every three
+``hclk`` cycles until the next ``rst_n``. With ``clk`` slower than
+``hclk``, a commit taken by the restarted handshake could be lost. The
+mend resets the half only while both resets are asserted, through a
+library OR cell of ``hresetn`` and ``rst_sync_n``, and holds the
+acknowledge from rising while ``hresetn`` is low, so a handshake runs to
+its end across the reset (Mahimahi-FKF Specification, section 7).
+
+The ``+cut`` section of the control testbench (unit testbench README,
+section 1.2) runs 18 rounds of ``hresetn`` inside a handshake, twelve with
+``clk`` stopped and six with it running, and eight rounds in which
+``rst_n`` pulses inside ``hresetn``, where it checks that the half's
+registers and the request are 0 when ``rst_sync_n`` releases the half.
+On the unit before the mend, at seed 1 (each run also fails the count of
+those releases, since that unit has no join):
+
+==============================  ==========================================
+Run                             Before the mend
+==============================  ==========================================
+``control +cut``                139 errors; rounds 0 and 1 read ``COMMIT``
+                                as 1, 0, 0, 1, 0, 0, ... and rounds 5 and
+                                10 lose a commit taken before the reset
+``control +cut +clk_ns=6.66``   133 errors, rounds 0, 3, 5 and 10
+``control +cut +clk_ns=21.75``  7 errors; rounds 12, 14 and 15 apply the
+                                set from before the reset in place of a
+                                ``COMMIT`` written as the third transfer
+==============================  ==========================================
+
+The mended unit passes all three runs at seeds 1 to 8, and
+``scripts/unit_benches.sh`` passes all 23 runs of the 3.0 set (run unit-4).
+
+The ECO wires the third mend in with the other two, from the same base:
+
+=======  ===============================================  ===============  ==========================================
+Run      Change                                           Setup (ns)       Worst path
+=======  ===============================================  ===============  ==========================================
+mend-5   The join's cone copied from the 3.0 netlist,     -1.275           Recovery, ``u_reset_sync.release_n`` to
+         ``rst_sync_n``'s logic included                  (ECO timing)     ``u_control.u_request_sync.stage``
+mend-6   Reset nets taken from registers of the base      +0.117           ``res_ready`` to ``u_res_port.out_data[23]``
+mend-7   New scan hops padded to 0.16 ns of hold in the   +0.117           The same
+         shift round
+=======  ===============================================  ===============  ==========================================
+
+In mend-5 the patch copied the five cells before ``rst_sync_n`` (mux,
+AOI and inverters) from the 3.0 netlist. Placed between the reset
+synchronizer and the control unit, they drew 42 slew buffers onto the
+recovery path to the half, which missed by 1.275 ns. With
+``--reuse-resets`` the join takes ``hresetn`` and ``rst_sync_n`` from the
+reset pins of ``u_control.block_count_seen`` and ``u_control.block_count[0]``,
+and the patch has 81 cells, seven of them flops, with 63 cells of the old
+logic removed and 18 repair buffers. In mend-6 the routed scan hop from
+``u_egress.block_done`` to ``u_sequencer.scan_counter[3]`` kept 0.146 ns of
+hold at the fast corner; the shift round of mend-7 pads it with two cells,
+and the worst hold is again the lane path of S20 at +0.150 ns.
+
+``res_ready`` keeps 0.032 ns less setup than in signoff-24. The
+resynthesized 3.0 netlist gives the completion's AND gate (``eco_top_1``)
+as an x2 cell where it was x1, and the ECO places it 31 um further along
+``res_ready``'s buffered net, whose load grows from 17.0 to 20.9 fF
+(``rebuffer39394``), so the data arrives 0.024 ns later. The other 0.008
+ns is in the required time, where the SDC draws the port budget from the
+layout's clock arrivals; it was not split further. The repair holds every
+1.0 cell and net, so it does not size that gate back.
+
+Sign-off's run with ``--record`` on the layout of mend-7 (signoff-26)
+passed every check, 31 in all, with the lock compared:
+
+======================================  ===============  ===============
+Figure                                  signoff-24       signoff-26
+======================================  ===============  ===============
+Setup slack                             +0.149 ns        +0.117 ns
+Hold slack                              +0.150 ns        +0.150 ns
+Power, typical                          57.98 mW         57.98 mW
+Clock slew, typical                     113.25 ps        113.25 ps
+Core registers                          2.259 to 2.488   2.260 to 2.488
+Stream port registers                   2.559 to 2.670   2.551 to 2.662
+``res_ready`` against the neighbor      +0.149 ns        +0.117 ns
+Overflow, design (region)               5 (0)            6 (0)
+Largest AHB-Lite setup arc              2.097 ns         2.103 ns
+``hresetn`` setup arc                   1.731 ns         1.885 ns
+Registers proved, netlist to layout     8,628            8,628
+======================================  ===============  ===============
+
+The stream port registers arrive 8 ps earlier although no clock tree cell
+changed; the ECO's routes near the port branch were not examined for the
+cause. The crossings check found the release of the half by
+``rst_sync_n`` unlisted on the first full run; it is now listed as a
+crossing taken on its reason (``signoff/fkf_3.toml``), which the control
+testbench's release check backs. The RTL check now leaves one point of
+``u_ingress.product_part3`` on random cycles, where signoff-24 left two.
+The excerpts are ``runs/reports/*_signoff-26.txt``.

@@ -117,3 +117,8 @@ unit-3,2026-12-25,1a8e481,function,,,,,,,"scripts/unit_benches.sh on the 3.0 sou
 drc-extra-14,2026-12-25,d63bb3b,sign-off,,,,,0,,"make drc-extra on the mended 3.0 layout (signoff-24's): 862 rules of the kit, main and extra, no marker; 3,931 s at 3 threads; density not checked, the SRAMs black boxes"
 release-6,2026-12-25,d63bb3b,sign-off,0.149,0.00,0.150,,0,1206820,"make release (signoff run fkf_3.toml --release) in the working build on the mended layout: SIGNOFF PASS, 32 checks, nothing open, lock and record compared"
 signoff-25,2026-12-25,496db97,sign-off,0.149,0.00,0.150,5,0,1206820,"make signoff from a clean checkout with a new build folder: 1.0, 1.1, 1.2, 2.0 and the 3.0 base rebuilt to their DEFs, 3.0 to 392847372e (the working build's), all 37 steps pass, sign-off's run with lock and record compared"
+mend-5,2026-12-25,b94acd3,sign-off,-1.275,,,,,,"third mend (hresetn inside the handshake) with the other two on the 3.0 base, patch script before --reuse-resets (not committed): the join's cone copied rst_sync_n's mux, AOI and inverters from the 3.0 netlist; the recovery path from u_reset_sync.release_n to u_control.u_request_sync.stage took 42 slew buffers and missed by 1.275 ns (ECO session timing on its extraction, not sign-off)"
+mend-6,2026-12-25,b94acd3,sign-off,0.117,0.00,0.146,,,,"reset nets taken from registers of the base (--reuse-resets): 81 patch cells, 63 removed, 18 repair buffers; signoff run --only timing: worst setup res_ready to u_res_port.out_data[23] (x2 AND gate of the completion 31 um further on its net), worst hold the scan hop u_egress.block_done to u_sequencer.scan_counter[3]; shift round without the extra margin (not committed)"
+mend-7,2026-12-25,b94acd3,sign-off,0.117,0.00,0.150,,,,"shift round pads new scan hops to 0.16 ns of hold (ECO_SHIFT_HOLD_MARGIN): two cells on the block_done hop; signoff run --only timing: worst hold the lane path of S20; DEF 4f6ec4a35c"
+unit-4,2026-12-25,9782432,function,,,,,,,"scripts/unit_benches.sh on the 3.0 sources (release 3.0 set): 23 of 23 runs pass, with control +cut at clk 7.52, 6.66 and 21.75 ns; the three +cut runs also pass at seeds 1 to 8 and fail on the unit before the third mend"
+signoff-26,2026-12-25,0379a95,sign-off,0.117,0.00,0.150,6,0,1206780,"release 3.0 with the three mends (v3-23 base and ECO, mend-7), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks with the lock, period 6.66 ns, power 57.98 mW (goal 61.6), clock slew 113.25 ps, IR 0.14%; make reports-3 all pass: core 2.260 to 2.488 ns, ports 2.551 to 2.662 ns, res_ready +0.117 ns against the neighbor, no overflow in the register file region (6 in the design); classes-3 no failing endpoint; an earlier full run of the same layout failed only the crossings check, on the unlisted release of the handshake half by rst_sync_n"

@@ -28,19 +28,19 @@ fkf-2,synth_cells,47760
 fkf-2,timed_endpoints,47081
 fkf-2,wire_length_um,6.80431e+06
 fkf-3,bench_cycles_per_block,26174
-fkf-3,cell_area_um2,1.20682e+06
+fkf-3,cell_area_um2,1.20678e+06
 fkf-3,core_area_um2,3.20874e+06
 fkf-3,die_area_um2,3.37078e+06
-fkf-3,excepted_endpoints,1880
+fkf-3,excepted_endpoints,1898
 fkf-3,exceptions,14
 fkf-3,hold_slack_ns,0.150208
 fkf-3,max_delays_ns,46.66
 fkf-3,period_ns,6.66
-fkf-3,power_mw,57.9778
-fkf-3,setup_slack_ns,0.148896
-fkf-3,synth_cells,47953
-fkf-3,timed_endpoints,47010
-fkf-3,wire_length_um,6.74235e+06
+fkf-3,power_mw,57.9766
+fkf-3,setup_slack_ns,0.116771
+fkf-3,synth_cells,48245
+fkf-3,timed_endpoints,47009
+fkf-3,wire_length_um,6.74402e+06
 fkf-eco,bench_cycles_per_block,26174
 fkf-eco,cell_area_um2,1.14481e+06
 fkf-eco,core_area_um2,3.20874e+06
