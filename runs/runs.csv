@@ -122,3 +122,6 @@ mend-6,2026-12-25,b94acd3,sign-off,0.117,0.00,0.146,,,,"reset nets taken from re
 mend-7,2026-12-25,b94acd3,sign-off,0.117,0.00,0.150,,,,"shift round pads new scan hops to 0.16 ns of hold (ECO_SHIFT_HOLD_MARGIN): two cells on the block_done hop; signoff run --only timing: worst hold the lane path of S20; DEF 4f6ec4a35c"
 unit-4,2026-12-25,9782432,function,,,,,,,"scripts/unit_benches.sh on the 3.0 sources (release 3.0 set): 23 of 23 runs pass, with control +cut at clk 7.52, 6.66 and 21.75 ns; the three +cut runs also pass at seeds 1 to 8 and fail on the unit before the third mend"
 signoff-26,2026-12-25,0379a95,sign-off,0.117,0.00,0.150,6,0,1206780,"release 3.0 with the three mends (v3-23 base and ECO, mend-7), signoff run fkf_3.toml --record: SIGNOFF PASS, 31 checks with the lock, period 6.66 ns, power 57.98 mW (goal 61.6), clock slew 113.25 ps, IR 0.14%; make reports-3 all pass: core 2.260 to 2.488 ns, ports 2.551 to 2.662 ns, res_ready +0.117 ns against the neighbor, no overflow in the register file region (6 in the design); classes-3 no failing endpoint; an earlier full run of the same layout failed only the crossings check, on the unlisted release of the handshake half by rst_sync_n"
+drc-extra-15,2026-12-25,ee1167a,sign-off,,,,,0,,"make drc-extra on the 3.0 layout with three mends (signoff-26's): 862 rules of the kit, main and extra, no marker; 5,378 s at 3 threads beside other runs; density not checked, the SRAMs black boxes"
+release-7,2026-12-25,ee1167a,sign-off,0.117,0.00,0.150,,0,1206780,"signoff run fkf_3.toml --release (make release's command) in the working build on the layout of signoff-26: SIGNOFF PASS, 32 checks, nothing open, lock and record compared"
+signoff-27,2026-12-25,ee1167a,sign-off,0.117,0.00,0.150,6,0,1206780,"make signoff THREADS=6 from a clean checkout with a new build folder: 1.0, 1.1, 1.2, 2.0 and the 3.0 base rebuilt to their DEFs, 3.0 to 4f6ec4a35c (the working build's), all 36 steps pass, sign-off's run with lock and record compared (SIGNOFF PASS, 32 checks)"
