@@ -411,8 +411,8 @@ any width. In that time ``handshake_start`` loads only registers that
 ``hresetn`` holds, and ``take``, which the compute side reads only under an
 acknowledge. The join's release by ``rst_sync_n`` is asynchronous to
 ``hclk`` and bounded only as a crossing. It is safe because the request
-stays low for 16 ``clk`` cycles after it, so each register of the half
-already holds the value at its input.
+stays low for 16 ``clk`` cycles after it, so the input of each register
+of the half equals its reset value.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``clk`` and ``hclk`` both
 run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, the reset
